@@ -138,11 +138,26 @@ Time stamps
 Floorplan
 ---------
 
-The planning outline is 305 um wide and 205 um tall (aspect 1.49, long side south). It is fixed at RTL freeze so that cells, taps and macros fill 52% of the core.
+The outline is fixed at RTL freeze at 331 um wide and 222 um tall (aspect 1.49, long side south). The core is inset by at least four sites at the sides and one row at the top and bottom, and holds 6,121 sites by 820 rows (330.53 x 221.4 um, 73,180 um2).
 
-The datapath is bit-sliced. Slice s owns return words 2s and 2s+1, write words 2s and 2s+1, and the four macros that hold bits 128s+127:128s of the four banks. Each slice is a column 49.4 um wide (16.72 + 16 + 16.72): two face-to-face pairs of shadow macros with a 16 um channel between the macros of each pair. The lower pair (banks 0 and 1) stands in MY and R0 with its control pins at its top, and the upper pair (banks 2 and 3) is flipped vertically, flush with the north core edge, with its control pins at its bottom. All four macros' address, control and clock pins then meet at the middle of the column, where the slice's address muxes, write queue and a clock-tree leaf sit. Read data leaves at the column's two ends, and the bank mux sits at the foot of the channel, above the slice's compare logic. Slices 0 and 1 fill the west part of the core and slices 2 and 3 the east part. A band 37 um tall along the south edge holds each slice's pin registers, ECC logic, compare and output stage below its column (84 + 84 + 37 = 205 um).
+The core is sized so that cells, taps and macros fill 52% of it at the floorplan, with the scan flip-flops in place and before any buffer is added:
 
-The control region, 107 um wide, sits between slices 1 and 2 (4 x 49.4 + 107 = 304.6 um). Check control, the arbiter and the two tracker macros are at its south end, next to the ID, command and response pins. The streams fill its middle, and the control link and the two error-log macros its north end. The read address and the write line therefore travel at most about 100 um sideways to reach a column.
+=====================================  ==========
+Item                                   Area (um2)
+=====================================  ==========
+Standard cells, scan flip-flops        13,396
+included (87,489 cells)
+20 macros                              24,344
+Taps (10,168 cells, 0.41% of the       296
+core)
+Sum                                    38,036
+=====================================  ==========
+
+The core area is the cells and macros over 52% less the taps' share, 37,740 / (0.52 - 0.0041) = 73,150 um2. The width is then set by the aspect of 1.49 kept from the planning outline, and both sides are rounded up to whole sites and rows, which gives 52.0% (build of the frozen RTL, floorplan stage). The four slice columns take 197.76 um of the width and 168 um of the height, so the control region is 132.77 um wide and the south band 53.35 um tall.
+
+The datapath is bit-sliced. Slice s owns return words 2s and 2s+1, write words 2s and 2s+1, and the four macros that hold bits 128s+127:128s of the four banks. Each slice is a column 49.44 um wide (16.72 + 16 + 16.72): two face-to-face pairs of shadow macros with a 16 um channel between the macros of each pair. The lower pair (banks 0 and 1) stands in MY and R0 with its control pins at its top, and the upper pair (banks 2 and 3) is flipped vertically, flush with the north core edge, with its control pins at its bottom. All four macros' address, control and clock pins then meet at the middle of the column, where the slice's address muxes, write queue and a clock-tree leaf sit. Read data leaves at the column's two ends, and the bank mux sits at the foot of the channel, above the slice's compare logic. Slices 0 and 1 fill the west part of the core and slices 2 and 3 the east part. A band 53.35 um tall along the south edge holds each slice's pin registers, ECC logic, compare and output stage below its column.
+
+The control region, 132.77 um wide, sits between slices 1 and 2 (4 x 49.44 + 132.77 = 330.53 um). Check control, the arbiter and the two tracker macros are at its south end, next to the ID, command and response pins. The streams fill its middle, and the control link and the two error-log macros its north end. The read address and the write line therefore travel at most about 100 um sideways to reach a column.
 
 Pins: the south edge carries each slice's return and write words inside the slice's x range, on M3 and M5, and the command, response and ID pins in the control region's range. The north edge carries the control link, ``clk`` and ``rst_n`` above the control region. The west edge carries the scan pins within the south band's height.
 
@@ -162,3 +177,8 @@ Late change
 -----------
 
 A per-stream 64-bit byte-lane mask, set by a configuration packet, will exclude bytes from the data compare. It is made later as an ECO on the routed database. The design leaves for it the stream number in the tracker word and in the check pipeline, the reserved register range 0x0080 to 0x00FF, and free placement area beside each slice's compare logic.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0919756, the last change to ``rtl/``, with ``NUM_STREAMS`` at 4 and the outline above. From freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and each such change is listed in this section with that reason. None has been made since freeze.

@@ -35,12 +35,13 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 888.8
 
 # floorplan
-# DIE_AREA is the planning outline. The core is inset by four sites at the sides and
-# one row at the top and bottom, so that the row-end taps and the M1 and M2 rails stay
-# clear of the die edge, and pin shapes (0.144 um deep) overhang no row. A larger
-# inset would come out of the 107 um control region and the 37 um south band.
-export DIE_AREA = 0 0 305 205
-export CORE_AREA = 0.216 0.27 304.776 204.66
+# DIE_AREA is the outline fixed at RTL freeze, sized in the implementation plan for 52%
+# starting utilization. The core is inset by at least four sites at the sides and one
+# row at the top and bottom, so that the row-end taps and the M1 and M2 rails stay
+# clear of the die edge, and pin shapes (0.144 um deep) overhang no row. The core is
+# a whole number of sites (6,121) and rows (820).
+export DIE_AREA = 0 0 331 222
+export CORE_AREA = 0.216 0.27 330.75 221.67
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

@@ -65,11 +65,13 @@ check [expr {[setting DIE_AREA] eq $outline}] "outline setting" \
     "DIE_AREA is [setting DIE_AREA], database die is $outline"
 
 # Check the utilization
-# The outline was sized for 52% at the start. Scan, taps and repair may add up to ten
-# points before the floorplan needs another look.
+# The outline is fixed for 52% of the core at the floorplan, with the scan flip-flops,
+# taps and macros in place and no cell placed yet. Later stages may add up to ten
+# points (tree, repair and hold buffers) before the floorplan needs another look.
 set cell_area 0
 set macro_area 0
 set cell_count 0
+set placed_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -78,13 +80,21 @@ foreach inst [$block getInsts] {
     } elseif {[$master isCore]} {
         set cell_area [expr {$cell_area + $area}]
         incr cell_count
+        if {[$inst isPlaced] && ![string match TAP* [$master getName]]} {
+            incr placed_count
+        }
     }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
-check [expr {$utilization <= 62}] "utilization" [format \
-    "%.1f%% (%d cells %.0f um2, macros %.0f um2, core %.0f um2; started at 52%%, at most 62%%)" \
+set figures [format "%.1f%% (%d cells %.0f um2, macros %.0f um2, core %.0f um2)" \
     $utilization $cell_count $cell_area $macro_area $core_area]
+set at_floorplan [expr {$placed_count < 0.05 * $cell_count}]
+if {$at_floorplan} {
+    check [expr {abs($utilization - 52) <= 0.5}] "starting utilization" "$figures; 52% +- 0.5 at the floorplan"
+} else {
+    check [expr {$utilization <= 62}] "utilization" "$figures; at most 62% once placed"
+}
 
 # Find the macros by master and hierarchical name
 source $project/flow/macro_lookup.tcl
@@ -390,6 +400,13 @@ if {$crowding} {
 check [expr {![llength $reserved_faults] && [llength $tracks]}] "reserved M7 tracks" \
     [expr {[llength $reserved_faults] ? [join $reserved_faults "; "] \
     : "$reserved_count reserved and blocked, [llength $tracks] M7 tracks left"}]
+
+# Leave the chains to the placed database, since they are stitched after global placement
+if {$at_floorplan} {
+    puts "SKIP scan chains: not stitched before global placement, judged on the placed database"
+    puts [expr {$failures ? "FLOORPLAN CHECK FAILED ($failures)" : "FLOORPLAN CHECK PASSED"}]
+    exit [expr {$failures ? 1 : 0}]
+}
 
 # Check the scan chains
 # Each chain runs from scan_in[i] through SI and QN of its flip-flops, and through any

@@ -22,6 +22,8 @@ The block is **not signed off**. The design has been placed, and a first clock t
 | Coverage at least 90% of lines and branches | 99.6% and 99.2% | bench, commit 7ca92a3 |
 | Mutants caught: 85% of all, 70% in control | 28 of 30, 19 of 20 | bench, commit 7ca92a3 |
 
+The RTL is frozen at commit 0919756, and the outline is fixed at 331 x 222 um for 52% starting utilization (see the plan, sections Floorplan and RTL freeze). An RTL change from now on needs a reason from a report, a review finding or a failing test.
+
 ## Using it
 
 You need the tools of this machine kind: `signoff` (the project's sign-off command), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and, for `make model`, rumur.
