@@ -54,7 +54,8 @@
       "+test=protocol",
       "+test=timeouts",
       "+test=errorlog",
-      "+test=reset"
+      "+test=reset",
+      "+test=models"
     ]
   },
   "spec": "doc/plan.rst",

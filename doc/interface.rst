@@ -130,7 +130,7 @@ Write transaction
 2. The device sends a completion for w. The completion's time minus issue time must lie within [``done_min``, ``done_max``], otherwise the completion is logged (``done_early``, ``done_late``). The ID is free again either way.
 3. The device returns the write credit, in the same beat or a later one.
 
-A completion for a write ID that is not outstanding is logged (``unexpected_done``) and otherwise ignored. A credit that would raise the count above ``credit_full`` is logged (``credit_overflow``) and ignored. An alert is logged. A write without completion whose age exceeds ``done_max`` is logged as a write timeout, within the same 256-cycle scan.
+A completion for a write ID that is not outstanding is logged (``unexpected_done``) and otherwise ignored. A credit that would raise the count above ``credit_full`` is logged (``credit_overflow``) and ignored. A write to ``credit_full`` moves the credit count by the change in its value, but not below zero, so that the device keeps the credits it holds. An alert is logged. A write without completion whose age exceeds ``done_max`` is logged as a write timeout, within the same 256-cycle scan.
 
 Held IDs
 --------
@@ -149,7 +149,7 @@ read and write to one line                              Each stream owns its lin
                                                         a read outstanding, and a second read is never issued to a line
                                                         with a read outstanding: the stream draws another line. A read
                                                         issued after a write to the same line returns the new data.
-read of a line never written since start                issued as a write to that line and counted as a conversion
+read of a line never written since start                issued as an XWRITE to that line and counted as a conversion
 two returns for one ID                                  the first is matched; the second finds no SEND for it (``no_send``)
                                                         unless the ID has been reissued and sent again by then
 READY twice for one ID                                  the second is ``unexpected_ready`` and gets no SEND
@@ -261,7 +261,7 @@ Each enabled stream draws an 8-bit number in every cycle while the block runs. A
 
 The arbiter gives alternate command slots to reads and writes, so in sustained operation the block issues exactly one read and one write every two cycles whatever the thresholds, as long as the enabled streams together offer both kinds. A slot that finds no candidate of its kind goes to the other kind, and the kind that lost it takes the following slots until the counts are even again (at most three slots are made up). The read threshold therefore sets how often a stream offers each kind. Threshold 0 makes a write-only stream. With threshold 255 the stream offers a write about once in 256 cycles, and its lines are written mostly by converted reads. Exact throughput needs at least three streams offering each kind.
 
-The address LFSR is a 32-bit xorshift (x ^= x << 13, x ^= x >> 17, x ^= x << 5) and the data LFSR a 64-bit xorshift (x ^= x << 13, x ^= x >> 7, x ^= x << 17), stepped once per issued write, converted reads included. The first write line after START carries the seed. Word 0 of a write line is the data LFSR state and word k is the state XOR the state rotated left by 8k+1. START reloads both LFSRs from their seeds.
+The address LFSR is a 32-bit xorshift (x ^= x << 13, x ^= x >> 17, x ^= x << 5) and the data LFSR a 64-bit xorshift (x ^= x << 13, x ^= x >> 7, x ^= x << 17), stepped once per issued write, converted reads included. The first write line after START carries the seed. Word 0 of a write line is the data LFSR state and word k is the state XOR the state rotated left by 8k+1. START reloads both LFSRs from their seeds. The address LFSR steps once in each cycle in which the stream is enabled and the block runs, and each step is one draw: bits [15:8] are the number compared with the read threshold, bits [23:16] the one compared with the PWRITE threshold, and bits [k-1:0] the offset in the stream's part of 2^k lines (see Test window) at which a burst starts. The first draw after START is therefore the seed itself.
 
 Counters count from reset and wrap at 2^32:
 
@@ -337,4 +337,4 @@ START also waits for PEER_CLEAN, because write lines still in the output stage a
 Scan
 ----
 
-With ``scan_mode`` high, reset comes straight from ``rst_n``. With ``scan_en`` high, every flip-flop is in its chain and every clock gate is open. The chains are stitched after placement, so ``scan_out`` is low in the RTL.
+With ``scan_mode`` high, reset comes straight from ``rst_n``. The logic then enters reset at E1, the first edge at which ``rst_n`` is sampled low, and every ready and valid output is low from that edge on. It leaves reset at R1, and ``ctl_in_ready``, ``phy_rd_ready`` and ``phy_rsp_ready`` are high in the cycle that follows. With ``scan_en`` high, every flip-flop is in its chain and every clock gate is open. The chains are stitched after placement, so ``scan_out`` is low in the RTL.

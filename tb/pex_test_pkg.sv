@@ -5,6 +5,15 @@ package pex_test_pkg;
   import pex_ref_pkg::*;
   import pex_tb_pkg::*;
 
+  // One read of M-10: READY at issue time plus age
+  typedef struct {
+    int id;
+    longint issue;
+    int age;
+    longint ready;
+    bit sent;
+  } scan_read_t;
+
   class pex_tests;
     string test;
     real period_ns;
@@ -17,6 +26,9 @@ package pex_test_pkg;
     longint reads_at_start[16];
     longint writes_at_start[16];
     longint start_edge_of_run;
+
+    // Records read from the log, oldest first, for the checks of the model cases
+    record_t log_records[$];
 
     function new(string name, real period, pex_random source, pex_registers file, pex_model transactions,
                  pex_device phy, pex_control_driver control_link, pex_monitor ports);
@@ -44,6 +56,7 @@ package pex_test_pkg;
         "timeouts": test_timeouts();
         "errorlog": test_errorlog();
         "reset": test_reset();
+        "models": test_models();
         default: error($sformatf("unknown test %s", test));
       endcase
       finish_run();
@@ -304,6 +317,7 @@ package pex_test_pkg;
       /* verilator unroll_disable */
       for (int i = 0; i < count; i++) begin
         model.match_record({response.beats[2*i+1], response.beats[2*i]});
+        log_records.push_back({response.beats[2*i+1], response.beats[2*i]});
       end
     endtask
 
@@ -1463,6 +1477,973 @@ package pex_test_pkg;
       monitor.enter_lag = 3;
       monitor.leave_lag = 3;
       progress("reset with scan_mode high");
+    endtask
+
+    // Counterexamples M-1 to M-10 of the model document, in turn
+    task automatic test_models();
+      bring_up();
+      model_drain_end();
+      model_drain_repeats();
+      model_clear_late_done();
+      model_start_held_line();
+      model_peer_clean_in_drain();
+      model_drain_covers_latency();
+      model_junk_at_deadline();
+      model_redraw_write();
+      model_eligibility();
+      model_ready_at_timeout();
+    endtask
+
+    // End of a case: stop, let everything finish, and hold the log and counters to the model
+    task automatic end_case(string what, int errors_before);
+      stop_streams();
+      wait_device_quiet();
+      wait_idle();
+      settle_case(what, errors_before);
+      if (error_count == errors_before) check_status_register(0);
+    endtask
+
+    // After a case has failed its own checks, the model takes the block's counters and log as they stand, so that the
+    // failure is reported once and the next case starts from agreement. Call it with the block stopped and quiet.
+    task automatic settle_case(string what, int errors_before);
+      response_t response;
+      int dropped = 0;
+      if (error_count == errors_before) begin
+        read_log_all();
+        check_counters();
+        return;
+      end
+      do begin
+        control(CTL_LOG_READ, 16'd255, 0, '0, response);
+        /* verilator unroll_disable */
+        for (int i = 0; i + 1 < response.beats.size(); i += 2) begin
+          log_records.push_back({response.beats[i+1], response.beats[i]});
+          $display("[%0d] %s: %s: record in the log: %s", now, test, what, record_text({response.beats[i+1], response.beats[i]}));
+        end
+        dropped += response.beats.size() / 2;
+      end while (!response.aborted && response.beats.size() > 0);
+      model.expected.delete();
+      model.log_queue.delete();
+      model.return_writes.delete();
+      model.group_branch.delete();
+      model.alternative_counters.delete();
+      model.log_entries = 0;
+      model.last_return_match = -1;
+      control(CTL_SNAPSHOT, '0, 0, '0, response);
+      if (response.beats.size() == NUM_COUNTERS) begin
+        /* verilator unroll_disable */
+        for (int n = 0; n < NUM_COUNTERS; n++) begin
+          model.counters[n] = longint'(response.beats[n][31:0]);
+        end
+      end
+      $display("[%0d] %s: %s failed; %0d log records read without the model and the block's counters taken, so that the next case starts clean",
+               now, test, what, dropped);
+    endtask
+
+    // CLEAR_ID during traffic. The block frees the ID a few edges after it takes the header, and a command can
+    // reuse it before the response arrives, so the model frees it once the header is taken.
+    task automatic clear_id_in_traffic(bit is_write, int id);
+      int waited = 0;
+      string kind = is_write ? "write" : "read";
+      @(tick);
+      driver.begin_request(CTL_CLEAR_ID, 16'({is_write, 6'(id)}), 0, '0);
+      while (driver.sent_beats == 0 && waited < 2000) begin
+        @(tick);
+        waited++;
+      end
+      model.clear_id(is_write, id);
+      while (!driver.response.done && waited < 2000) begin
+        @(tick);
+        waited++;
+      end
+      if (!driver.response.done) fatal($sformatf("control: no response to CLEAR_ID of %s ID %0d", kind, id));
+      void'(check_status($sformatf("CLEAR_ID %s %0d", kind, id), driver.response, STATUS_OK));
+      $display("[%0d] %s: CLEAR_ID of %s ID %0d taken at edge %0d, answered at edge %0d", now, test, kind, id,
+               driver.response.header_edge, driver.response.response_edge);
+    endtask
+
+    // READY for a read that the device holds, at a given edge, in place of the device's own
+    function automatic void give_ready(int id, longint at);
+      device.reads[id].ready_placed = 1;
+      device.inject_beat(16'({6'(id), 1'b1}), at);
+    endfunction
+
+    // Records read from the log since an index, of one source and ID, with a flag set (flag -1: any flags)
+    function automatic int count_records(int from, logic [3:0] source, int flag, int id);
+      int total = 0;
+      /* verilator unroll_disable */
+      for (int i = from; i < log_records.size(); i++) begin
+        if (log_records[i].source == source && int'(log_records[i].id) == id && (flag < 0 || log_records[i].flags[flag])) begin
+          total++;
+        end
+      end
+      return total;
+    endfunction
+
+    task automatic expect_no_record(string what);
+      logic [63:0] value;
+      run_cycles(16);
+      read_register(REG_STATUS, value);
+      if (value[STATUS_LOG_NOT_EMPTY] || value[24:16] != 0) begin
+        error($sformatf("%s: %0d records in the log, expected none", what, value[24:16]));
+      end
+    endtask
+
+    // Run until read IDs 0 to last are all waiting for their READY
+    task automatic wait_reads_waiting(string what, int last, int limit = 4000);
+      longint start_edge = now;
+      bit waiting;
+      do begin
+        @(tick);
+        waiting = 1;
+        /* verilator unroll_disable */
+        for (int i = 0; i <= last; i++) begin
+          if (model.reads[i].state != READ_WAITING) waiting = 0;
+        end
+      end while (!waiting && now - start_edge < limit);
+      if (!waiting) fatal($sformatf("%s: read IDs 0 to %0d not all issued within %0d cycles", what, last, limit));
+    endtask
+
+    // Run until the read with an ID has had its SEND, and give the edge of the SEND
+    task automatic wait_read_sent(string what, int id, output longint send_edge, input int limit = 200);
+      longint start_edge = now;
+      send_edge = -1;
+      while (send_edge < 0 && now - start_edge < limit) begin
+        @(tick);
+        foreach (model.send_queue[i]) begin
+          if (model.send_queue[i].id == id) send_edge = model.send_queue[i].send_edge;
+        end
+      end
+      if (send_edge < 0) fatal($sformatf("%s: no SEND for read ID %0d within %0d cycles", what, id, limit));
+    endtask
+
+    // Run until a write with an ID is issued after an edge, and give its issue edge
+    task automatic wait_write_issued(string what, int id, longint after, output longint issue, input int limit = 3000);
+      longint start_edge = now;
+      issue = -1;
+      while (issue < 0 && now - start_edge < limit) begin
+        @(tick);
+        if (model.writes[id].state == WRITE_WAITING && model.writes[id].issue > after) issue = model.writes[id].issue;
+      end
+      if (issue < 0) fatal($sformatf("%s: no write with write ID %0d within %0d cycles", what, id, limit));
+    endtask
+
+    // The block's write timeout for an ID that the model still takes as late, once the block has shown it
+    function automatic void note_write_timeout(int id);
+      if (model.writes[id].state != WRITE_LATE) return;
+      model.add_record(model.scan_record(SRC_WRITE_TIMEOUT, id, model.writes[id].line),
+                       model.writes[id].issue + registers.done_max + 1, now, model.writes[id].issue, "write timeout");
+      model.counters[CNT_WRITE_TIMEOUT]++;
+      model.writes[id].state = WRITE_HELD;
+    endfunction
+
+    // M-1: READY 5 in the last cycle of the drain time gets its SEND, READY 6 one cycle later none, and the drain
+    // lasts until the data edge of SEND 5
+    task automatic model_drain_end();
+      int errors = error_count;
+      longint last;
+      longint due = -1;
+      longint cleared = -1;
+      longint value;
+      longint failed;
+      logic [63:0] status;
+      response_t response;
+      device.hold_ready = 1;
+      start_streams();
+      wait_reads_waiting("M-1", 6);
+      stop_streams();
+      run_cycles(20);
+      progress("M-1: XREADs with IDs 5 and 6 outstanding, their READYs held");
+      reset_block(8, 120);
+      last = model.release_edge + registers.drain_cycles;
+      give_ready(5, last);
+      give_ready(6, last + 1);
+      $display("[%0d] %s: M-1: READY 5 at edge %0d, the last cycle of the drain time, and READY 6 at edge %0d", now, test,
+               last, last + 1);
+
+      // Read the status until the drain ends
+      do begin
+        control(CTL_READ, REG_STATUS, 0, '0, response);
+        if (model.drain_send_due.exists(5)) due = model.drain_send_due[5];
+        if (!check_status("M-1: READ status", response, STATUS_OK) || response.beats.size() != 1) break;
+        status = response.beats[0];
+        if (!status[STATUS_DRAINING]) cleared = response.header_edge;
+      end while (cleared < 0 && now < last + 2000);
+      if (due < 0) begin
+        error($sformatf("M-1: no SEND for read ID 5, whose READY came at edge %0d, the last cycle of the drain time", last));
+      end
+      if (model.drain_send_due.exists(6)) begin
+        error($sformatf("M-1: SEND for read ID 6, whose READY came at edge %0d, after the drain time", last + 1));
+      end
+      if (cleared < 0) begin
+        fatal("M-1: drain did not end");
+      end else if (due >= 0 && cleared < due) begin
+        error($sformatf("M-1: status draining read clear at edge %0d, before the data edge %0d of SEND 5", cleared, due));
+      end
+      $display("[%0d] %s: M-1: data of SEND 5 due at edge %0d, status draining read clear at edge %0d", now, test, due,
+               cleared);
+      wait_drain_end();
+      snapshot_value(CNT_DRAIN_RETURNS, value);
+      if (value != 1) error($sformatf("M-1: counter 15 is %0d after the drain, expected 1 for the data of SEND 5", value));
+      expect_no_record("M-1");
+      if (error_count == errors) check_counters(); else settle_case("M-1", errors);
+
+      // Later reads with the same IDs pass
+      peer_clean();
+      device.hold_ready = 0;
+      failed = monitor.fail_count;
+      monitor.read_ids_used = '0;
+      start_streams();
+      value = now;
+      while (!(monitor.read_ids_used[5] && monitor.read_ids_used[6]) && now - value < 3000) run_cycles(8);
+      if (!(monitor.read_ids_used[5] && monitor.read_ids_used[6])) error("M-1: no read with ID 5 and 6 after the drain");
+      run_cycles(200);
+      if (monitor.fail_count != failed) begin
+        error($sformatf("M-1: %0d returns failed after the drain, expected every return to pass", monitor.fail_count - failed));
+      end
+      end_case("M-1", errors);
+      progress("M-1: drain end with a drain SEND outstanding");
+    endtask
+
+    // M-2: READY 3 repeated in the drain is answered once
+    task automatic model_drain_repeats();
+      int errors = error_count;
+      longint start_edge;
+      longint due = -1;
+      longint repeat_edge[$];
+      longint value;
+      int ids;
+      longint sends;
+      logic [63:0] status;
+      device.hold_ready = 1;
+      value = model.counters[CNT_READY];
+      start_streams();
+      start_edge = now;
+      while (model.reads_outstanding() < NUM_IDS && now - start_edge < 4000) run_cycles(8);
+      if (model.reads_outstanding() != NUM_IDS) fatal($sformatf("M-2: %0d reads outstanding, expected 64", model.reads_outstanding()));
+      if (model.counters[CNT_READY] != value) begin
+        error($sformatf("M-2: %0d READYs before the reset, expected none", model.counters[CNT_READY] - value));
+      end
+      progress("M-2: 64 reads outstanding without READY");
+      reset_block(8, 600);
+
+      // The device answers all 64 reads in the drain. Its READYs no longer wait for write lines, which the reset lost.
+      device.ready_age = 0;
+      device.hold_ready = 0;
+      start_edge = now;
+      while (repeat_edge.size() < 3 && now - start_edge < 500) begin
+        @(tick);
+        if (repeat_edge.size() == 0 && device.reads[3].ready_given) begin
+          repeat_edge.push_back(now + 2);
+          device.inject_beat(16'({6'd3, 1'b1}), now + 2);
+        end
+        if (repeat_edge.size() == 1 && model.drain_send_due.exists(3)) begin
+          due = model.drain_send_due[3];
+          repeat_edge.push_back(now + 2);
+          repeat_edge.push_back(now + 5);
+          device.inject_beat(16'({6'd3, 1'b1}), now + 2);
+          device.inject_beat(16'({6'd3, 1'b1}), now + 5);
+        end
+      end
+      if (due < 0) error("M-2: no SEND for read ID 3 in the drain");
+      foreach (repeat_edge[i]) begin
+        if (due >= 0 && repeat_edge[i] >= due) begin
+          error($sformatf("M-2: repeated READY 3 at edge %0d, not before the data edge %0d of SEND 3", repeat_edge[i], due));
+        end
+      end
+      $display("[%0d] %s: M-2: READY 3 repeated at edges %0d, %0d and %0d, data of SEND 3 due at edge %0d", now, test,
+               repeat_edge.size() > 0 ? repeat_edge[0] : -1, repeat_edge.size() > 1 ? repeat_edge[1] : -1,
+               repeat_edge.size() > 2 ? repeat_edge[2] : -1, due);
+      do begin
+        run_cycles(16);
+        read_register(REG_STATUS, status);
+      end while (status[STATUS_DRAINING] && now - start_edge < 4000);
+      ids = model.drain_send_due.num();
+      sends = model.counters[CNT_SEND];
+      wait_drain_end();
+      snapshot_value(CNT_SEND, value);
+      if (ids != NUM_IDS || sends != NUM_IDS || value != NUM_IDS) begin
+        error($sformatf("M-2: %0d SENDs in the drain for %0d read IDs (counter 3 reads %0d), expected 64, one for each ID",
+                        sends, ids, value));
+      end
+      expect_no_record("M-2");
+      if (error_count == errors) check_counters(); else settle_case("M-2", errors);
+      device.ready_age = -1;
+      peer_clean();
+      start_streams();
+      run_cycles(500);
+      end_case("M-2", errors);
+      progress("M-2: repeated READY in the drain");
+    endtask
+
+    // M-3: a late completion after a write timeout, with CLEAR_ID after it and before it
+    task automatic model_clear_late_done();
+      int errors = error_count;
+      longint issue;
+      longint cleared;
+      longint late;
+      longint value;
+      longint timeouts;
+      int mark;
+      int found;
+      write_register(REG_DONE_WINDOW, 64'd200 << 32);
+      device.done_delay_min = 40;
+      device.done_delay_max = 80;
+      start_streams();
+      wait_write_issued("M-3", 7, now, issue);
+      device.writes[7].fault.kind = WRITE_DONE_AT;
+      device.writes[7].done_due = issue + 400;
+      progress($sformatf("M-3: write ID 7 issued at edge %0d, its completion held for 400 cycles", issue));
+      run_cycles(int'(issue + 420 - now));
+      mark = log_records.size();
+      read_log_all();
+      if (count_records(mark, SRC_WRITE_TIMEOUT, -1, 7) != 1 || count_records(mark, SRC_RESPONSE, FLAG_UNEXPECTED_DONE, 7) != 1
+          || count_records(mark, SRC_RESPONSE, FLAG_DONE_LATE, 7) != 0) begin
+        error($sformatf("M-3: %0d write timeout, %0d unexpected_done and %0d done_late records for write ID 7, expected 1, 1 and 0",
+                        count_records(mark, SRC_WRITE_TIMEOUT, -1, 7), count_records(mark, SRC_RESPONSE, FLAG_UNEXPECTED_DONE, 7),
+                        count_records(mark, SRC_RESPONSE, FLAG_DONE_LATE, 7)));
+      end
+      clear_id_in_traffic(1, 7);
+      cleared = now;
+      wait_write_issued("M-3", 7, cleared, issue);
+      while (model.writes[7].state != WRITE_FREE && now - issue < 1000) run_cycles(8);
+      if (model.writes[7].state != WRITE_FREE) error("M-3: write with ID 7 after CLEAR_ID not completed");
+      expect_no_record("M-3: write with ID 7 after CLEAR_ID");
+      progress("M-3: timeout, late completion, CLEAR_ID, and a clean write with ID 7");
+
+      // Again, with CLEAR_ID before the late completion. The device keeps the write to itself and its late completion
+      // and credit are sent below.
+      wait_write_issued("M-3", 7, now, issue);
+      device.writes[7].valid = 0;
+      snapshot_value(CNT_WRITE_TIMEOUT, timeouts);
+      value = timeouts;
+      while (value == timeouts && now - issue < 460) snapshot_value(CNT_WRITE_TIMEOUT, value);
+      if (value == timeouts) fatal("M-3: no write timeout in the block for write ID 7");
+      note_write_timeout(7);
+      clear_id_in_traffic(1, 7);
+      cleared = now;
+      late = issue + 400;
+      if (cleared + 2 >= late) fatal($sformatf("M-3: CLEAR_ID at edge %0d, not before the late completion at %0d", cleared, late));
+      device.inject_beat(16'({1'b1, 6'd7, 1'b1, 7'd0}), late);
+      wait_write_issued("M-3", 7, cleared, issue, int'(late - 10 - now));
+      stop_streams();
+      device.writes[7].fault.kind = WRITE_DONE_AT;
+      device.writes[7].done_due = late + 40;
+      $display("[%0d] %s: M-3: CLEAR_ID at edge %0d, new write with ID 7 at edge %0d, late completion at edge %0d", now, test,
+               cleared, issue, late);
+      mark = log_records.size();
+      run_cycles(int'(late + 80 - now));
+      wait_device_quiet();
+      wait_idle();
+      read_log_all();
+      found = -1;
+      /* verilator unroll_disable */
+      for (int i = mark; i < log_records.size(); i++) begin
+        if (log_records[i].source == SRC_RESPONSE && log_records[i].id == 8'd7 && log_records[i].flags[FLAG_UNEXPECTED_DONE]) begin
+          found = i;
+        end
+      end
+      if (count_records(mark, SRC_WRITE_TIMEOUT, -1, 7) != 1 || count_records(mark, SRC_RESPONSE, FLAG_UNEXPECTED_DONE, 7) != 1
+          || count_records(mark, SRC_RESPONSE, FLAG_DONE_EARLY, 7) != 0 || count_records(mark, SRC_RESPONSE, FLAG_DONE_LATE, 7) != 0) begin
+        error($sformatf("M-3: %0d write timeout and %0d unexpected_done records for write ID 7, expected 1 and 1",
+                        count_records(mark, SRC_WRITE_TIMEOUT, -1, 7), count_records(mark, SRC_RESPONSE, FLAG_UNEXPECTED_DONE, 7)));
+      end else if (log_records[found].stamp == 24'(model.block_time(late))) begin
+        error("M-3: the late completion was logged as unexpected_done, expected it to be taken for the new write");
+      end
+      end_case("M-3", errors);
+      write_register(REG_DONE_WINDOW, 64'h1000_0000_0000);
+      device.done_delay_min = 8;
+      device.done_delay_max = 40;
+      progress("M-3: CLEAR_ID before the late completion");
+    endtask
+
+    // M-4: the line of a timed-out read stays blocked over STOP and START until CLEAR_ID
+    task automatic model_start_held_line();
+      int errors = error_count;
+      logic [35:0] line;
+      int rid = -1;
+      longint start_edge;
+      longint sends;
+      longint value;
+      int mark;
+      write_register(REG_READY_WINDOW, 64'd100 << 32);
+      write_register(REG_STREAM_ENABLE, 64'd1);
+      write_register(REG_STREAM_MIX, 64'({4'd15, 8'd0, 8'd255}));
+      line = registers.window_base + 36'd12;
+      start_streams();
+      start_edge = now;
+      while (rid < 0 && now - start_edge < 20000) begin
+        @(tick);
+        /* verilator unroll_disable */
+        for (int i = 0; i < NUM_IDS; i++) begin
+          if (model.reads[i].state == READ_WAITING && model.reads[i].line == line && model.reads[i].issue == now) rid = i;
+        end
+      end
+      if (rid < 0) fatal("M-4: no read of line offset 12");
+
+      // The device keeps the READY back
+      device.reads[rid].valid = 0;
+      progress($sformatf("M-4: read ID %0d of line offset 12 at edge %0d, READY withheld", rid, model.reads[rid].issue));
+      while (model.reads[rid].state != READ_HELD && now - model.reads[rid].issue < 1000) run_cycles(8);
+      if (model.reads[rid].state != READ_HELD) fatal("M-4: the read of line offset 12 did not time out");
+      stop_streams();
+      wait_device_quiet();
+      wait_idle();
+      monitor.watched.delete();
+      monitor.watched[line] = -1;
+      value = monitor.writes_by_stream[0] + monitor.reads_by_stream[0];
+      start_streams();
+      run_cycles(3000);
+      if (monitor.watched[line] >= 0) begin
+        error($sformatf("M-4: command to line offset 12 at edge %0d after START, while its read ID %0d is held", monitor.watched[line], rid));
+      end
+      progress($sformatf("M-4: STOP and START, no command to line offset 12 in 3000 cycles, %0d commands of stream 0",
+                         monitor.writes_by_stream[0] + monitor.reads_by_stream[0] - value));
+
+      // The late READY
+      stop_streams();
+      wait_device_quiet();
+      wait_idle();
+      snapshot_value(CNT_SEND, sends);
+      mark = log_records.size();
+      device.inject_beat(16'({6'(rid), 1'b1}), now + 4);
+      run_cycles(100);
+      snapshot_value(CNT_SEND, value);
+      if (value != sends) error($sformatf("M-4: %0d SENDs after the late READY of read ID %0d, expected none", value - sends, rid));
+      read_log_all();
+      if (count_records(mark, SRC_RESPONSE, FLAG_UNEXPECTED_READY, rid) != 1 || count_records(mark, SRC_READ_TIMEOUT, -1, rid) != 1) begin
+        error($sformatf("M-4: %0d read timeout and %0d unexpected_ready records for read ID %0d, expected 1 and 1",
+                        count_records(mark, SRC_READ_TIMEOUT, -1, rid), count_records(mark, SRC_RESPONSE, FLAG_UNEXPECTED_READY, rid), rid));
+      end
+
+      // CLEAR_ID releases the line
+      clear_id(0, rid);
+      monitor.watched[line] = -1;
+      start_streams();
+      start_edge = now;
+      while (monitor.watched[line] < 0 && now - start_edge < 8000) run_cycles(8);
+      if (monitor.watched[line] < 0) begin
+        error("M-4: line offset 12 not written in 8000 cycles after CLEAR_ID");
+      end else if (!model.line_written.exists(line)) begin
+        error($sformatf("M-4: first command to line offset 12 after CLEAR_ID, at edge %0d, was not a write", monitor.watched[line]));
+      end else begin
+        progress($sformatf("M-4: line offset 12 written again at edge %0d, %0d cycles after START", monitor.watched[line],
+                           monitor.watched[line] - start_edge));
+      end
+      end_case("M-4", errors);
+      write_register(REG_STREAM_ENABLE, 64'hffff);
+      write_register(REG_STREAM_MIX, 64'h4080);
+      write_register(REG_READY_WINDOW, 64'h1000_0000_0000);
+      progress("M-4: START keeps the line of a held read");
+    endtask
+
+    // M-5: PEER_CLEAN is refused during the drain and taken after it
+    task automatic model_peer_clean_in_drain();
+      int errors = error_count;
+      longint send_edge;
+      logic [63:0] value;
+      response_t response;
+      device.hold_ready = 1;
+      start_streams();
+      wait_reads_waiting("M-5", 2);
+      stop_streams();
+      run_cycles(20);
+      reset_block(8, 400);
+      give_ready(2, now + 10);
+      wait_read_drain_send("M-5", 2, send_edge);
+      control(CTL_PEER_CLEAN, '0, 0, '0, response);
+      void'(check_status("M-5: PEER_CLEAN in the drain", response, STATUS_NOT_READY));
+      if (response.header_edge >= send_edge + registers.send_latency) begin
+        error($sformatf("M-5: PEER_CLEAN taken at edge %0d, after the data edge %0d of SEND 2", response.header_edge,
+                        send_edge + registers.send_latency));
+      end
+      progress($sformatf("M-5: READY 2 answered in the drain by the SEND at edge %0d, PEER_CLEAN at edge %0d refused",
+                         send_edge, response.header_edge));
+      wait_drain_end();
+      read_register(REG_STATUS, value);
+      if (value[STATUS_PEER_CLEAN]) error("M-5: status shows peer clean after a PEER_CLEAN in the drain");
+      peer_clean();
+      read_register(REG_STATUS, value);
+      if (!value[STATUS_PEER_CLEAN]) error($sformatf("M-5: status reads %h after PEER_CLEAN, peer clean not set", value));
+      device.hold_ready = 0;
+      start_streams();
+      run_cycles(500);
+      end_case("M-5", errors);
+      progress("M-5: device flushed after the drain");
+    endtask
+
+    task automatic wait_read_drain_send(string what, int id, output longint send_edge, input int limit = 200);
+      longint start_edge = now;
+      while (!model.drain_send_due.exists(id) && now - start_edge < limit) @(tick);
+      if (!model.drain_send_due.exists(id)) fatal($sformatf("%s: no SEND for read ID %0d in the drain", what, id));
+      send_edge = model.drain_send_due[id] - registers.send_latency;
+    endtask
+
+    // M-6: data of a SEND from before the reset arrives in the drain
+    task automatic model_drain_covers_latency();
+      int errors = error_count;
+      longint send_edge;
+      longint value;
+      write_register(REG_SEND_LATENCY, 64'd40);
+      device.hold_ready = 1;
+      start_streams();
+      wait_reads_waiting("M-6", 4);
+      stop_streams();
+      run_cycles(20);
+      give_ready(4, now + 4);
+      wait_read_sent("M-6", 4, send_edge);
+
+      // rst_n falls in the cycle after the SEND's transfer
+      #(0.25 * period_ns);
+      reset_level = 1'b0;
+      $display("[%0d] %s: M-6: rst_n asserted after SEND 4 at edge %0d, its data due at edge %0d", now, test, send_edge,
+               send_edge + 40);
+      repeat (6) @(tick);
+      release_reset(100);
+      if (monitor.reset_edge != send_edge + 1) begin
+        error($sformatf("M-6: rst_n sampled low at edge %0d, expected %0d", monitor.reset_edge, send_edge + 1));
+      end
+      wait_drain_end();
+      snapshot_value(CNT_DRAIN_RETURNS, value);
+      if (value != 1) error($sformatf("M-6: counter 15 is %0d after the drain, expected 1 for the data of SEND 4", value));
+      expect_no_record("M-6");
+      if (error_count == errors) check_counters(); else settle_case("M-6", errors);
+      peer_clean();
+      device.hold_ready = 0;
+      start_streams();
+      run_cycles(500);
+      end_case("M-6", errors);
+      progress("M-6: data of a SEND from before the reset discarded in the drain");
+    endtask
+
+    // M-7: junk data for the SEND FIFO head at its deadline, then the real data, then a reissue of the ID
+    task automatic model_junk_at_deadline();
+      int errors = error_count;
+      logic [35:0] line_a;
+      logic [35:0] line_b;
+      logic [575:0] data_a;
+      logic [7:0] want[4];
+      longint send_edge;
+      longint due;
+      longint start_edge;
+      int mark;
+      int seen;
+      device.hold_ready = 1;
+      mark = log_records.size();
+      start_streams();
+      wait_reads_waiting("M-7", 9);
+      line_a = model.reads[9].line;
+      give_ready(9, now + 2);
+      wait_read_sent("M-7", 9, send_edge);
+      due = send_edge + registers.send_latency;
+      if (!device.returns.exists(due) || device.returns[due].id != 8'd9) fatal("M-7: the device has no return for SEND 9 at its deadline");
+      data_a = device.returns[due].data;
+      device.returns[due].data = {line_ecc(~data_a[511:0]), ~data_a[511:0]};
+      device.inject_return(due + 1, 8'd9, data_a);
+      progress($sformatf("M-7: read ID 9 of line %h, other data at the deadline %0d, its data at %0d", line_a, due, due + 1));
+
+      // ID 9 is issued again to line B
+      start_edge = now;
+      while (!(model.reads[9].state == READ_WAITING && model.reads[9].issue > due) && now - start_edge < 300) @(tick);
+      if (!(model.reads[9].state == READ_WAITING && model.reads[9].issue > due)) fatal("M-7: read ID 9 not issued again");
+      line_b = model.reads[9].line;
+      if (line_b == line_a) error("M-7: read ID 9 issued again to line A, expected another line");
+      give_ready(9, now + 2);
+      wait_read_sent("M-7", 9, send_edge);
+      due = send_edge + registers.send_latency;
+      device.inject_return(due - 3, 8'd9, device.stored_line(line_a));
+      progress($sformatf("M-7: read ID 9 of line %h, line A's data at edge %0d, its own at the deadline %0d", line_b, due - 3, due));
+      start_edge = now;
+      while (!(model.reads[9].state == READ_WAITING && model.reads[9].issue > due) && now - start_edge < 300) @(tick);
+      if (!(model.reads[9].state == READ_WAITING && model.reads[9].issue > due)) error("M-7: read ID 9 not free after the early return");
+      device.hold_ready = 0;
+      run_cycles(300);
+      end_case("M-7", errors);
+
+      // The return records of ID 9, in order
+      want[0] = 8'(1 << FLAG_MISCOMPARE);
+      want[1] = 8'(1 << FLAG_NO_SEND);
+      want[2] = 8'((1 << FLAG_LATENCY) | (1 << FLAG_MISCOMPARE));
+      want[3] = 8'(1 << FLAG_NO_SEND);
+      seen = 0;
+      /* verilator unroll_disable */
+      for (int i = mark; i < log_records.size(); i++) begin
+        if (log_records[i].source == SRC_RETURN && log_records[i].id == 8'd9) begin
+          if (seen >= 4 || log_records[i].flags != want[seen]) begin
+            error($sformatf("M-7: return record %0d of read ID 9 has flags %s, expected %s", seen,
+                            flag_names(SRC_RETURN, log_records[i].flags), seen < 4 ? flag_names(SRC_RETURN, want[seen]) : "none"));
+          end
+          seen++;
+        end
+      end
+      if (seen != 4) error($sformatf("M-7: %0d return records of read ID 9, expected 4", seen));
+      progress("M-7: junk data at the head's deadline");
+    endtask
+
+    // M-8: the next write candidate of a stream falls on the line of its lost read
+    task automatic model_redraw_write();
+      int errors = error_count;
+      int rid;
+      logic [35:0] line;
+      logic [9:0] offset;
+      longint start_edge;
+      longint last[16];
+      longint gap[16];
+      longint count[16];
+      longint round;
+      write_register(REG_READY_WINDOW, 64'd100 << 32);
+      start_streams();
+      device.drop_ready_streams = 16'd1;
+      start_edge = now;
+      while (model.held_ids(0) == 0 && now - start_edge < 3000) run_cycles(8);
+      if (model.held_ids(0) != 1) fatal($sformatf("M-8: %0d read IDs held, expected 1", model.held_ids(0)));
+      rid = model.first_held(0);
+      line = model.reads[rid].line;
+      offset = 10'(line - registers.window_base);
+      if (model.reads[rid].stream != 0) error($sformatf("M-8: held read of stream %0d, expected stream 0", model.reads[rid].stream));
+      progress($sformatf("M-8: read ID %0d of line offset %0d timed out", rid, offset));
+
+      // Writes only, and stream 0's first draw on the held line
+      stop_streams();
+      wait_device_quiet();
+      wait_idle();
+      set_mix(0, 64, 0);
+      write_register(REG_STREAM_ADDR_SEED, 64'({24'h9e3779, offset[7:0]}));
+      monitor.watched.delete();
+      monitor.watched[line] = -1;
+      /* verilator unroll_disable */
+      for (int s = 0; s < registers.streams; s++) begin
+        last[s] = now;
+        gap[s] = 0;
+        count[s] = monitor.writes_by_stream[s];
+      end
+      fork
+        start_streams();
+        begin
+          /* verilator unroll_disable */
+          for (int c = 0; c < 2000; c++) begin
+            @(tick);
+            /* verilator unroll_disable */
+            for (int s = 0; s < registers.streams; s++) begin
+              if (monitor.writes_by_stream[s] != count[s] || c == 1999) begin
+                if (now - last[s] > gap[s]) gap[s] = now - last[s];
+                last[s] = now;
+                count[s] = monitor.writes_by_stream[s];
+              end
+            end
+          end
+        end
+      join
+      // The arbiter's round is the longest gap between writes of the other streams, which have no held line, in the
+      // same cycles. Each gap counts from the START request, so stream 0's first gap includes the dropped candidate.
+      round = 0;
+      /* verilator unroll_disable */
+      for (int s = 1; s < registers.streams; s++) begin
+        if (gap[s] > round) round = gap[s];
+      end
+      if (gap[0] > round) begin
+        error($sformatf("M-8: stream 0 went %0d cycles without a write after its candidate fell on the held line, the arbiter's round is %0d cycles",
+                        gap[0], round));
+      end
+      if (monitor.watched[line] >= 0) error($sformatf("M-8: command to the held line at edge %0d", monitor.watched[line]));
+      progress($sformatf("M-8: longest gap between writes of stream 0 %0d cycles, of the other streams %0d cycles", gap[0], round));
+      stop_streams();
+      wait_device_quiet();
+      wait_idle();
+      clear_id(0, rid);
+      end_case("M-8", errors);
+      write_register(REG_STREAM_ADDR_SEED, 64'd1);
+      set_mix(128, 64, 0);
+      write_register(REG_READY_WINDOW, 64'h1000_0000_0000);
+      progress("M-8: writes go on after a lost read");
+    endtask
+
+    // M-9 port checks, one edge at a time: no write reaches a line before the return of the line's read has passed
+    // edge 4, and no read ID is issued again before the return of its last read has passed edge 4
+    longint hazard_line_return[logic [35:0]];
+    bit hazard_line_reading[logic [35:0]];
+    longint hazard_line_write[logic [35:0]];
+    longint hazard_id_return[int];
+    int hazard_reads;
+    int hazard_same_id;
+    int hazard_last_id = -1;
+    int hazard_close_writes;
+    int hazard_close_reads;
+
+    function automatic void forget_hazards();
+      hazard_line_return.delete();
+      hazard_line_reading.delete();
+      hazard_line_write.delete();
+      hazard_id_return.delete();
+    endfunction
+
+    task automatic watch_hazards(int cycles);
+      logic [35:0] line;
+      /* verilator unroll_disable */
+      for (int c = 0; c < cycles; c++) begin
+        @(tick);
+        /* verilator unroll_disable */
+        for (int i = 0; i < NUM_IDS; i++) begin
+          if (model.reads[i].state == READ_FREE && model.reads[i].issue == now) begin
+            line = model.reads[i].line;
+            hazard_line_return[line] = now;
+            hazard_line_reading.delete(line);
+            hazard_id_return[i] = now;
+          end
+          if (model.reads[i].state == READ_WAITING && model.reads[i].issue == now) begin
+            line = model.reads[i].line;
+            if (hazard_id_return.exists(i) && now <= hazard_id_return[i] + 4) begin
+              error($sformatf("M-9: XREAD with read ID %0d at edge %0d, its last read returned at edge %0d", i, now, hazard_id_return[i]));
+            end
+            if (i == hazard_last_id) hazard_same_id++;
+            hazard_last_id = i;
+            if (hazard_line_write.exists(line) && now - hazard_line_write[line] <= 8) hazard_close_reads++;
+            hazard_line_reading[line] = 1;
+            hazard_reads++;
+          end
+          if (model.writes[i].state == WRITE_WAITING && model.writes[i].issue == now) begin
+            line = model.writes[i].line;
+            if (hazard_line_reading.exists(line)) begin
+              error($sformatf("M-9: write to line %h at edge %0d with a read outstanding", line, now));
+            end else if (hazard_line_return.exists(line) && now <= hazard_line_return[line] + 4) begin
+              error($sformatf("M-9: write to line %h at edge %0d, its read returned at edge %0d", line, now, hazard_line_return[line]));
+            end
+            if (hazard_line_return.exists(line) && now - hazard_line_return[line] < 16) hazard_close_writes++;
+            hazard_line_write[line] = now;
+          end
+        end
+      end
+    endtask
+
+    // M-9: the arbiter's checks one cycle ahead count the command chosen in the cycle before. Steps 1 to 3 show at
+    // the ports: no write to a line until the return of its read has passed edge 4, and no read ID issued again
+    // before then. The queue depth and a read waiting behind a queued write (steps 4 and 5) do not: the shadow compare
+    // of every later read and the assertions queue_overflow (pex_slice) and read_behind_queue (pex_stream) check
+    // them in this run.
+    task automatic model_eligibility();
+      int errors = error_count;
+      longint bank_writes;
+      longint start_edge;
+      forget_hazards();
+      hazard_last_id = -1;
+      hazard_reads = 0;
+      hazard_same_id = 0;
+      hazard_close_writes = 0;
+      hazard_close_reads = 0;
+
+      // One read ID free: every read times out without READY and CLEAR_ID frees one of them. Stream 0 alone then
+      // issues reads and writes in bursts over the same lines.
+      write_register(REG_READY_WINDOW, 64'd100 << 32);
+      device.hold_ready = 1;
+      start_streams();
+      start_edge = now;
+      while (model.held_ids(0) < NUM_IDS && now - start_edge < 4000) run_cycles(8);
+      if (model.held_ids(0) != NUM_IDS) fatal($sformatf("M-9: %0d read IDs held, expected all 64", model.held_ids(0)));
+      stop_streams();
+      /* verilator unroll_disable */
+      for (int i = 0; i < NUM_IDS; i++) device.reads[i].valid = 0;
+      device.hold_ready = 0;
+      wait_device_quiet();
+      wait_idle();
+      clear_id(0, 0);
+      write_register(REG_STREAM_ENABLE, 64'd1);
+      write_register(REG_STREAM_MIX, 64'({4'd15, 8'd64, 8'd128}));
+      start_streams();
+      watch_hazards(1500);
+      if (hazard_reads < 10 || hazard_same_id + 1 < hazard_reads) begin
+        error($sformatf("M-9: %0d reads with one read ID free, %0d of them with the ID of the read before, expected at least 10, all but the first",
+                        hazard_reads, hazard_same_id));
+      end
+      progress($sformatf("M-9: %0d reads with one read ID free, each after the return of the one before", hazard_reads));
+      stop_streams();
+      wait_device_quiet();
+      wait_idle();
+      clear_held_ids();
+      write_register(REG_STREAM_ENABLE, 64'hffff);
+      write_register(REG_STREAM_MIX, 64'h4080);
+      write_register(REG_READY_WINDOW, 64'h1000_0000_0000);
+      end_case("M-9", errors);
+      forget_hazards();
+
+      // Full load, at which a stream's read and write candidates meet on one line while read IDs are free
+      device.ready_delay_min = 6;
+      device.ready_delay_max = 40;
+      device.done_delay_min = 6;
+      device.done_delay_max = 40;
+      hazard_reads = 0;
+      hazard_close_writes = 0;
+      start_streams();
+      watch_hazards(4000);
+      progress($sformatf("M-9: %0d reads at full load, %0d writes within 16 cycles of a return of their line", hazard_reads,
+                         hazard_close_writes));
+      device.ready_delay_min = 8;
+      device.ready_delay_max = 40;
+      device.done_delay_min = 8;
+      device.done_delay_max = 40;
+      end_case("M-9", errors);
+      forget_hazards();
+
+      // Returns of one bank on consecutive edges fill the write queues while writes to that bank go on
+      bank_writes = monitor.writes_in_bank_runs;
+      hazard_close_reads = 0;
+      hazard_close_writes = 0;
+      set_mix(128, 64, 0);
+      write_register(REG_SEND_LATENCY, 64'd48);
+      /* verilator unroll_disable */
+      for (int round = 0; round < 4; round++) begin
+        start_streams();
+        watch_hazards(400);
+        device.hold_ready = 1;
+        watch_hazards(200);
+        device.ready_bank = round;
+        device.pack_returns = 1;
+        device.hold_ready = 0;
+        watch_hazards(120);
+        device.ready_bank = -1;
+        device.pack_returns = 0;
+        watch_hazards(600);
+        end_case("M-9", errors);
+        forget_hazards();
+      end
+      write_register(REG_SEND_LATENCY, 64'd16);
+      set_mix(128, 64, 0);
+      if (monitor.writes_in_bank_runs - bank_writes < 8) begin
+        error($sformatf("M-9: %0d writes beside runs of one bank's returns, expected at least 8", monitor.writes_in_bank_runs - bank_writes));
+      end
+      progress($sformatf("M-9: %0d writes beside runs of one bank's returns, %0d reads within 8 cycles of a write of their line, %0d writes within 16 cycles of a return of their line",
+                         monitor.writes_in_bank_runs - bank_writes, hazard_close_reads, hazard_close_writes));
+    endtask
+
+    // M-10: READY at every position of the timeout scan
+    task automatic model_ready_at_timeout();
+      int errors = error_count;
+      scan_read_t reads[$];
+      int next_age = 101;
+      int first;
+      int mark;
+      int timeouts = 0;
+      int sends = 0;
+      int sent_by_id[int];
+      int late_by_id[int];
+      bit skip;
+      bit timed_out;
+      int unexpected;
+      longint start_edge;
+      longint last_due;
+      write_register(REG_READY_WINDOW, 64'd100 << 32);
+      while (next_age <= 356) begin
+        first = reads.size();
+        mark = log_records.size();
+        skip = 0;
+        last_due = 0;
+        start_streams();
+        start_edge = now;
+
+        // Every second read takes the next READY age, up to 32 reads at a time
+        while ((reads.size() - first < 32 && next_age <= 356 || now <= last_due + 150) && now - start_edge < 3000) begin
+          @(tick);
+          /* verilator unroll_disable */
+          for (int i = 0; i < NUM_IDS; i++) begin
+            if (model.reads[i].state == READ_WAITING && model.reads[i].issue == now && reads.size() - first < 32 && next_age <= 356) begin
+              skip = !skip;
+              if (!skip) begin
+                scan_read_t item;
+                item.id = i;
+                item.issue = now;
+                item.age = next_age;
+                item.ready = -1;
+                item.sent = 0;
+                give_ready(i, now + next_age);
+                last_due = now + next_age;
+                next_age++;
+                reads.push_back(item);
+              end
+            end
+          end
+          /* verilator unroll_disable */
+          for (int j = first; j < reads.size(); j++) begin
+            if (reads[j].ready < 0 && device.reads[reads[j].id].issue == reads[j].issue && device.reads[reads[j].id].ready_given) begin
+              reads[j].ready = device.reads[reads[j].id].ready_edge;
+            end
+            if (reads[j].ready >= 0 && !(device.reads[reads[j].id].valid && device.reads[reads[j].id].issue == reads[j].issue)) begin
+              reads[j].sent = 1;
+            end
+          end
+        end
+        stop_streams();
+
+        // A READY that got no SEND is given up by the device
+        /* verilator unroll_disable */
+        for (int j = first; j < reads.size(); j++) begin
+          if (!reads[j].sent && device.reads[reads[j].id].issue == reads[j].issue) device.reads[reads[j].id].valid = 0;
+        end
+        wait_device_quiet();
+        wait_idle();
+        read_log_all();
+        sent_by_id.delete();
+        late_by_id.delete();
+        /* verilator unroll_disable */
+        for (int j = first; j < reads.size(); j++) begin
+          timed_out = 0;
+          unexpected = 0;
+          /* verilator unroll_disable */
+          for (int i = mark; i < log_records.size(); i++) begin
+            if (int'(log_records[i].id) != reads[j].id) continue;
+            if (log_records[i].source == SRC_READ_TIMEOUT && log_records[i].detail[23:0] == 24'(model.block_time(reads[j].issue))) begin
+              timed_out = 1;
+            end
+            if (log_records[i].source == SRC_RESPONSE && log_records[i].flags[FLAG_UNEXPECTED_READY]
+                && log_records[i].stamp == 24'(model.block_time(reads[j].ready))) begin
+              unexpected++;
+            end
+          end
+          if (reads[j].ready != reads[j].issue + reads[j].age) begin
+            error($sformatf("M-10: READY of read ID %0d at age %0d, expected %0d", reads[j].id, reads[j].ready - reads[j].issue,
+                            reads[j].age));
+          end
+          if (timed_out && reads[j].sent) begin
+            error($sformatf("M-10: READY at age %0d: read ID %0d has both a timeout record and a SEND", reads[j].age, reads[j].id));
+          end else if (!timed_out && !reads[j].sent) begin
+            error($sformatf("M-10: READY at age %0d: read ID %0d has neither a timeout record nor a SEND", reads[j].age, reads[j].id));
+          end else if (timed_out && unexpected != 1) begin
+            error($sformatf("M-10: READY at age %0d: read ID %0d timed out with %0d unexpected_ready records, expected 1",
+                            reads[j].age, reads[j].id, unexpected));
+          end else if (!timed_out && unexpected != 0) begin
+            error($sformatf("M-10: READY at age %0d: read ID %0d was sent, but its READY was logged as unexpected",
+                            reads[j].age, reads[j].id));
+          end
+          if (timed_out) timeouts++;
+          if (reads[j].sent) begin
+            sends++;
+            if (!sent_by_id.exists(reads[j].id)) sent_by_id[reads[j].id] = 0;
+            sent_by_id[reads[j].id]++;
+          end
+        end
+
+        // Every sent read's return reports ready_late
+        /* verilator unroll_disable */
+        for (int i = mark; i < log_records.size(); i++) begin
+          if (log_records[i].source == SRC_RETURN && log_records[i].flags[FLAG_READY_LATE]) begin
+            if (!late_by_id.exists(int'(log_records[i].id))) late_by_id[int'(log_records[i].id)] = 0;
+            late_by_id[int'(log_records[i].id)]++;
+          end
+        end
+        foreach (sent_by_id[id]) begin
+          if (!late_by_id.exists(id) || late_by_id[id] != sent_by_id[id]) begin
+            error($sformatf("M-10: %0d returns of read ID %0d with ready_late, expected %0d", late_by_id.exists(id) ? late_by_id[id] : 0,
+                            id, sent_by_id[id]));
+          end
+        end
+        foreach (late_by_id[id]) begin
+          if (!sent_by_id.exists(id)) error($sformatf("M-10: return of read ID %0d with ready_late, which had no late READY", id));
+        end
+        clear_held_ids();
+        progress($sformatf("M-10: READY ages %0d to %0d applied", reads[first].age, reads[reads.size() - 1].age));
+      end
+      end_case("M-10", errors);
+      write_register(REG_READY_WINDOW, 64'h1000_0000_0000);
+      progress($sformatf("M-10: %0d READYs at ages 101 to 356, %0d met the timeout, %0d were answered with a SEND", reads.size(),
+                         timeouts, sends));
     endtask
   endclass
 
