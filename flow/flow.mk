@@ -81,8 +81,12 @@ floorplan-check-bad:
 
 .PHONY: cts grt route final gds boundary-def final-picture
 
+# Build the tree in the flow's stage, balance it, then report and repair it, each in a
+# session of its own that reads the edited tree afresh.
 cts:
-	$(ORFS) cts
+	$(ORFS) $(FLOW_RESULTS)/4_1_cts.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/clock_balance.tcl RUN_LOG_NAME_STEM=4_2_clock_balance
+	$(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_3_cts_repair
 
 # Route globally and stop, to judge congestion and slack before detailed routing.
 grt:

@@ -1,9 +1,5 @@
 # Before the clock tree
 
-# Estimate clock wires on M4 and M5, where the tree is routed. The platform's clock
-# wire is nearly three times as resistive as M5, which overstates insertion delay.
-set_wire_rc -clock -layers {M4 M5}
-
 # Take the macro clock pins off the clock net
 # The tree builder would give the 20 macros a tree of their own, clocked well ahead of
 # the registers around them. post_cts.tcl joins each pin to the register leaf beside it.
