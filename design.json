@@ -54,8 +54,7 @@
       "+test=protocol",
       "+test=timeouts",
       "+test=errorlog",
-      "+test=reset",
-      "+test=models"
+      "+test=reset"
     ]
   },
   "spec": "doc/plan.rst",

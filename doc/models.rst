@@ -134,6 +134,8 @@ Counterexamples and their tests
 
 Each counterexample below came up while the models were written, and each becomes a testbench case. The events are given in the order the testbench applies them, with the outcome the testbench checks.
 
+The cases run in the bench run ``reset`` (``+test=reset``), after that run's own reset checks. Between the two parts the testbench stops the streams, waits for the device and the block to go quiet, gives the device its power-up settings and resets the block with a 64-cycle drain. It then reads the ident register, waits for the drain to end and sends PEER_CLEAN, as at power-up, so the reference model and the block start the cases from agreement. A failed check does not stop the later cases, but a fatal check or ten errors end the run. The last line of the run log gives the first error.
+
 M-1 Drain ends with a drain SEND outstanding
    The drain ended on its timer while a READY answered in the drain was still queued. The ID was then free, and the SEND was sent, or its data matched, against the next read with that ID. Decision 1 fixes it.
 
@@ -143,7 +145,7 @@ M-1 Drain ends with a drain SEND outstanding
    4. Expect SEND 5 with its data discarded and counted in counter 15, no SEND for ID 6, status ``draining`` set until the data edge of SEND 5, and no record.
    5. Send PEER_CLEAN and START, and run reads with IDs 5 and 6. Expect every return to pass.
 
-   Run: bench ``models`` (``+test=models``), task ``model_drain_end``. It fails. The RTL ends the drain one cycle before this text and the reference model do: with ``drain_cycles`` at 120 and the logic out of reset at edge 283, a READY at edge 403 gets no SEND, while one at edge 402 passes. Which edge is the first drain cycle is not yet settled, and the miss is listed in ``signoff/pending``.
+   Run: bench ``reset`` (``+test=reset``), task ``model_drain_end``. It fails. The RTL ends the drain one cycle before this text and the reference model do: with ``drain_cycles`` at 120 and the logic out of reset at edge 11,699, a READY at edge 11,819 gets no SEND. A READY one cycle earlier, at edge 11,818, stops the run on the RTL assertion ``drain_ends_quiet`` of ``pex_id_tracker``, because the drain ends before that READY has been answered. So the drain can end with a READY that it took still unanswered, which is the fault that decision 1 was meant to remove. The RTL needs a fix here, and the miss is listed in ``signoff/pending``.
 
 M-2 Repeated READY overflows the READY queue in the drain
    The drain answered every READY, so a device that repeats READYs filled the READY queue past one entry per ID. Decision 2 fixes it.
@@ -152,7 +154,7 @@ M-2 Repeated READY overflows the READY queue in the drain
    2. In the drain, send a READY for each ID, and send READY 3 three more times before the data of SEND 3 is due.
    3. Expect exactly 64 SENDs, one for each ID, and no record.
 
-   Run: bench ``models`` (``+test=models``), task ``model_drain_repeats``.
+   Run: bench ``reset`` (``+test=reset``), task ``model_drain_repeats``.
 
 M-3 CLEAR_ID while the device still holds the ID
    A write timed out, CLEAR_ID released it, and the reissued write ID was live twice at the device. The block cannot see this, so decision 3 is a rule for the user. The test checks the documented outcome.
@@ -161,7 +163,7 @@ M-3 CLEAR_ID while the device still holds the ID
    2. Expect a write timeout record for ID 7, then ``unexpected_done`` when the completion arrives. Send CLEAR_ID 7 and expect the next write with ID 7 to complete without a record.
    3. Repeat with CLEAR_ID sent before the late completion. Expect the late completion to be taken for the new write and the new write's own completion to be logged as ``unexpected_done``.
 
-   Run: bench ``models`` (``+test=models``), task ``model_clear_late_done``.
+   Run: bench ``reset`` (``+test=reset``), task ``model_clear_late_done``.
 
 M-4 START clears the line of a held read
    START cleared every line's read-outstanding bit, so a line whose read had timed out was written while the device could still answer the read. Decision 4 fixes it.
@@ -171,7 +173,7 @@ M-4 START clears the line of a held read
    3. Expect no read or write to offset 12 from its stream. Send the late READY and expect ``unexpected_ready`` and no SEND.
    4. Send CLEAR_ID for the read ID and expect offset 12 to be written again.
 
-   Run: bench ``models`` (``+test=models``), task ``model_start_held_line``.
+   Run: bench ``reset`` (``+test=reset``), task ``model_start_held_line``.
 
 M-5 Device flushed during the drain
    The control subsystem flushed the device while the drain still had a READY to answer. The block then sent a SEND for a READY the device had forgotten. Decision 5 fixes it.
@@ -180,7 +182,7 @@ M-5 Device flushed during the drain
    2. Send PEER_CLEAN during the drain. Expect status ``not ready``.
    3. After status ``draining`` clears, flush the device and send PEER_CLEAN. Expect status ``ok`` and START accepted.
 
-   Run: bench ``models`` (``+test=models``), task ``model_peer_clean_in_drain``.
+   Run: bench ``reset`` (``+test=reset``), task ``model_peer_clean_in_drain``.
 
 M-6 Data of a SEND from before the reset arrives after the drain
    With a drain shorter than the data of SENDs issued before the reset, a behaving device's data arrived after the drain and was logged as ``no_send``. Decision 6 states the length the drain needs.
@@ -189,7 +191,7 @@ M-6 Data of a SEND from before the reset arrives after the drain
    2. Return the data at SEND time plus ``send_latency``.
    3. Expect the data discarded and counted in counter 15, and no record.
 
-   Run: bench ``models`` (``+test=models``), task ``model_drain_covers_latency``.
+   Run: bench ``reset`` (``+test=reset``), task ``model_drain_covers_latency``.
 
 M-7 Junk data at the head's deadline
    The device sent data for the SEND FIFO head's ID at the deadline without it being the head's data, and then its real data. The block takes the first as the head's return, releases the ID and line, and the device still holds the read. This is the case "two returns for one ID" of the interface document. The second return is ``no_send`` only while the ID has not been reissued and sent again. After that it is matched to the newer read, compared with that read's line and flagged. No design change follows, and the model waives its device-side checks after such a fault.
@@ -198,7 +200,7 @@ M-7 Junk data at the head's deadline
    2. Return line A's data with ID 9 one cycle later. Expect ``no_send``.
    3. Let ID 9 be reissued to line B. After READY and SEND, return line A's data with ID 9 three cycles before the deadline. Expect ``latency`` and ``miscompare``, then ``no_send`` for line B's data at the deadline, and ID 9 free afterwards.
 
-   Run: bench ``models`` (``+test=models``), task ``model_junk_at_deadline``.
+   Run: bench ``reset`` (``+test=reset``), task ``model_junk_at_deadline``.
 
 M-8 A waiting write candidate stops writes after a lost read
    A write candidate that waits on a line with a read outstanding, as first planned, stops its stream's writes for good after a lost read (Portofino-PEX design review, second review, case 4). The model fails its liveness check with that rule and passes with the redraw rule now in the plan.
@@ -207,7 +209,7 @@ M-8 A waiting write candidate stops writes after a lost read
    2. Make the stream's next write candidate fall on that line.
    3. Expect writes to the stream's other lines to continue without a gap longer than the arbiter's round.
 
-   Run: bench ``models`` (``+test=models``), task ``model_redraw_write``.
+   Run: bench ``reset`` (``+test=reset``), task ``model_redraw_write``.
 
 M-9 Arbiter acts on eligibility one cycle old
    The arbiter checks its candidates one cycle ahead. When the ID, the read-outstanding bit and the queue slot are taken only when the command enters the output stage, the next cycle's check does not see them. The model found a second read of a line issued in the cycle after the first, the same read ID issued twice in a row, a read issued in the cycle after a write to its line was queued, and a write that found the queue full. Decision 7 fixes it.
@@ -218,7 +220,7 @@ M-9 Arbiter acts on eligibility one cycle old
    4. Fill a slice's queue to three entries behind returns that read the head's bank every cycle, and offer writes to that bank in two consecutive write slots. Expect the second slot to go to a read and the queue never to hold more than four entries.
    5. Issue a write to a line and offer a read of the same line in the next cycle. Expect the read not to be issued until the write has left the queue.
 
-   Run: bench ``models`` (``+test=models``), task ``model_eligibility``. Steps 4 and 5 cannot be seen at the ports. They are covered only by the shadow compare of later reads and by the RTL assertions on queue overflow and on a read issued behind a queued write.
+   Run: bench ``reset`` (``+test=reset``), task ``model_eligibility``. Steps 4 and 5 cannot be seen at the ports. They are covered only by the shadow compare of later reads and by the RTL assertions on queue overflow and on a read issued behind a queued write.
 
 M-10 READY and timeout at the same edge
    The scan's timeout decision for a read and the read's READY fell on one edge. The ID was held and had a SEND queued at the same time, so its return would later have released a held ID. Decision 8 fixes it.
@@ -227,7 +229,7 @@ M-10 READY and timeout at the same edge
    2. Send its READY at issue time plus 101 to 356, one value for each run, so that every position of the 256-cycle scan is met.
    3. Expect in every run either a timeout record, ``unexpected_ready`` and no SEND, or no timeout record, a SEND and ``ready_late`` on the return. Never both a timeout record and a SEND.
 
-   Run: bench ``models`` (``+test=models``), task ``model_ready_at_timeout``.
+   Run: bench ``reset`` (``+test=reset``), task ``model_ready_at_timeout``.
 
 Checks against known faults
 ---------------------------

@@ -204,6 +204,18 @@ package pex_tb_pkg;
     function new(pex_random source);
       random = source;
       cycle = 0;
+      last_return_at = 0;
+      return_time_max = 0;
+      beat_valid = 0;
+      beat = '0;
+      cmd_stall = 0;
+      wr_stall = 0;
+      set_policies();
+      flush();
+    endfunction
+
+    // Put every policy back to its power-up value
+    function void set_policies();
       ready_delay_min = 8;
       ready_delay_max = 40;
       ready_age = -1;
@@ -225,13 +237,8 @@ package pex_tb_pkg;
       drop_ready_streams = '0;
       ready_bank = -1;
       pack_returns = 0;
-      last_return_at = 0;
-      return_time_max = 0;
-      beat_valid = 0;
-      beat = '0;
-      cmd_stall = 0;
-      wr_stall = 0;
-      flush();
+      read_faults.delete();
+      write_faults.delete();
     endfunction
 
     // Forget every transaction, as a reset or flush of the adapter and device does

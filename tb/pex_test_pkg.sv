@@ -55,8 +55,11 @@ package pex_test_pkg;
         "protocol": test_protocol();
         "timeouts": test_timeouts();
         "errorlog": test_errorlog();
-        "reset": test_reset();
-        "models": test_models();
+        "reset": begin
+          test_reset();
+          restart();
+          test_models();
+        end
         default: error($sformatf("unknown test %s", test));
       endcase
       finish_run();
@@ -1479,9 +1482,22 @@ package pex_test_pkg;
       progress("reset with scan_mode high");
     endtask
 
+    // Reset in mid-run and give the device its power-up policies, so that the next part starts as after bring_up
+    task automatic restart();
+      stop_streams();
+      wait_device_quiet();
+      wait_idle();
+      device.set_policies();
+      reset_block(8, 64);
+      read_ident();
+      wait_drain_end();
+      start_streams(STATUS_NOT_READY);
+      peer_clean();
+      progress("block reset for the model counterexamples");
+    endtask
+
     // Counterexamples M-1 to M-10 of the model document, in turn
     task automatic test_models();
-      bring_up();
       model_drain_end();
       model_drain_repeats();
       model_clear_late_done();
