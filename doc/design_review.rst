@@ -81,7 +81,7 @@ First review
      - high
      - Upper pair flipped so that all control and clock pins meet at mid-column.
      - clock tree run: slew and arrival at the 16 shadow clock pins, hold buffers on macro inputs
-     - open: the clock tree run has not finished
+     - partly met (clock report on run r09): the 16 shadow clock pins have 26 to 28 ps of slew and arrive 43 ps early to 19 ps late against the flip-flop mean, 6 of them within the 20 ps aim; 160 hold buffers stand in front of 324 of 2,640 macro inputs
    * - DR-12
      - One response event per beat limits both intervals to 3.0.
      - high

@@ -10,8 +10,8 @@ set block [ord::get_db_block]
 # the session that edits the tree has been seen to go stale. The repair stage reads
 # the result afresh.
 set ::clock_tree_built 1
-estimate_parasitics -placement
 source $::env(TREE_SDC_FILE)
+estimate_parasitics -placement
 
 # Find each macro's feeder, its clock pin and the tree above it
 # post_cts.tcl hangs each feeder on the net above the register leaf nearest its macro,
@@ -53,7 +53,8 @@ puts "Found [llength $taps] macro feeders"
 # gates arrive up to 145 ps before the ungated registers, which costs hold on every
 # path between the two and gives the gates' enables less time. A chain of clock
 # buffers beside each early gate's clock pin brings its registers to the ungated
-# registers' mean, one buffer (about 16 ps) for each 16 ps early.
+# registers' mean, one buffer (about 16 ps) for each 16 ps early. A late gate is
+# instead moved up its own tree.
 set corner [lindex $::env(CORNERS) 0]
 set arrivals [register_arrivals $corner]
 set gated [dict create]
@@ -76,12 +77,38 @@ foreach pin [dict keys $arrivals] {
 set target [mean_of $arrivals $ungated]
 set delay_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
 set delay_count 0
+set moved_up 0
 set earliest 0.0
+set latest 0.0
 dict for {gate_name gate_mean} $gate_means {
     set early [expr {$target - $gate_mean}]
     set earliest [expr {max($earliest, $early)}]
+    set latest [expr {max($latest, -$early)}]
     set gate [$block findInst $gate_name]
     set clock_pin [$gate findITerm CLK]
+
+    # Move a late gate up its own tree, to the net whose arrival makes up the lateness
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$early < -12.0 && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set gate_arrival [clock_arrival_at "$gate_name/CLK" $corner]
+        set best ""
+        set best_error [expr {abs($early)}]
+        foreach level [tree_chain [$clock_pin getNet]] {
+            lassign $level net child
+            set gain [expr {$gate_arrival - [clock_arrival_at "[$child getName]/A" $corner]}]
+            set error [expr {abs($gain + $early)}]
+            if {$error < $best_error - 8.0} {
+                set best $net
+                set best_error $error
+            }
+        }
+        if {$best ne ""} {
+            $clock_pin disconnect
+            $clock_pin connect $best
+            incr moved_up
+        }
+        continue
+    }
     for {set stage 0} {$stage < int(round($early / 16.0))} {incr stage} {
         set buffer [odb::dbInst_create $block $delay_master "clkbuf_gate_delay_$delay_count"]
         set buffer_net [odb::dbNet_create $block "clknet_gate_delay_$delay_count"]
@@ -95,8 +122,8 @@ dict for {gate_name gate_mean} $gate_means {
         incr delay_count
     }
 }
-puts [format "Clock gates: ungated register mean %.1f ps, earliest gate %.1f ps ahead, %d delay buffers" \
-    $target $earliest $delay_count]
+puts [format "Clock gates: ungated register mean %.1f ps, earliest gate %.1f ps ahead, latest %.1f ps behind, %d delay buffers, %d gates moved up" \
+    $target $earliest $latest $delay_count $moved_up]
 
 # Move each macro's tap up the tree to the level that clocks it nearest the ungated
 # registers' mean

@@ -74,6 +74,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_SDC_FILE = $(SDC_FILE)
 
 # routing
+# Repair at global route is skipped. On run r10 its hold repair had not converged after
+# 25 minutes (3,938 endpoints, still -88 ps on scan inputs), so timing is taken from
+# the clock tree stage's repair and mended on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 

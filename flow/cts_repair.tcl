@@ -8,8 +8,8 @@ set block [ord::get_db_block]
 # Read the constraints again for the port budgets
 # The budgets count from the registers' mean clock arrival, which exists only now.
 set ::clock_tree_built 1
-estimate_parasitics -placement
 source $::env(TREE_SDC_FILE)
+estimate_parasitics -placement
 
 # Drop the setup check from scan_en in the flow
 # With SCAN_ENABLE_FREE the constraints launch scan_en at the registers' mean clock

@@ -47,3 +47,32 @@ $port_buffer setLocation [$pin_box xMin] \
 $port_buffer setPlacementStatus PLACED
 detailed_placement
 puts "Buffered the clock port with [$port_buffer getName]"
+
+# Buffer each clock gate's output beside the gate
+# An ICGx1 gate drives its branch's root buffer through up to 40 um of wire, with
+# 260 ps of slew and 120 ps of delay at the slow corner. The gate itself stays as
+# synthesized, so that the netlists still compare cell for cell.
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set index 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gate_output [$inst findITerm GCLK]
+    set branch_net [$gate_output getNet]
+    if {$branch_net eq "NULL"} {
+        continue
+    }
+    set gate_net [odb::dbNet_create $block "clknet_gate_out_$index"]
+    $gate_net setSigType CLOCK
+    $gate_output disconnect
+    $gate_output connect $gate_net
+    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_gate_out_$index"]
+    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm Y] connect $branch_net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    incr index
+}
+puts "Buffered the outputs of $index clock gates"
+detailed_placement

@@ -14,9 +14,11 @@ r05   detailed placement    4          -33.3       -0.57      -10.3       0     
 r06   clock tree            4          -395.4      -113.16    n/a         n/a        n/a    n/a                     r08_clock_tree
 r07   detailed placement    4          -84.5       -0.15      -10.8       n/a        n/a    38,218, 52%             r07_frozen_outline
 r08   clock tree            4          -254.9      -10.52     -89.8       n/a        n/a    n/a                     r08_clock_tree
-r09   clock tree, repaired  4          -60.4       -5.11      +6.0        n/a        n/a    n/a                     r08_clock_tree
+r09   clock tree, repaired  4          -178.6      -20.75     -76.2       n/a        n/a    n/a                     r08_clock_tree
+r10   global route          4          -182.6      -32.11     -76.0       0          n/a    n/a                     r08_clock_tree
+r11   clock tree, repaired  4          -123.1      -17.87     -8.6        n/a        n/a    n/a                     r08_clock_tree
 ====  ====================  =========  ==========  =========  ==========  =========  =====  ======================  ================
 
 Run r05 comes from commit 0919756 of the RTL with the flow of commit b88adf0.
 
-Run r06 was the first clock tree run, at the planning outline. Its miss of 395 ps, and r08's of 255 ps at the frozen outline, came from the clock gates' own tree (record r08_clock_tree). Runs r07 to r09 come from the frozen RTL (commit 0919756) at the outline fixed at freeze. Slack of r08 is before repair. Slack of r09 is after repair, read in a fresh session, and its hold column is the fast corner's.
+Run r06 was the first clock tree run, at the planning outline. Its miss of 395 ps, and r08's of 255 ps at the frozen outline, came from the clock gates' own tree (record r08_clock_tree). Runs r07 to r09 come from the frozen RTL (commit 0919756) at the outline fixed at freeze. Slack of r08 is before repair. Slack of r09 and r11 is after repair, and their hold column is the fast corner's. Run r10 is the global route of r09 without repair.
