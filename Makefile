@@ -40,9 +40,9 @@ reset-xcheck:
 # checks. Every step runs, and the target fails if any one failed.
 SIGNOFF_CHECKS = floorplan-check reset-xcheck scan-flush cell-mix clock-report m7-reserved
 
-signoff: gds boundary-def
+signoff: gds boundary-def final-picture
 	status=0; \
-	signoff run $(CONFIG) || status=1; \
+	signoff run $(CONFIG) -j 8 --record || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    echo "signoff: make $$check"; \
 	    $(MAKE) --no-print-directory $$check || status=1; \

@@ -171,6 +171,8 @@ Clock tree and scan
 
 About 14,000 flip-flops and 20 macro clock pins hang on one tree from ``clk``. The macros' clock pins are left off the tree during clock tree synthesis and joined afterwards to the register leaf beside them, so that they are neither clocked early nor on long wires. The targets are under 30 ps of skew at the port registers and 60 ps of clock slew.
 
+The tree builder gives the 255 clock gates a tree of their own and balances their branches only coarsely, so the flow balances them after the tree is built. Each gate's output drives a BUFx12f placed beside it, because an ICGx1 cannot drive the wire to its branch. A gate whose registers arrive early gets a chain of clock buffers in front of its clock pin, about 16 ps each, and a late gate is moved up its own tree. Each macro's feeder is moved to the tree level that clocks the macro nearest the ungated registers' mean. Every such decision is taken from one timing reading in a session of its own, with the constraints read before the parasitics are estimated, and the repair follows in another session.
+
 Scan uses SDFH cells (QN only, so chains invert), 16 chains stitched by location after placement, with the scan ports on the west edge. Clock gates are ICG cells whose test enable is ``scan_en``.
 
 Late change
