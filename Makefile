@@ -38,7 +38,7 @@ reset-xcheck:
 
 # Rebuild everything from a clean checkout to GDS, sign off, then run the project's own
 # checks. Every step runs, and the target fails if any one failed.
-SIGNOFF_CHECKS = floorplan-check reset-xcheck scan-flush cell-mix clock-report m7-reserved
+SIGNOFF_CHECKS = floorplan-check reset-xcheck scan-flush cell-mix clock-report m7-reserved drain-end
 
 signoff: gds boundary-def final-picture
 	status=0; \

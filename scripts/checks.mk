@@ -23,7 +23,7 @@ CLOCK_REPORT_DB ?= $(call latest_database,4_cts.odb 3_place.odb)
 CLOCK_REPORT_SDC ?= $(basename $(CLOCK_REPORT_DB)).sdc
 M7_RESERVED_DB ?= $(call latest_database,6_final.odb 5_route.odb 3_place.odb)
 
-.PHONY: checks scan-flush cell-mix clock-report m7-reserved \
+.PHONY: checks scan-flush cell-mix clock-report m7-reserved drain-end \
 	checks-bad scan-flush-bad cell-mix-bad clock-report-bad m7-reserved-bad
 
 checks: scan-flush cell-mix clock-report m7-reserved
@@ -42,6 +42,10 @@ clock-report:
 	$(CHECKS_ORFS) run RUN_SCRIPT=$(CHECKS_PROJECT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
 	    CLOCK_REPORT_DB=$(abspath $(CLOCK_REPORT_DB)) CLOCK_REPORT_SDC=$(abspath $(CLOCK_REPORT_SDC))
 	grep -q '^CLOCK REPORT PASSED' $(CHECKS_LOGS)/clock_report.log
+
+# Run the model case M-1 alone, which the RTL still fails
+drain-end:
+	$(CHECKS_PROJECT)/scripts/drain_end.sh
 
 # Check the routed shapes against the reserved M7 tracks
 m7-reserved:

@@ -60,6 +60,10 @@ package pex_test_pkg;
           restart();
           test_models();
         end
+        "drain_end": begin
+          bring_up();
+          model_drain_end();
+        end
         default: error($sformatf("unknown test %s", test));
       endcase
       finish_run();
@@ -1496,9 +1500,8 @@ package pex_test_pkg;
       progress("block reset for the model counterexamples");
     endtask
 
-    // Counterexamples M-1 to M-10 of the model document, in turn
+    // Counterexamples M-2 to M-10 of the model document, in turn. M-1 runs alone as drain_end.
     task automatic test_models();
-      model_drain_end();
       model_drain_repeats();
       model_clear_late_done();
       model_start_held_line();
