@@ -63,7 +63,7 @@ floorplan-check:
 	cd $(FLOW_PROJECT) && FLOORPLAN_CHECK_DB=$(FLOORPLAN_DB) \
 	    $(OPENROAD_BATCH) scripts/floorplan_check.tcl
 
-# The wrong orientation case and a crowded floorplan must fail the check.
+# The wrong orientation case, a crowded floorplan and a tall outline must fail the check.
 floorplan-check-bad:
 	mkdir -p $(FLOW_LOGS)
 	cd $(FLOW_PROJECT) && if FLOORPLAN_CHECK_DB=tests/cases/floorplan_wrong_orientation.def \
@@ -77,6 +77,13 @@ floorplan-check-bad:
 	    $(OPENROAD_BATCH) scripts/floorplan_check.tcl >$(FLOW_LOGS)/floorplan_check_crowded.log 2>&1; \
 	    then echo "floorplan-check-bad: the check passed a crowded floorplan"; exit 1; fi
 	grep '^FAIL starting utilization' $(FLOW_LOGS)/floorplan_check_crowded.log
+	cd $(FLOW_PROJECT) && CASE_SOURCE_DB=$(FLOW_RESULTS)/2_floorplan.odb \
+	    CASE_DB=$(FLOW_RESULTS)/floorplan_tall.odb \
+	    $(OPENROAD_BATCH) tests/cases/floorplan_tall.tcl
+	cd $(FLOW_PROJECT) && if FLOORPLAN_CHECK_DB=$(FLOW_RESULTS)/floorplan_tall.odb \
+	    $(OPENROAD_BATCH) scripts/floorplan_check.tcl >$(FLOW_LOGS)/floorplan_check_tall.log 2>&1; \
+	    then echo "floorplan-check-bad: the check passed a tall outline"; exit 1; fi
+	grep '^FAIL outline: .*long side west' $(FLOW_LOGS)/floorplan_check_tall.log
 	@echo "floorplan-check-bad: the check failed as expected"
 
 .PHONY: cts grt route final gds boundary-def final-picture

@@ -59,7 +59,8 @@ set width [um [$die dx]]
 set height [um [$die dy]]
 set aspect [expr {$width / $height}]
 check [expr {$aspect >= 1.0 && $aspect <= 1.5 && $width > $height}] "outline" \
-    [format "%.1f x %.1f um, aspect %.3f, long side south" $width $height $aspect]
+    [format "%.1f x %.1f um, aspect %.3f, long side %s" $width $height $aspect \
+    [expr {$width > $height ? "south" : "west"}]]
 set outline [format "0 0 %g %g" $width $height]
 check [expr {[setting DIE_AREA] eq $outline}] "outline setting" \
     "DIE_AREA is [setting DIE_AREA], database die is $outline"
