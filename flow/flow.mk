@@ -63,6 +63,18 @@ floorplan-check:
 	cd $(FLOW_PROJECT) && FLOORPLAN_CHECK_DB=$(FLOORPLAN_DB) \
 	    $(OPENROAD_BATCH) scripts/floorplan_check.tcl
 
+# Make a floorplan case from the flow's floorplan by tests/cases/floorplan_NAME.tcl, and
+# require the check to fail it with the given line
+define floorplan_case
+cd $(FLOW_PROJECT) && CASE_SOURCE_DB=$(FLOW_RESULTS)/2_floorplan.odb \
+    CASE_DB=$(FLOW_RESULTS)/floorplan_$(1).odb \
+    $(OPENROAD_BATCH) tests/cases/floorplan_$(1).tcl
+cd $(FLOW_PROJECT) && if FLOORPLAN_CHECK_DB=$(FLOW_RESULTS)/floorplan_$(1).odb \
+    $(OPENROAD_BATCH) scripts/floorplan_check.tcl >$(FLOW_LOGS)/floorplan_check_$(1).log 2>&1; \
+    then echo "floorplan-check-bad: the check passed the $(1) case"; exit 1; fi
+grep '$(2)' $(FLOW_LOGS)/floorplan_check_$(1).log
+endef
+
 # The wrong orientation case, a crowded floorplan and a tall outline must fail the check.
 floorplan-check-bad:
 	mkdir -p $(FLOW_LOGS)
@@ -70,20 +82,8 @@ floorplan-check-bad:
 	    $(OPENROAD_BATCH) scripts/floorplan_check.tcl >$(FLOW_LOGS)/floorplan_check_bad.log 2>&1; \
 	    then echo "floorplan-check-bad: the check passed a wrong orientation"; exit 1; fi
 	grep '^FAIL macro orientation' $(FLOW_LOGS)/floorplan_check_bad.log
-	cd $(FLOW_PROJECT) && CASE_SOURCE_DB=$(FLOW_RESULTS)/2_floorplan.odb \
-	    CASE_DB=$(FLOW_RESULTS)/floorplan_crowded.odb \
-	    $(OPENROAD_BATCH) tests/cases/floorplan_crowded.tcl
-	cd $(FLOW_PROJECT) && if FLOORPLAN_CHECK_DB=$(FLOW_RESULTS)/floorplan_crowded.odb \
-	    $(OPENROAD_BATCH) scripts/floorplan_check.tcl >$(FLOW_LOGS)/floorplan_check_crowded.log 2>&1; \
-	    then echo "floorplan-check-bad: the check passed a crowded floorplan"; exit 1; fi
-	grep '^FAIL starting utilization' $(FLOW_LOGS)/floorplan_check_crowded.log
-	cd $(FLOW_PROJECT) && CASE_SOURCE_DB=$(FLOW_RESULTS)/2_floorplan.odb \
-	    CASE_DB=$(FLOW_RESULTS)/floorplan_tall.odb \
-	    $(OPENROAD_BATCH) tests/cases/floorplan_tall.tcl
-	cd $(FLOW_PROJECT) && if FLOORPLAN_CHECK_DB=$(FLOW_RESULTS)/floorplan_tall.odb \
-	    $(OPENROAD_BATCH) scripts/floorplan_check.tcl >$(FLOW_LOGS)/floorplan_check_tall.log 2>&1; \
-	    then echo "floorplan-check-bad: the check passed a tall outline"; exit 1; fi
-	grep '^FAIL outline: .*long side west' $(FLOW_LOGS)/floorplan_check_tall.log
+	$(call floorplan_case,crowded,^FAIL starting utilization)
+	$(call floorplan_case,tall,^FAIL outline: .*long side west)
 	@echo "floorplan-check-bad: the check failed as expected"
 
 .PHONY: cts grt route final gds boundary-def final-picture
