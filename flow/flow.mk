@@ -8,7 +8,8 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/portofino_pex/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/portofino_pex/base
 
 # The platform overwrites DONT_USE_CELLS and MAKE_TRACKS, so both are given on the
-# command line. The flow's own stages run one at a time, even under make -j. DFFHQx4 has no scan twin, so synthesis must leave it out.
+# command line. DFFHQx4 has no scan twin, so synthesis must leave it out. The flow's
+# own stages run one at a time, even under make -j.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
