@@ -23,7 +23,7 @@ OPENROAD_BATCH = openroad -no_init -no_splash -exit -threads 8
 PYTHON_EXE ?= python3
 
 .PHONY: synth floorplan place place-report place-congestion flow-ci floorplan-check \
-	floorplan-check-bad flow-always
+	floorplan-check-bad flow-always unit-size
 
 synth:
 	$(ORFS) synth
@@ -56,6 +56,16 @@ place-report:
 # Estimate global-route congestion on the placed design, before the clock tree.
 place-congestion:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/place_congestion.tcl RUN_LOG_NAME_STEM=place_congestion
+
+# Synthesize with the unit boundaries kept, only to count cells and flip-flops per unit.
+UNIT_SIZE_WORK = $(FLOW_PROJECT)/build/unit_size
+
+unit-size:
+	$(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk \
+	    WORK_HOME=$(UNIT_SIZE_WORK) NUM_CORES=2 DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	    MAKE_TRACKS=$(FLOW_PROJECT)/flow/tracks.tcl SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 synth
+	python3 $(FLOW_PROJECT)/scripts/unit_size.py \
+	    $(UNIT_SIZE_WORK)/reports/asap7/portofino_pex/base/synth_stat.txt
 
 # Check the detailed placement by default; CI gives the global placement
 FLOORPLAN_DB ?= $(FLOW_RESULTS)/3_place.odb
