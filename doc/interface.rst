@@ -330,7 +330,7 @@ Reset and drain
 
 ``rst_n`` is synchronized to ``clk`` for assertion and release, so every output changes only at a clock edge. Take E1 as the first edge at which ``rst_n`` is sampled low. Every ready and valid output is low from edge E1 + 2 on, and the logic behind the ports enters reset at edge E1 + 3. A transfer that completes at or before E1 + 2 is taken by the block as usual, and none can complete later while reset lasts. Take R1 as the first edge at which ``rst_n`` is sampled high again. The logic leaves reset at edge R1 + 3, and ``ctl_in_ready``, ``phy_rd_ready`` and ``phy_rsp_ready`` are high in the cycle that follows, so a packet, a response beat or a return can be taken in the first cycle after reset.
 
-Reset clears the log, the counters, the registers and all transactions. The PHY adapter and device may keep running through it. After reset the block drains for ``drain_cycles`` cycles: it takes every response beat and return, answers every READY with a SEND under the usual spacing, discards events and data without logging them, counts them (counters 14 and 15), issues no main command and refuses START. You can write ``drain_cycles`` during the drain to shorten it. The drain lasts at least one cycle and ends only once the READY queue and the SEND FIFO are empty, so every SEND it issued has had its data time. During the drain a READY is queued only if its ID has no READY queued and no SEND waiting, and READYs that arrive after ``drain_cycles`` are discarded, so a device that repeats READYs cannot hold the drain open. Credits returned during the drain are ignored. Set ``drain_cycles`` to cover the device's longest READY, completion and credit time plus ``send_latency``. When the drain ends, the write credits are set to ``credit_full`` and all 128 IDs are free.
+Reset clears the log, the counters, the registers and all transactions. The PHY adapter and device may keep running through it. After reset the block drains for ``drain_cycles`` cycles: it takes every response beat and return, answers every READY with a SEND under the usual spacing, discards events and data without logging them, counts them (counters 14 and 15), issues no main command and refuses START. You can write ``drain_cycles`` during the drain to shorten it. The drain lasts at least one cycle and ends only once the READY queue and the SEND FIFO are empty, so every SEND it issued has had its data time. During the drain a READY is queued only if its ID has no READY queued and no SEND waiting, and READYs that arrive after ``drain_cycles`` are discarded, so a device that repeats READYs cannot hold the drain open. Counting from the edge at which the logic leaves reset, a READY transferred at edge ``drain_cycles`` or earlier is answered, and a READY at any later edge is discarded. Credits returned during the drain are ignored. Set ``drain_cycles`` to cover the device's longest READY, completion and credit time plus ``send_latency``. When the drain ends, the write credits are set to ``credit_full`` and all 128 IDs are free.
 
 START also waits for PEER_CLEAN, because write lines still in the output stage and READYs accepted before the reset are lost. PEER_CLEAN is accepted only after the drain has ended (``not ready`` before), so you flush or reset the adapter and device once ``draining`` has cleared and then send it.
 

@@ -183,4 +183,16 @@ A per-stream 64-bit byte-lane mask, set by a configuration packet, will exclude 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 0919756, the last change to ``rtl/``, with ``NUM_STREAMS`` at 4 and the outline above. From freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and each such change is listed in this section with that reason. None has been made since freeze.
+The RTL is frozen at commit 0919756, the last change to ``rtl/``, with ``NUM_STREAMS`` at 4 and the outline above. From freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and each such change is listed in this section with that reason. Two changes have been made since freeze, both in ``pex_control``.
+
+Drain end (model case M-1)
+   The drain closed to new READYs one edge early and could end at the edge before the drain time was over, so a READY transferred in the drain's last cycles was either refused or still unanswered when the drain ended. Case M-1 of the model document failed on it in ``make drain-end``, and a READY one cycle earlier stopped the run on the tracker's assertion ``drain_ends_quiet``. ``drain_closing`` now rises at the edge ``drain_cycles`` after the logic leaves reset, and the drain ends at a later edge at which ``send_idle`` is high, so a READY transferred at the last edge of the drain time is answered and a later one is discarded. A drain therefore lasts two cycles longer than before for the same ``drain_cycles``.
+
+Control link input timing (run full1)
+   The slow-corner setup check of run full1 found ``ctl_in_valid`` reaching the snapshot clock gate's enable in the same cycle (-83 ps) and the ``ctl_in_ready`` flip-flop through the next-state logic (-39 ps), and ``ctl_in_data`` reaching ``write_data`` (-7 ps), within the control link's input budget of 0.490 ns. Every control input now meets a register at the port:
+
+   * The snapshot gate is enabled from registers in every cycle that can take a header (``ST_HEADER`` with ``ctl_in_ready`` high). The counters are still taken in the cycle the SNAPSHOT was accepted, and the state leaves ``ST_HEADER`` at that edge, which holds them until the last counter beat is sent. The gate stays enabled during reset (DR-13).
+   * The ready flip-flop sees ``ctl_in_valid`` through two gates, and the rest of its next-state logic comes from registers.
+   * Every data beat is registered at the port with no enable, and a WRITE takes its data from that register in ``ST_WRITE``.
+
+   The cost is clock power. The 512 snapshot flip-flops are now clocked whenever the link waits for a request, which adds about 0.7 mW at the workload (run full1 gives 1.3 uW for each of the always-clocked counter flip-flops), or about 4% of the block's clock power. Enabling the gate from the decoded request in ``ST_DECODE`` would cost nothing, but it takes the counters one cycle later than the interface document states, so it was not used.

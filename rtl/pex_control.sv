@@ -108,9 +108,10 @@ module pex_control
   // Packet state
 
   state_t      state;
+  state_t      state_stay;
   state_t      state_next;
   body_t       body;
-  logic [63:0] write_data;
+  logic [63:0] in_beat;
   logic [3:0]  request_opcode;
   logic [7:0]  request_tag;
   logic [15:0] request_argument;
@@ -118,20 +119,20 @@ module pex_control
   logic [63:0] response_value;
   logic [8:0]  records_left;
   logic [3:0]  counter_index;
+  logic        in_waiting;
   logic        in_fire;
   logic        out_free;
   logic        out_load;
   logic [63:0] out_beat;
 
+  assign in_waiting = state == ST_HEADER || state == ST_DATA;
   assign in_fire = ctl_in_valid && ctl_in_ready;
   assign out_free = !ctl_out_valid;
 
-  // Hold every data beat offered to a WRITE, so that the incoming valid
-  // only moves the state
+  // Register every beat at the port, with no enable. A WRITE's data beat
+  // stands here in ST_WRITE, the cycle after it was taken.
   always_ff @(posedge clk) begin
-    if (state == ST_DATA && ctl_in_ready) begin
-      write_data <= ctl_in_data;
-    end
+    in_beat <= ctl_in_data;
   end
 
   // ---------------------------------------------------------------------
@@ -139,7 +140,7 @@ module pex_control
 
   logic [NUM_COUNTERS-1:0][COUNTER_BITS-1:0] counter;
   logic [NUM_COUNTERS-1:0][COUNTER_BITS-1:0] snapshot;
-  logic                                      snapshot_take;
+  logic                                      snapshot_track;
   logic                                      gclk_snapshot;
   logic [23:0] drain_cycles;
   logic        peer_clean;
@@ -263,53 +264,53 @@ module pex_control
     end else if (write_now) begin
       case (address)
         REG_WINDOW_BASE: begin
-          window_base <= write_data[LINE_BITS-1:OFFSET_BITS];
+          window_base <= in_beat[LINE_BITS-1:OFFSET_BITS];
         end
         REG_SEND_LATENCY: begin
-          send_latency <= (write_data[7:0] < 8'd2) ? 8'd2 : write_data[7:0];
+          send_latency <= (in_beat[7:0] < 8'd2) ? 8'd2 : in_beat[7:0];
         end
         REG_SPACING: begin
-          cmd_spacing <= at_least_one(write_data[3:0]);
-          turnaround <= write_data[11:8];
-          send_spacing <= at_least_one(write_data[19:16]);
+          cmd_spacing <= at_least_one(in_beat[3:0]);
+          turnaround <= in_beat[11:8];
+          send_spacing <= at_least_one(in_beat[19:16]);
         end
         REG_READY_WINDOW: begin
-          ready_min <= write_data[WINDOW_WIDTH-1:0];
-          ready_max <= write_data[32 +: WINDOW_WIDTH];
+          ready_min <= in_beat[WINDOW_WIDTH-1:0];
+          ready_max <= in_beat[32 +: WINDOW_WIDTH];
         end
         REG_DONE_WINDOW: begin
-          done_min <= write_data[WINDOW_WIDTH-1:0];
-          done_max <= write_data[32 +: WINDOW_WIDTH];
+          done_min <= in_beat[WINDOW_WIDTH-1:0];
+          done_max <= in_beat[32 +: WINDOW_WIDTH];
         end
         REG_CREDIT_FULL: begin
-          if (write_data[6:0] == 7'd0) begin
+          if (in_beat[6:0] == 7'd0) begin
             credit_full <= 7'd1;
-          end else if (write_data[6:0] > 7'd64) begin
+          end else if (in_beat[6:0] > 7'd64) begin
             credit_full <= 7'd64;
           end else begin
-            credit_full <= write_data[6:0];
+            credit_full <= in_beat[6:0];
           end
         end
         REG_DRAIN_CYCLES: begin
-          drain_cycles <= write_data[23:0];
+          drain_cycles <= in_beat[23:0];
         end
         REG_STREAM_ENABLE: begin
-          stream_enable <= write_data[NUM_STREAMS-1:0];
+          stream_enable <= in_beat[NUM_STREAMS-1:0];
         end
         default: begin
         end
       endcase
       for (int s = 0; s < NUM_STREAMS; s++) begin
         if (address == REG_STREAM_MIX + 16'(s)) begin
-          read_threshold[s] <= write_data[7:0];
-          pwrite_threshold[s] <= write_data[15:8];
-          burst_length[s] <= write_data[19:16];
+          read_threshold[s] <= in_beat[7:0];
+          pwrite_threshold[s] <= in_beat[15:8];
+          burst_length[s] <= in_beat[19:16];
         end
         if (address == REG_STREAM_ADDR_SEED + 16'(s)) begin
-          addr_seed[s] <= (write_data[31:0] == 32'd0) ? 32'd1 : write_data[31:0];
+          addr_seed[s] <= (in_beat[31:0] == 32'd0) ? 32'd1 : in_beat[31:0];
         end
         if (address == REG_STREAM_DATA_SEED + 16'(s)) begin
-          data_seed[s] <= (write_data == 64'd0) ? 64'd1 : write_data;
+          data_seed[s] <= (in_beat == 64'd0) ? 64'd1 : in_beat;
         end
       end
     end
@@ -332,13 +333,15 @@ module pex_control
     end
   end
 
-  // Capture the counters at the edge that takes the SNAPSHOT header, so
-  // they stand as they were in that cycle
-  assign snapshot_take = state == ST_HEADER && in_fire && ctl_in_data[63:60] == CTL_SNAPSHOT;
+  // Load the counters in every cycle that can take a header, because
+  // ctl_in_valid arrives too late for a gate enable. A SNAPSHOT then holds
+  // the counters of the cycle it was accepted in, and leaving ST_HEADER
+  // holds them until its last counter beat is out.
+  assign snapshot_track = state == ST_HEADER && ctl_in_ready;
 
   pex_clock_gate u_gate_snapshot (
     .clk         (clk),
-    .enable      (snapshot_take | reset),
+    .enable      (snapshot_track | reset),
     .test_enable (scan_en),
     .gated_clk   (gclk_snapshot)
   );
@@ -351,12 +354,17 @@ module pex_control
   // Run state and drain
 
   logic [23:0] drain_elapsed;
+  logic        drain_time_up;
   logic        drain_end;
   logic        start_ok;
   logic        start_now;
   logic        stop_now;
 
-  assign drain_end = draining && send_idle && (drain_elapsed + 24'd1 >= drain_cycles);
+  // A READY whose beat transfers drain_cycles edges after the reset ends is
+  // still answered. Its beat reaches send_idle one edge later, so the drain
+  // ends no earlier than the edge after drain_closing rises.
+  assign drain_time_up = drain_elapsed >= drain_cycles;
+  assign drain_end = drain_closing && send_idle;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -380,7 +388,7 @@ module pex_control
     if (reset) begin
       drain_closing <= 1'b0;
     end else begin
-      drain_closing <= draining && !drain_end && (drain_elapsed + 24'd1 >= drain_cycles);
+      drain_closing <= draining && !drain_end && drain_time_up;
     end
   end
 
@@ -511,102 +519,111 @@ module pex_control
     endcase
   end
 
-  // Step through the request and its response
+  // Step through the request and its response, as if no beat were taken
   always_comb begin
-    state_next = state;
+    state_stay = state;
     case (state)
-      ST_HEADER: begin
-        if (in_fire) begin
-          state_next = ST_DECODE;
-        end
+      ST_HEADER, ST_DATA: begin
+        // left only when a beat is taken
       end
       ST_DECODE: begin
         if (request_opcode == CTL_WRITE) begin
-          state_next = ST_DATA;
+          state_stay = ST_DATA;
         end else if (request_opcode == CTL_CLEAR_ID && status == STATUS_OK) begin
-          state_next = ST_CLEAR;
+          state_stay = ST_CLEAR;
         end else begin
-          state_next = ST_SEND_HEADER;
-        end
-      end
-      ST_DATA: begin
-        if (in_fire) begin
-          state_next = ST_WRITE;
+          state_stay = ST_SEND_HEADER;
         end
       end
       ST_WRITE: begin
-        state_next = ST_SEND_HEADER;
+        state_stay = ST_SEND_HEADER;
       end
       ST_CLEAR: begin
         if (clear_ready && clear_done) begin
-          state_next = ST_SEND_HEADER;
+          state_stay = ST_SEND_HEADER;
         end else if (clear_ready) begin
-          state_next = ST_CLEAR_WAIT;
+          state_stay = ST_CLEAR_WAIT;
         end
       end
       ST_CLEAR_WAIT: begin
         if (clear_done) begin
-          state_next = ST_SEND_HEADER;
+          state_stay = ST_SEND_HEADER;
         end
       end
       ST_SEND_HEADER: begin
         if (out_free) begin
           case (body)
-            BODY_VALUE: state_next = ST_SEND_VALUE;
-            BODY_COUNTERS: state_next = ST_SEND_COUNTER;
+            BODY_VALUE: state_stay = ST_SEND_VALUE;
+            BODY_COUNTERS: state_stay = ST_SEND_COUNTER;
             BODY_LOG: begin
               if (records_left == 9'd0) begin
-                state_next = ST_HEADER;
+                state_stay = ST_HEADER;
               end else begin
-                state_next = ST_LOG_POP;
+                state_stay = ST_LOG_POP;
               end
             end
-            default: state_next = ST_HEADER;
+            default: state_stay = ST_HEADER;
           endcase
         end
       end
       ST_SEND_VALUE: begin
         if (out_free) begin
-          state_next = ST_HEADER;
+          state_stay = ST_HEADER;
         end
       end
       ST_SEND_COUNTER: begin
         if (out_free && counter_index == 4'(NUM_COUNTERS - 1)) begin
-          state_next = ST_HEADER;
+          state_stay = ST_HEADER;
         end
       end
       ST_LOG_POP: begin
-        state_next = ST_LOG_WAIT;
+        state_stay = ST_LOG_WAIT;
       end
       ST_LOG_WAIT: begin
         if (log_rd_valid) begin
-          state_next = ST_SEND_LOW;
+          state_stay = ST_SEND_LOW;
         end
       end
       ST_SEND_LOW: begin
         if (out_free) begin
-          state_next = ST_SEND_HIGH;
+          state_stay = ST_SEND_HIGH;
         end
       end
       ST_SEND_HIGH: begin
         if (out_free) begin
           if (records_left == 9'd1) begin
-            state_next = ST_HEADER;
+            state_stay = ST_HEADER;
           end else begin
-            state_next = ST_LOG_POP;
+            state_stay = ST_LOG_POP;
           end
         end
       end
       default: begin
-        state_next = ST_HEADER;
+        state_stay = ST_HEADER;
       end
     endcase
   end
 
+  // Move on from ST_HEADER or ST_DATA when a beat is taken
+  always_comb begin
+    state_next = state_stay;
+    if (in_waiting && in_fire) begin
+      state_next = (state == ST_HEADER) ? ST_DECODE : ST_WRITE;
+    end
+  end
+
   // Take a beat only while waiting for a header or a WRITE's data, and
-  // never before the cycle after the reset ends
+  // never before the cycle after the reset ends. Everything but
+  // ctl_in_valid comes from registers, to leave the port one gate deep, and
+  // keep stops synthesis from folding ctl_in_valid back into those terms.
+  (* keep *) logic ready_keep;
+  (* keep *) logic ready_taking;
+
+  assign ready_keep = link_enable && !reset && (state_stay == ST_HEADER || state_stay == ST_DATA);
+  assign ready_taking = in_waiting && ctl_in_ready;
+
   always_ff @(posedge clk) begin
-    ctl_in_ready <= link_enable && !reset && (state_next == ST_HEADER || state_next == ST_DATA);
+    ctl_in_ready <= ready_keep && !(ready_taking && ctl_in_valid);
   end
 
   assign log_pop = state == ST_LOG_POP;

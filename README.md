@@ -38,7 +38,7 @@ You need the tools of this machine kind: `signoff` (the project's sign-off comma
 | `make place` | Synthesis, floorplan and placement in `build/flow` |
 | `make model` | The Murphi models of the protocol and the check pipeline (outside CI) |
 | `make signoff` | Everything from a clean checkout to GDS and the boundary DEF, then `signoff run` and the project's own checks |
-| `make drain-end` | The model case M-1 alone, which the RTL still fails (listed in `signoff/pending`) |
+| `make drain-end` | The model case M-1 alone |
 
 `build/` is a link to a folder under `/var/cache` on the development machines and an ordinary folder elsewhere.
 
