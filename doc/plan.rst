@@ -173,7 +173,7 @@ About 14,000 flip-flops and 20 macro clock pins hang on one tree from ``clk``. T
 
 The tree builder gives the 255 clock gates a tree of their own and balances their branches only coarsely, so the flow balances them after the tree is built. Each gate's output drives a BUFx12f placed beside it, because an ICGx1 cannot drive the wire to its branch. A gate whose registers arrive early gets a chain of clock buffers in front of its clock pin, about 16 ps each, and a late gate is moved up its own tree. Each macro's feeder is moved to the tree level that clocks the macro nearest the ungated registers' mean. Every such decision is taken from one timing reading in a session of its own, with the constraints read before the parasitics are estimated, and the repair follows in another session.
 
-Scan uses SDFH cells (QN only, so chains invert), 16 chains stitched by location after placement, with the scan ports on the west edge. Clock gates are ICG cells whose test enable is ``scan_en``.
+Scan uses SDFH cells (QN only, so chains invert), 16 chains stitched by location after placement, with the scan ports on the west edge. Within each chain's region the flip-flops of one clock gate (or of the ungated clock) are stitched one after another, and the chain moves to another gate's flip-flops only once they are used up. A link between two gated branches sees their skew in the built tree, which is where most of the scan-input hold misses of run full1 were. Clock gates are ICG cells whose test enable is ``scan_en``.
 
 Late change
 -----------

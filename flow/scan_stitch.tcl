@@ -6,13 +6,13 @@ set chain_count 16
 # Buffer the scan ports with the LVT cell that the port buffers use.
 set ::scan_buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 
-# Collect the scan flip-flops at their global placement.
+# Collect the scan flip-flops at their global placement, with their clock nets
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         set box [$inst getBBox]
         lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] \
-            [expr {([$box yMin] + [$box yMax]) / 2}]]
+            [expr {([$box yMin] + [$box yMax]) / 2}] [[$inst findITerm CLK] getNet]]
     }
 }
 if {[llength $flops] < $chain_count} {
@@ -84,40 +84,68 @@ proc port_buffer { port_name } {
     return $buffer
 }
 
-# Order each group from its scan_in pin by nearest neighbour and stitch QN to SI.
+# Return the index of the flip-flop in a list nearest to a point
+proc nearest { flops x y } {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach flop $flops {
+        set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    return $best
+}
+
+# Order each group from its scan_in pin and stitch QN to SI. The flip-flops of one
+# clock net (one clock gate's output, or the ungated clock) are chained together by
+# nearest neighbour, and the chain moves on to the clock net with the nearest
+# flip-flop only when the current one is used up. A link between two gated branches
+# sees their skew in the built tree, and such links held most of the scan-input hold
+# misses at sign-off.
 # SDFH has only QN, so every stage inverts the shifted data. The scan_out ports,
 # tied low in the RTL, then take the last QN of their chain.
+set crossings 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set left [lindex $groups $chain]
+    set members [dict create]
+    foreach flop [lindex $groups $chain] {
+        dict lappend members [lindex $flop 3] $flop
+    }
     set in_box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
     set here_x [$in_box xMin]
     set here_y [$in_box yMin]
     set previous [[[port_buffer "scan_in\[$chain\]"] findITerm Y] getNet]
     set length 0
-    while {[llength $left]} {
-        set best 0
-        set best_distance ""
-        set index 0
-        foreach flop $left {
-            set distance [expr {abs([lindex $flop 1] - $here_x) + abs([lindex $flop 2] - $here_y)}]
-            if {$best_distance eq "" || $distance < $best_distance} {
-                set best $index
-                set best_distance $distance
+    set clock_nets [dict size $members]
+    while {[dict size $members]} {
+        # pick the clock net with the nearest flip-flop
+        set heads [lmap {clock_net left} $members {lindex $left [nearest $left $here_x $here_y]}]
+        set clock_net [lindex [lindex $heads [nearest $heads $here_x $here_y]] 3]
+        set left [dict get $members $clock_net]
+        dict unset members $clock_net
+        if {$length} {
+            incr crossings
+        }
+
+        # chain that clock net's flip-flops
+        while {[llength $left]} {
+            set best [nearest $left $here_x $here_y]
+            lassign [lindex $left $best] inst here_x here_y
+            set left [lreplace $left $best $best]
+            [$inst findITerm SI] connect $previous
+            set previous [[$inst findITerm QN] getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "scan_net_[$inst getId]"]
+                [$inst findITerm QN] connect $previous
             }
-            incr index
+            incr length
         }
-        lassign [lindex $left $best] inst here_x here_y
-        set left [lreplace $left $best $best]
-        [$inst findITerm SI] connect $previous
-        set previous [[$inst findITerm QN] getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "scan_net_[$inst getId]"]
-            [$inst findITerm QN] connect $previous
-        }
-        incr length
     }
     [[port_buffer "scan_out\[$chain\]"] findITerm A] connect $previous
-    puts [format "Chain %2d: %4d flip-flops" $chain $length]
+    puts [format "Chain %2d: %4d flip-flops on %3d clock nets" $chain $length $clock_nets]
 }
 
 # Remove the tie cells that drove the scan outputs.
@@ -138,4 +166,5 @@ foreach inst [$block getInsts] {
         incr removed
     }
 }
-puts "Scan stitching: [llength $flops] flip-flops in $chain_count chains, $removed tie cells removed"
+puts "Scan stitching: [llength $flops] flip-flops in $chain_count chains, $crossings links between clock nets,\
+    $removed tie cells removed"

@@ -1,7 +1,8 @@
-# Clock tree report after clock tree synthesis
+# Clock tree report on extracted parasitics
 
-# Shadow macro clock limits from the design review (DR-11), in ps
+# Clock limits in ps. The port window is 5% of the 888.8 ps period.
 set slew_limit 60.0
+set port_window 44.44
 set macro_window 20.0
 
 set failures 0
@@ -22,8 +23,8 @@ proc mean { values } {
     return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
 }
 
-# Load the design as the flow does, from the flow's own environment
-foreach name {SCRIPTS_DIR PLATFORM_DIR CLOCK_REPORT_DB CLOCK_REPORT_SDC} {
+# Load the design at one corner, from the flow's own environment
+foreach name {SCRIPTS_DIR PLATFORM_DIR CLOCK_REPORT_DB CLOCK_REPORT_SDC CLOCK_REPORT_CORNER CLOCK_REPORT_SPEF} {
     if {![info exists ::env($name)]} {
         give_up "setup" "$name is not set; run this script through the flow's run target"
     }
@@ -35,9 +36,17 @@ foreach path [list $db_path $sdc_path] {
         give_up "setup" "no file $path"
     }
 }
+set corner $::env(CLOCK_REPORT_CORNER)
+set corner_libs [dict create SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES]
+if {![dict exists $corner_libs $corner]} {
+    give_up "setup" "corner $corner is none of [dict keys $corner_libs]"
+}
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+puts "clock_report: corner $corner"
+foreach lib [concat $::env([dict get $corner_libs $corner]) $::env(ADDITIONAL_LIBS)] {
+    read_liberty $lib
+}
 puts "clock_report: reading $db_path"
 if {[file extension $db_path] eq ".def"} {
     read_lef $::env(TECH_LEF)
@@ -49,15 +58,8 @@ if {[file extension $db_path] eq ".def"} {
     read_db $db_path
 }
 puts "clock_report: reading $sdc_path"
+set ::clock_tree_built 1
 read_sdc $sdc_path
-if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
-    source $::env(PLATFORM_DIR)/derate.tcl
-}
-if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
-    source $::env(LAYER_PARASITICS_FILE)
-} else {
-    source $::env(PLATFORM_DIR)/setRC.tcl
-}
 set_cmd_units -time ps
 set block [ord::get_db_block]
 
@@ -116,13 +118,17 @@ puts "clock_report: $clock_name reaches $sinks clock sinks through $buffers buff
     and $gates clock gates; the widest clock net has $widest loads"
 if {!$buffers} {
     give_up "clock tree" "no clock tree: $clock_name drives its $sinks sinks with no buffer or inverter\
-        and a net of $widest loads; give the database after clock tree synthesis (4_cts.odb)"
+        and a net of $widest loads; give the routed database (6_final.odb)"
 }
 check 1 "clock tree" "$buffers buffers and inverters, widest net $widest loads"
 
-# Time with propagated clocks. Wires are estimated from placement, as in the
-# flow's clock tree stage.
-estimate_parasitics -placement
+# Read the extracted parasitics of this corner
+set spef_path $::env(CLOCK_REPORT_SPEF)
+if {![file exists $spef_path]} {
+    give_up "parasitics" "no SPEF $spef_path; run the sign-off (make signoff) or point CLOCK_REPORT_PARASITICS at a run's parasitics folder"
+}
+puts "clock_report: reading $spef_path"
+read_spef $spef_path
 set_propagated_clock [all_clocks]
 
 # Sort the clock pins into flip-flops and macros. A tracker macro has a read and a
@@ -151,24 +157,30 @@ if {![llength $flop_pins]} {
     give_up "registers" "no register clock pins found"
 }
 
-# Report the register arrivals. Late arrivals and slews are the slow corner's, early
-# arrivals the fast corner's.
+# Report the register latencies. A register's latency is taken midway between its
+# early and late arrival, as the port budgets count it.
 set late {}
 set early {}
+set latency [dict create]
 set slews {}
 foreach pin $flop_pins {
-    lappend late [get_property $pin arrival_max_rise]
-    lappend early [get_property $pin arrival_min_rise]
+    set late_arrival [get_property $pin arrival_max_rise]
+    set early_arrival [get_property $pin arrival_min_rise]
+    lappend late $late_arrival
+    lappend early $early_arrival
+    dict set latency $pin [expr {($late_arrival + $early_arrival) / 2}]
     lappend slews [get_property $pin slew_max]
 }
 set late_mean [mean $late]
 set early_mean [mean $early]
-puts [format "clock_report: %d flip-flops, late arrival %.1f to %.1f ps (mean %.1f), early %.1f to %.1f ps (mean %.1f)" \
-    [llength $flop_pins] [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] $late_mean \
-    [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] $early_mean]
+set latency_mean [mean [dict values $latency]]
+puts [format "clock_report: %d flip-flops at %s, late arrival %.1f to %.1f ps (mean %.1f), early %.1f to %.1f ps (mean %.1f), latency mean %.1f ps" \
+    [llength $flop_pins] $corner [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] $late_mean \
+    [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] $early_mean $latency_mean]
 set over [llength [lmap slew $slews {expr {$slew > $slew_limit ? 1 : [continue]}}]]
-puts [format "clock_report: flip-flop clock slew mean %.1f ps, worst %.1f ps, %d pins over %.0f ps" \
-    [mean $slews] [tcl::mathfunc::max {*}$slews] $over $slew_limit]
+set slowest [lindex $flop_pins [lsearch -exact -real $slews [tcl::mathfunc::max {*}$slews]]]
+puts [format "clock_report: flip-flop clock slew at %s mean %.1f ps, worst %.1f ps (%s), %d of %d pins over %.0f ps" \
+    $corner [mean $slews] [tcl::mathfunc::max {*}$slews] [get_full_name $slowest] $over [llength $slews] $slew_limit]
 
 # Find the port registers: flip-flops that the phy_* and ctl_* inputs reach, and those
 # that drive the phy_* and ctl_* outputs, through logic only
@@ -185,26 +197,29 @@ foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
         dict set port_flops $inst 1
     }
 }
-set port_late {}
-set port_early {}
+set port_offsets {}
+set port_pins {}
 foreach pin $flop_pins {
     if {[dict exists $port_flops [sta::sta_to_db_inst [get_cells -of_objects $pin]]]} {
-        lappend port_late [get_property $pin arrival_max_rise]
-        lappend port_early [get_property $pin arrival_min_rise]
+        lappend port_offsets [expr {[dict get $latency $pin] - $latency_mean}]
+        lappend port_pins $pin
     }
 }
-if {![llength $port_late]} {
+if {![llength $port_offsets]} {
     give_up "port registers" "no flip-flop found on the phy_* and ctl_* ports"
 }
 
 # Port-register skew and clock-pin slew are held by sign-off's clock check, so they
-# are reported here as figures, to follow the tree before routing.
-puts [format "clock_report: %d port registers, insertion delay %.1f to %.1f ps late (mean %.1f), %.1f to %.1f ps early" \
-    [llength $port_late] [tcl::mathfunc::min {*}$port_late] [tcl::mathfunc::max {*}$port_late] [mean $port_late] \
-    [tcl::mathfunc::min {*}$port_early] [tcl::mathfunc::max {*}$port_early]]
-puts [format "clock_report: port-register skew %.1f ps late, %.1f ps early (plan: under 30 ps; figure only)" \
-    [expr {[tcl::mathfunc::max {*}$port_late] - [tcl::mathfunc::min {*}$port_late]}] \
-    [expr {[tcl::mathfunc::max {*}$port_early] - [tcl::mathfunc::min {*}$port_early]}]]
+# are reported here as figures only. The skew is the largest distance of a port
+# register's latency from the mean latency of every flip-flop.
+set distances [lmap offset $port_offsets {expr {abs($offset)}}]
+set skew [tcl::mathfunc::max {*}$distances]
+set farthest [lindex $port_pins [lsearch -exact -real $distances $skew]]
+set port_over [llength [lmap distance $distances {expr {$distance > $port_window ? 1 : [continue]}}]]
+puts [format "clock_report: %d port registers at %s, latency %+.1f to %+.1f ps against the mean" \
+    [llength $port_offsets] $corner [tcl::mathfunc::min {*}$port_offsets] [tcl::mathfunc::max {*}$port_offsets]]
+puts [format "clock_report: port-register skew at %s %.1f ps (%s), %d of %d over %.1f ps (figure only)" \
+    $corner $skew [get_full_name $farthest] $port_over [llength $port_offsets] $port_window]
 
 # Check every shadow macro clock pin against the register mean, and report the others
 set shadow_faults {}

@@ -7,6 +7,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 database=${1:-$root/build/flow/results/asap7/portofino_pex/base/3_place.odb}
 work=${2:-$root/build/checks/scan_flush}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
+threads=${SCAN_FLUSH_THREADS:-4}
 models=$flow_home/platforms/asap7/verilog/stdcell
 mkdir -p "$work"
 
@@ -39,7 +40,7 @@ macro_models=("$root"/tb/macros/*.v)
 echo "scan_flush: writing the netlist of $database"
 rm -f "$work/netlist.v" "$work/scan_chains.svh"
 SCAN_DB=$database SCAN_NETLIST=$work/netlist.v SCAN_TABLE=$work/scan_chains.svh \
-  openroad -no_init -no_splash -exit -threads 4 "$root/scripts/scan_netlist.tcl" \
+  openroad -no_init -no_splash -exit -threads "$threads" "$root/scripts/scan_netlist.tcl" \
   > "$work/netlist.log" 2>&1
 status=$?
 grep -E '^(scan_netlist:|chain |FAIL)' "$work/netlist.log"
@@ -58,7 +59,7 @@ sed -E -e 's/\b(SDFHx[1-4])_ASAP7_75t_(L|R|SL)\b/scan_flush_\1/g' \
 # and the shift runs only about a third slower.
 echo "scan_flush: compiling with Verilator"
 rm -rf "$work/obj"
-timeout 3600 verilator --binary --timing -j 4 --x-initial unique \
+timeout 3600 verilator --binary --timing -j "$threads" --x-initial unique \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
   -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-PINMISSING \
   --top-module scan_flush_tb -Mdir "$work/obj" +incdir+"$work" \
