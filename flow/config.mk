@@ -74,10 +74,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_SDC_FILE = $(SDC_FILE)
 
 # routing
-# Repair at global route is skipped. On run r10 its hold repair had not converged after
-# 25 minutes (3,938 endpoints, still -88 ps on scan inputs), so timing is taken from
-# the clock tree stage's repair and mended on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair runs again on the global routes. Run r10 had skipped it, because hold repair on
+# the unbalanced r09 tree had not converged after 25 minutes, and so repair_design never
+# ran after the tree (slews up to 487 ps on scan_mode and scan_en in run full1).
+# The slew and capacitance margins leave room for the routed wires.
+export SKIP_INCREMENTAL_REPAIR = 0
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 
