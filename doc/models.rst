@@ -134,7 +134,7 @@ Counterexamples and their tests
 
 Each counterexample below came up while the models were written, and each becomes a testbench case. The events are given in the order the testbench applies them, with the outcome the testbench checks.
 
-Cases M-2 to M-10 run in the bench run ``reset`` (``+test=reset``), after that run's own reset checks. M-1 runs alone as ``+test=drain_end`` through ``make drain-end``, outside the sign-off bench, which already has the twelve runs it may hold. Between the two parts the testbench stops the streams, waits for the device and the block to go quiet, gives the device its power-up settings and resets the block with a 64-cycle drain. It then reads the ident register, waits for the drain to end and sends PEER_CLEAN, as at power-up, so the reference model and the block start the cases from agreement. A failed check does not stop the later cases, but a fatal check or ten errors end the run. The last line of the run log gives the first error.
+Cases M-1 to M-10 run in the bench run ``reset`` (``+test=reset``), after that run's own reset checks, because the sign-off bench already has the twelve runs it may hold. M-1 can also be run alone as ``+test=drain_end`` through ``make drain-end``. Between the two parts the testbench stops the streams, waits for the device and the block to go quiet, gives the device its power-up settings and resets the block with a 64-cycle drain. It then reads the ident register, waits for the drain to end and sends PEER_CLEAN, as at power-up, so the reference model and the block start the cases from agreement. A failed check does not stop the later cases, but a fatal check or ten errors end the run. The last line of the run log gives the first error.
 
 M-1 Drain ends with a drain SEND outstanding
    The drain ended on its timer while a READY answered in the drain was still queued. The ID was then free, and the SEND was sent, or its data matched, against the next read with that ID. Decision 1 fixes it.
@@ -145,7 +145,7 @@ M-1 Drain ends with a drain SEND outstanding
    4. Expect SEND 5 with its data discarded and counted in counter 15, no SEND for ID 6, status ``draining`` set until the data edge of SEND 5, and no record.
    5. Send PEER_CLEAN and START, and run reads with IDs 5 and 6. Expect every return to pass.
 
-   Run: ``make drain-end`` (``+test=drain_end``), task ``model_drain_end``. It passes. With ``drain_cycles`` at 120 and the logic out of reset at edge 283, READY 5 at edge 403 gets its SEND with data due at edge 423, status ``draining`` reads clear at edge 428, and READY 6 at edge 404 is discarded. The RTL at freeze failed the case because it ended the drain one cycle early. READY 5 at edge 403 got no SEND, and a READY at edge 402 stopped the run on the assertion ``drain_ends_quiet`` of ``pex_id_tracker``. The fix is listed in the plan, section RTL freeze.
+   Run: bench ``reset`` (``+test=reset``) and ``make drain-end`` (``+test=drain_end``), task ``model_drain_end``. It passes. With ``drain_cycles`` at 120 and the logic out of reset at edge 283, READY 5 at edge 403 gets its SEND with data due at edge 423, status ``draining`` reads clear at edge 428, and READY 6 at edge 404 is discarded. The RTL at freeze failed the case because it ended the drain one cycle early. READY 5 at edge 403 got no SEND, and a READY at edge 402 stopped the run on the assertion ``drain_ends_quiet`` of ``pex_id_tracker``. The fix is listed in the plan, section RTL freeze.
 
 M-2 Repeated READY overflows the READY queue in the drain
    The drain answered every READY, so a device that repeats READYs filled the READY queue past one entry per ID. Decision 2 fixes it.

@@ -25,3 +25,5 @@ Run r05 comes from commit 0919756 of the RTL with the flow of commit b88adf0.
 Run r06 was the first clock tree run, at the planning outline. Its miss of 395 ps, and r08's of 255 ps at the frozen outline, came from the clock gates' own tree (record r08_clock_tree). Runs r07 to r09 come from the frozen RTL (commit 0919756) at the outline fixed at freeze. Slack of r08 is before repair. Slack of r09 and r11 is after repair, and their hold column is the fast corner's. Run r10 is the global route of r09 without repair.
 
 Run r12 is the route of r09's tree (commit 5bd6fa4), and its slack and DRC figures are those of the whole sign-off run ``full1`` (DRC markers beyond a stock block's, in 157 of 782 windows). ``runs/signoff.csv`` holds that run's recorded figures, written by ``signoff run --record``.
+
+The gate-level reset run of ``full1`` failed through the testbench's drive of the reset and scan inputs, not the netlist (record full1_gatesim_reset).

@@ -1319,6 +1319,38 @@ package pex_test_pkg;
         quiesce();
       end
       progress("read timeouts beside missing returns");
+
+      // Hold every read ID again, then release some while the streams still offer reads. The freed ID is then the
+      // only one, so the next read takes it at once, and a late second release would let the ID be issued twice.
+      /* verilator unroll_disable */
+      for (int i = 0; i < NUM_IDS / 2; i++) device.read_faults.push_back('{READ_NO_READY, 0, '0, 0});
+      /* verilator unroll_disable */
+      for (int i = 0; i < NUM_IDS / 2; i++) device.read_faults.push_back('{READ_LOST_AT, 120, '0, 0});
+      start_streams();
+      start_edge = now;
+      while (model.held_ids(0) < NUM_IDS && now - start_edge < 4000) begin
+        run_cycles(8);
+      end
+      if (model.held_ids(0) != NUM_IDS) begin
+        error($sformatf("%0d read IDs held, expected all %0d", model.held_ids(0), NUM_IDS));
+      end
+      run_cycles(50);
+
+      // Step the release by one cycle each time, because reads and writes take alternate command slots
+      /* verilator unroll_disable */
+      for (int step = 0; step < 8; step++) begin
+        int id = 3 + 8 * step;
+        longint reads_before = model.counters[CNT_XREAD];
+        clear_id_in_traffic(0, id);
+        run_cycles(100 + step);
+        progress($sformatf("read ID %0d released in traffic, %0d XREADs after it", id,
+                           model.counters[CNT_XREAD] - reads_before));
+      end
+      stop_streams();
+      wait_device_quiet();
+      clear_held_ids();
+      quiesce();
+      progress("held read IDs released while reads waited for an ID");
     endtask
 
     // The log fills, the record queue overflows, and the oldest records are kept
@@ -1459,13 +1491,12 @@ package pex_test_pkg;
       run_cycles(1000);
       quiesce();
 
-      // Reset in scan mode, where rst_n reaches the logic without the synchronizer. The document gives no edges for
-      // this case, and rst_n changes between edges, so the monitor allows one edge more each way and the first
-      // request waits a few cycles.
+      // Reset in scan mode, where rst_n reaches the logic without the synchronizer. The outputs are low from the
+      // edge after E1, and the readies are high at the edge after R1.
       write_register(REG_SEND_LATENCY, 64'd30);
       scan_level = 1'b1;
-      monitor.enter_lag = 2;
-      monitor.leave_lag = 1;
+      monitor.enter_lag = 1;
+      monitor.leave_lag = 0;
       #(pick_offset());
       reset_level = 1'b0;
       repeat (6) @(tick);
@@ -1500,8 +1531,9 @@ package pex_test_pkg;
       progress("block reset for the model counterexamples");
     endtask
 
-    // Counterexamples M-2 to M-10 of the model document, in turn. M-1 runs alone as drain_end.
+    // Counterexamples M-1 to M-10 of the model document, in turn. M-1 also runs alone as drain_end.
     task automatic test_models();
+      model_drain_end();
       model_drain_repeats();
       model_clear_late_done();
       model_start_held_line();

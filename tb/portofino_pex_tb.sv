@@ -85,8 +85,18 @@ module portofino_pex_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  assign rst_n = reset_level;
-  assign scan_mode = scan_level;
+  // Copy the levels in a process of this module. Verilator does not re-evaluate a netlist's gates behind a
+  // continuous assignment from a package variable that class code writes between edges, so rst_n and scan_mode
+  // would reach the flip-flops but not the scan-mode reset gates.
+  initial begin
+    rst_n = reset_level;
+    scan_mode = scan_level;
+    forever begin
+      @(reset_level or scan_level);
+      rst_n = reset_level;
+      scan_mode = scan_level;
+    end
+  end
 
   // Every output comes from a flip-flop, so it changes only at a rising edge
   logic [711:0] outputs_now;
@@ -191,6 +201,7 @@ module portofino_pex_tb;
     tests = new(test, period_ns, random, registers, model, device, driver, monitor);
     if (test == "workload") watchdog_cycles = 150000;
     if (test == "dr_start") watchdog_cycles = 100000;
+    if (test == "reset") watchdog_cycles = 100000;
     ready_to_run = 1'b1;
     $display("[0] %s: seed %0d, clock %0.4f ns", test, seed, period_ns);
     tests.run();
