@@ -91,7 +91,7 @@ Edge  Check control                                               Each slice
 7     error-log macros capture the record
 ====  ==========================================================  ===============================================
 
-The flag leaves one edge inside the limit of 7 and the log write meets it exactly, so the late byte-lane mask change must add no stage. Each bank has its own address mux: the bank being read takes the read row, the bank being written takes the write row, and only those two banks see ``ce_in``. Each slice has a four-entry shadow write queue, drained in order whenever the head entry's bank is not being read. When a queue has no room, the arbiter gives write slots to reads.
+The flag leaves one edge inside the limit of 7 and the log write meets it exactly, so the late byte-lane mask change must add no stage. Each bank has its own address mux: the bank being read takes the read row, the bank being written takes the write row, and only those two banks see ``ce_in``. Each slice has a four-entry shadow write queue, drained in order whenever the head entry's bank is not being read. A copy of the head entry is kept in registers of its own and drives the macros' write row and data, so no pointer mux stands between a flip-flop and the macro pins. The copy is loaded when the head moves on and when a push enters an empty queue. When a queue has no room, the arbiter gives write slots to reads.
 
 The read tracker is read once per read, by the return at edge 1. In free read-port cycles a background scan reads outstanding IDs. The write tracker is read when a completion arrives and by its own scan.
 
@@ -171,7 +171,7 @@ Clock tree and scan
 
 About 14,000 flip-flops and 20 macro clock pins hang on one tree from ``clk``. The macros' clock pins are left off the tree during clock tree synthesis and joined afterwards to the register leaf beside them, so that they are neither clocked early nor on long wires. The targets are under 30 ps of skew at the port registers and 60 ps of clock slew.
 
-The tree builder gives the 255 clock gates a tree of their own and balances their branches only coarsely, so the flow balances them after the tree is built. Each gate's output drives a BUFx12f placed beside it, because an ICGx1 cannot drive the wire to its branch. A gate whose registers arrive early gets a chain of clock buffers in front of its clock pin, about 16 ps each, and a late gate is moved up its own tree. Each macro's feeder is moved to the tree level that clocks the macro nearest the ungated registers' mean. Every such decision is taken from one timing reading in a session of its own, with the constraints read before the parasitics are estimated, and the repair follows in another session.
+The tree builder gives the 259 clock gates a tree of their own and balances their branches only coarsely, so the flow balances them after the tree is built. Each gate's output drives a BUFx12f placed beside it, because an ICGx1 cannot drive the wire to its branch. A gate whose registers arrive early gets a chain of clock buffers in front of its clock pin, about 16 ps each, and a late gate is moved up its own tree. Each macro's feeder is moved to the tree level that clocks the macro nearest the ungated registers' mean. Every such decision is taken from one timing reading in a session of its own, with the constraints read before the parasitics are estimated, and the repair follows in another session.
 
 Scan uses SDFH cells (QN only, so chains invert), 16 chains stitched by location after placement, with the scan ports on the west edge. Within each chain's region the flip-flops of one clock gate (or of the ungated clock) are stitched one after another, and the chain moves to another gate's flip-flops only once they are used up. A link between two gated branches sees their skew in the built tree, which is where most of the scan-input hold misses of run full1 were. Clock gates are ICG cells whose test enable is ``scan_en``.
 
@@ -183,7 +183,7 @@ A per-stream 64-bit byte-lane mask, set by a configuration packet, will exclude 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 0919756, the last change to ``rtl/``, with ``NUM_STREAMS`` at 4 and the outline above. From freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and each such change is listed in this section with that reason. Two changes have been made since freeze, both in ``pex_control``.
+The RTL is frozen at commit 0919756, with ``NUM_STREAMS`` at 4 and the outline above. From freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and each such change is listed in this section with that reason. Four changes have been made since freeze, two in ``pex_control`` and two in ``pex_slice``.
 
 Drain end (model case M-1)
    The drain closed to new READYs one edge early and could end at the edge before the drain time was over, so a READY transferred in the drain's last cycles was either refused or still unanswered when the drain ended. Case M-1 of the model document failed on it in ``make drain-end``, and a READY one cycle earlier stopped the run on the tracker's assertion ``drain_ends_quiet``. ``drain_closing`` now rises at the edge ``drain_cycles`` after the logic leaves reset, and the drain ends at a later edge at which ``send_idle`` is high, so a READY transferred at the last edge of the drain time is answered and a later one is discarded. A drain therefore lasts two cycles longer than before for the same ``drain_cycles``.
@@ -196,3 +196,9 @@ Control link input timing (run full1)
    * Every data beat is registered at the port with no enable, and a WRITE takes its data from that register in ``ST_WRITE``.
 
    The cost is clock power. The 512 snapshot flip-flops are now clocked whenever the link waits for a request, which adds about 0.7 mW at the workload (run full1 gives 1.3 uW for each of the always-clocked counter flip-flops), or about 4% of the block's clock power. Enabling the gate from the decoded request in ``ST_DECODE`` would cost nothing, but it takes the counters one cycle later than the interface document states, so it was not used.
+
+Shadow write head (run full1)
+   In run full1 at the slow corner, the worst setup path (-131 ps, 149 endpoints) runs from ``queue_head`` through three buffer levels and the 4:1 head mux to ``wd_in``. The same mux lies on the paths from ``entry_index`` to ``ce_in`` (-49 ps) and to ``sq_room`` (-35 ps). The shadow write queue now keeps a copy of its head entry in registers, on a clock gate of its own, and the copy drives the macros' write row, write data and bank decode. The macro write stays at the same edge, so the check pipeline and its model are unchanged. The assertion ``head_copy`` holds the copy to the head entry.
+
+Write ECC parity bit (run full1)
+   In run full1 at the slow corner, ``u_arbiter.wr_data`` misses ``out_ecc`` by up to 84 ps at the parity bits alone, which synthesis formed two to three gates deeper than the check bits. The parity bit of each write word's ECC byte is now formed straight from the 35 data bits it covers, which gives the same value.

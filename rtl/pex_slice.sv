@@ -81,11 +81,22 @@ module pex_slice
     return check;
   endfunction
 
-  // ECC byte of one data word
+  // Data bits at code positions of even weight
+  function automatic logic [63:0] even_bits();
+    logic [63:0] bits;
+    for (int j = 0; j < 64; j++) begin
+      bits[j] = ~^POSITION[7*j +: 7];
+    end
+    return bits;
+  endfunction
+
+  localparam logic [63:0] EVEN_BITS = even_bits();
+
+  // ECC byte of one data word. Take the parity bit straight from the data bits
+  // at even-weight positions, which is the same value (every other data bit
+  // cancels against the check bits) and keeps it as shallow as a check bit.
   function automatic logic [7:0] ecc_byte(input logic [63:0] word);
-    logic [6:0] check;
-    check = check_bits(word);
-    return {^word ^ ^check, check};
+    return {^(word & EVEN_BITS), check_bits(word)};
   endfunction
 
   // Return path
@@ -249,6 +260,10 @@ module pex_slice
   logic [127:0]           head_data;
   logic                   head_valid;
   logic [1:0]             head_bank;
+  logic [1:0]             second;
+  logic                   second_valid;
+  logic                   head_load;
+  logic                   gclk_head;
   logic                   drain;
 
   // Load each entry on its own gated clock
@@ -272,10 +287,26 @@ module pex_slice
     assign queue_data[i] = entry_data;
   end
 
-  assign head_index = queue_index[queue_head];
-  assign head_data = queue_data[queue_head];
-  assign head_valid = queue_valid[queue_head];
+  // Copy the head entry into its own registers, so the macros' write row and
+  // data come straight from flip-flops. The copy takes the entry behind the head
+  // when the head moves on, or the push when that entry is empty, which is also
+  // where a push into an empty queue lands.
+  assign second = queue_head + 2'd1;
+  assign second_valid = queue_valid[second];
+  assign head_load = drain || (wr_push && !head_valid);
   assign head_bank = head_index[1:0];
+
+  pex_clock_gate u_gate_head (
+    .clk         (clk),
+    .enable      (head_load | reset),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_head)
+  );
+
+  always_ff @(posedge gclk_head) begin
+    head_index <= second_valid ? queue_index[second] : wr_index;
+    head_data <= second_valid ? queue_data[second] : wr_data;
+  end
 
   // Drain the head unless its bank is read in this cycle
   assign drain = head_valid && !(shadow_rd_valid && shadow_rd_bank == head_bank);
@@ -300,11 +331,13 @@ module pex_slice
       queue_valid <= '0;
       queue_head <= '0;
       queue_tail <= '0;
+      head_valid <= 1'b0;
       sq_room <= 1'b1;
     end else begin
       queue_valid <= queue_valid_next;
       queue_head <= queue_head + 2'(drain);
       queue_tail <= queue_tail + 2'(wr_push);
+      head_valid <= queue_valid_next[queue_head + 2'(drain)];
       sq_room <= queue_count_next <= 3'd2;
     end
   end
@@ -316,6 +349,15 @@ module pex_slice
   always_ff @(posedge clk) begin
     if (!reset) begin
       queue_overflow : assert (!(wr_push && queue_valid[queue_tail]));
+    end
+  end
+
+  // Check that the head register matches the head entry
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      head_copy : assert (head_valid == queue_valid[queue_head]
+                          && (!head_valid || (head_index == queue_index[queue_head]
+                                              && head_data == queue_data[queue_head])));
     end
   end
 
