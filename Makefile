@@ -8,6 +8,7 @@ SIGNOFF_OUT := build/signoff
 include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 .PHONY: all ci ci-floorplan bench early reset-xcheck signoff clean
 

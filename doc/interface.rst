@@ -117,7 +117,7 @@ When the edge S + ``send_latency`` of the head passes without a return of the he
 
 A compared return is also checked for its READY window: READY time minus issue time must lie within [``ready_min``, ``ready_max``], otherwise flag ``ready_early`` or ``ready_late``. Every return accepted outside the drain gives one ``ctl_check_valid`` strobe. The strobe is registered at the sixth edge after the edge of the return's transfer, so the latency is 6 cycles and you sample it high at the seventh. ``ctl_check_fail`` is high with it when any flag is set, and one error record is then logged at edge 7.
 
-A compared line is ECC-checked and corrected word by word, and compared byte by byte against the shadow store's copy of the line that the tracker holds for the ID. Any differing byte sets ``miscompare``. A single-bit error sets ``ecc_single`` and a double error ``ecc_double``, so a corrected error also fails the return.
+A compared line is ECC-checked and corrected word by word, and compared byte by byte against the shadow store's copy of the line that the tracker holds for the ID. Any differing byte sets ``miscompare``, unless the byte-lane mask of the read's stream leaves it out (see Byte-lane masks). A single-bit error sets ``ecc_single`` and a double error ``ecc_double``, so a corrected error also fails the return.
 
 READY for an ID that is not outstanding, or that already had its READY, is logged (``unexpected_ready``) and otherwise ignored: it gets no SEND.
 
@@ -164,7 +164,8 @@ error log full                                          new records are dropped 
 shadow read and shadow write in one cycle               served together when they are in different banks; a write to the
                                                         bank being read waits in its queue, so the order is free to the user
 READY and return of the same ID in one cycle            not possible: a return needs a SEND, which needs the READY first
-configuration write during traffic                      refused with status ``refused``, no error record
+configuration write during traffic                      a test register is refused with status ``refused`` and no error
+                                                        record, while ``drain_cycles`` and the byte-lane masks are taken
 reset in mid-traffic                                    see Reset and drain
 ======================================================  ==================================================================
 
@@ -247,8 +248,8 @@ Address    Name                    Kind   Fields                                
                                           [19:16] burst length minus one
 0x0030+s   ``stream_addr_seed``    test   [31:0] address LFSR seed, zero takes 0x1                 0x1 + s
 0x0040+s   ``stream_data_seed``    test   [63:0] data LFSR seed, zero takes 0x1                  0x1 + s
-0x0080     reserved                none   0x0080 to 0x00FF are kept for the byte-lane masks;
-                                          ``bad address`` until then
+0x0080+s   ``byte_mask``           RW     [63:0] bytes left out of the compare (see Byte-lane    0
+                                          masks), other addresses up to 0x00FF unused
 0x0100+n   ``counter``             RO     [31:0] counter n, n = 0 to 15
 =========  ======================  =====  =====================================================  ==============
 
@@ -290,6 +291,29 @@ Test window
 -----------
 
 The test window is 1,024 lines from ``window_base``. With N streams, stream s owns lines s x 2^k to (s+1) x 2^k - 1 of the window, where 2^k is the largest power of two with N x 2^k <= 1,024. Bits [1:0] of the line's offset in the window select the shadow bank and bits [9:2] the row.
+
+Byte-lane masks
+---------------
+
+Each stream has a 64-bit byte-lane mask, ``byte_mask`` at address 0x0080 + s for stream s. When bit k of a stream's mask is set, byte k of every line that the stream reads is left out of the data compare. Byte k is data bits [8k+7:8k], which is byte k mod 8 of word k / 8, and it is also bit k of a record's detail. The stream of a return is the stream field of the XREAD that issued its ID. The reset value 0 compares every byte, and a mask of all ones compares none. Addresses from 0x0080 + the number of streams to 0x00FF are unused and give ``bad address``.
+
+The masks are added by the byte-lane mask ECO. Without it, the whole range 0x0080 to 0x00FF gives ``bad address``.
+
+Writing a mask
+^^^^^^^^^^^^^^
+
+A WRITE to a mask is accepted whenever the block is out of reset, whether it runs, is stopped or drains, and gets status ``ok``. It is not a test register, so you can change a mask while traffic runs. Take D as the edge at which the WRITE's data beat transfers. The mask holds the new value from edge D + 1, and a READ that follows returns it. START and STOP leave every mask as it is.
+
+Number the edges of a return from the edge of its transfer, edge 0. The slices register their byte compare at edge 5 and apply the value that the mask holds between edges 4 and 5. The mask adds no stage, so the strobe and the record keep their edges 6 and 7. A return whose edge 0 is at D - 3 or later is therefore compared under the new value, and a return at D - 4 or earlier under the old one.
+
+Reset clears every mask. The masks read zero from the first cycle after reset, and a return taken in that cycle, like every return in the drain, is discarded and counted in counter 15. The first return compared after a reset is therefore checked under the reset value unless you have written a mask since.
+
+ECC and records
+^^^^^^^^^^^^^^^
+
+A mask changes only the data compare. ECC check and correction still cover all eight words of the line, so a single-bit or double error in a masked byte, or in the ECC byte of a word whose bytes are all masked, sets ``ecc_single`` or ``ecc_double`` and fails the return as before. The ``single`` field of the record still names such a word. The compare is made on the corrected data, as it is without a mask.
+
+A masked byte never sets ``miscompare``, and its detail bit is 0 whether the byte differs or not. A return whose differing bytes are all masked passes unless another flag is set, and then gives no record. A record does not show the mask, so to tell a masked byte from a matching one, read the mask of the stream that the record's line offset belongs to.
 
 Error record
 ------------

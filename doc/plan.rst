@@ -180,6 +180,37 @@ Late change
 
 A per-stream 64-bit byte-lane mask, set by a configuration packet, will exclude bytes from the data compare. It is made later as an ECO on the routed database. The design leaves for it the stream number in the tracker word and in the check pipeline, the reserved register range 0x0080 to 0x00FF, and free placement area beside each slice's compare logic.
 
+Byte-lane mask ECO
+------------------
+
+The byte-lane masks (Portofino-PEX interface, section Byte-lane masks) are built as an ECO on the frozen design. The RTL and testbench changes are kept as a patch, ``eco/bytelane.patch``, which ``make eco-src`` applies to a copy of the frozen sources in ``build/eco/src``. The frozen files stay as they are, so ``make`` still rebuilds the frozen design. To change the ECO, you edit the copy that ``make eco-edit`` makes and regenerate the patch with ``make eco-patch``.
+
+The change lands in three places:
+
+* ``pex_control`` holds the four 64-bit masks at 0x0080 to 0x0083, each on its own clock gate, and adds them to the register decode and read-back. Writes are taken in any state, like ``drain_cycles``.
+* The top selects the mask of the compared line's stream by ``compare_stream``, which check control already registers at edge 4 and which the frozen RTL leaves unconnected.
+* Each slice clears the masked bits of its 16-bit byte compare before the ``mismatch_mask`` register at edge 5.
+
+The select and the mask gate sit in the cycle from edge 4 to edge 5, so the check pipeline keeps its edges. That cycle holds only the byte compare and its register in each slice. The new path runs from the ``compare_stream`` register at the south end of the control region through the 4:1 select and up to about 140 um of wire to the farthest slice's compare. With two buffers on that wire it is estimated at about 300 ps, against the 889 ps period.
+
+Synthesis of the patched RTL (``make eco-synth``), compared with the frozen RTL synthesized by the same flow, adds these cells (for the frozen RTL the flow gives the same cell counts as the r12 build):
+
+================  =====  ================================================================
+Cells             Added  Use
+================  =====  ================================================================
+Flip-flops        260    256 mask bits, and 4 bits of ``compare_stream`` that synthesis
+                         removed from the frozen netlist as unloaded
+Clock gates       4      one per mask
+Logic             649    clear on reset, decode and read-back, stream select, mask gates in
+                         the slices
+Buffers           97     inserted by synthesis
+Total             1,010
+================  =====  ================================================================
+
+The ECO's own target is at most 1,300 added cells. On the routed block the 64 selected-mask nets need one or two buffers each to reach the slices (at most 128), each new gate's output gets its BUFx12f and the 260 flip-flops join the nearest leaves of the tree (about 20 cells), and about 140 cells are left for hold repair on the new paths. The outline, pins, pin order and placement of the frozen routed block are kept, and the new cells go into the free area left beside each slice's compare logic and at the south end of the control region.
+
+``make eco-bench`` runs the bench on the patched copy. Its workload writes a random mask to every stream before START and must still check one return and issue one write every two cycles. The mask cases follow the ECC run, as the run ``test=ecc,masks``, because the bench allows at most twelve runs. They cover masked and unmasked differing bytes in every slice, a different mask for each stream with returns packed and out of ID order, masks toggled while traffic runs (returns on both sides of a change), ECC errors in masked bytes, and reset.
+
 RTL freeze
 ----------
 
@@ -202,3 +233,5 @@ Shadow write head (run full1)
 
 Write ECC parity bit (run full1)
    In run full1 at the slow corner, ``u_arbiter.wr_data`` misses ``out_ecc`` by up to 84 ps at the parity bits alone, which synthesis formed two to three gates deeper than the check bits. The parity bit of each write word's ECC byte is now formed straight from the 35 data bits it covers, which gives the same value.
+
+The byte-lane mask of the late change is made outside the frozen files, as the patch of the byte-lane mask ECO. Its reason is the block implementation specification's late change, which adds the per-stream mask set by a configuration packet.

@@ -1,0 +1,68 @@
+include = "signoff/portofino_pex.limits.toml"
+design = "build/eco/design.json"
+patience = 4
+
+[files]
+synth = "build/eco/flow/results/asap7/portofino_pex/base/1_2_yosys.v"
+odb = "build/eco/flow/results/asap7/portofino_pex/base/6_final.odb"
+gds = "build/eco/flow/results/asap7/portofino_pex/base/6_final.gds"
+
+# functional mode, scan held off
+[[mode]]
+name = "func"
+sdc = ["constraints/portofino_pex_func.sdc"]
+
+# scan shift at 100 MHz
+[[mode]]
+name = "shift"
+sdc = ["constraints/portofino_pex_shift.sdc"]
+
+# shadow store
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/eco/src/tb/macros/fakeram_256x128.v"]
+
+# error log
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/eco/src/tb/macros/fakeram_256x64.v"]
+
+# read and write trackers
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["build/eco/src/tb/macros/fakeregfile_64x64.v"]
+
+# scan chains
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the 16 chains are stitched by location after placement, so the RTL ties scan_out low"
+
+# reset input
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous to clk and is synchronized for assertion and release by two flip-flops"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan mode the synchronizer is bypassed so that the tester drives the reset directly"
+
+# at most 1,300 cells added by the ECO: 1,010 in synthesis, plus buffers on the
+# selected-mask nets, clock leaves and hold repair
+[[goal]]
+figure = "cells_added"
+max = 1300
+
+# The ECO starts from the frozen routed block and keeps its outline, pins and
+# placement. except stays empty until the ECO placement shows which start
+# cells it takes out (gates of the slices' compare cones, and fillers where
+# new cells go); each is then listed here with its reason.
+[frozen]
+start = "build/flow/results/asap7/portofino_pex/base/6_final.odb"
+keep = ["outline", "pins", "pin_order", "placement"]
+except = []

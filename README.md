@@ -39,6 +39,9 @@ You need the tools of this machine kind: `signoff` (the project's sign-off comma
 | `make model` | The Murphi models of the protocol and the check pipeline (outside CI) |
 | `make signoff` | Everything from a clean checkout to GDS and the boundary DEF, then `signoff run` and the project's own checks |
 | `make drain-end` | The model case M-1 alone |
+| `make eco-bench` | The byte-lane mask ECO: applies `eco/bytelane.patch` to a copy in `build/eco/src`, then runs lock, design, bench, coverage and mutants on it with `signoff/portofino_pex_eco.toml` |
+| `make eco-synth` | Synthesis of the patched copy in `build/eco/flow` |
+| `make eco-edit`, `make eco-patch` | A copy of the patched sources to edit in `build/eco/edit`, and the patch regenerated from it |
 
 `build/` is a link to a folder under `/var/cache` on the development machines and an ordinary folder elsewhere.
 
