@@ -37,6 +37,31 @@ The wrappers are ``pex_sram_256x128``, ``pex_sram_256x64``, ``pex_regfile_64x64`
 
 ``NUM_STREAMS`` sets the number of streams (4 to 12). It is 4, the count whose synthesized size comes nearest the planned 50,000 cells, as the run record of the first synthesis shows.
 
+Size
+----
+
+The block implementation specification estimates about 50,000 cells. At ``NUM_STREAMS`` = 4, the fewest it allows, flat synthesis of the RTL with the fixes made after freeze gives 89,303 cells as the sign-off command counts them (87,344 at freeze), and layout adds buffers, hold cells, the clock tree and taps. The estimate is therefore corrected to about 90,000 cells after synthesis and about 105,000 once routed. Nothing was padded or cut to meet either figure.
+
+The table shows where the cells go. It comes from ``make unit-size``, a synthesis that keeps the unit boundaries, so it counts about 8% more cells than the flat run, which optimizes across them (commit bd4746b).
+
+===================  ===========  ======  ==========  ===========  ===============  ======
+Unit                 Logic cells  Share   Flip-flops  Clock gates  Cell area (um2)  Macros
+===================  ===========  ======  ==========  ===========  ===============  ======
+Traffic streams (4)  31,858       32.9%   4,488       8            3,979            0
+Arbiter              3,977        4.1%    751         1            540              0
+ID tracker           18,429       19.0%   3,881       192          2,380            2
+Response unit        358          0.4%    97          0            44               0
+Check unit           1,473        1.5%    517         0            221              0
+Check slices (4)     25,824       26.7%   7,312       52           3,829            16
+Error log            3,634        3.8%    680         5            505              2
+Control unit         11,098       11.5%   1,971       1            1,380            0
+Reset synchronizer   14           0.0%    3           0            1                0
+Top-level glue       83           0.1%    1           0            5                0
+Total                96,748       100.0%  19,701      259          12,884           20
+===================  ===========  ======  ==========  ===========  ===============  ======
+
+Three units take four fifths of the cells. Each stream keeps two bits per line of its part of the test window and a 64-bit data LFSR with its next-state logic, the ID tracker keeps per-ID state for 128 IDs with a clock gate on each ID's READY time, and each slice carries 128 bits of the line through the check pipeline, with its ECC logic and a four-entry write queue.
+
 Memories
 --------
 
@@ -169,7 +194,7 @@ Signal routing uses M2 to M7. Every third M7 track is kept empty across the whol
 Clock tree and scan
 -------------------
 
-About 14,000 flip-flops and 20 macro clock pins hang on one tree from ``clk``. The macros' clock pins are left off the tree during clock tree synthesis and joined afterwards to the register leaf beside them, so that they are neither clocked early nor on long wires. The targets are under 30 ps of skew at the port registers and 60 ps of clock slew.
+About 19,200 flip-flops (flat synthesis, commit bd4746b) and 20 macro clock pins hang on one tree from ``clk``. The macros' clock pins are left off the tree during clock tree synthesis and joined afterwards to the register leaf beside them, so that they are neither clocked early nor on long wires. The targets are under 30 ps of skew at the port registers and 60 ps of clock slew.
 
 The tree builder gives the 259 clock gates a tree of their own and balances their branches only coarsely, so the flow balances them after the tree is built. Each gate's output drives a BUFx12f placed beside it, because an ICGx1 cannot drive the wire to its branch. A gate whose registers arrive early gets a chain of clock buffers in front of its clock pin, about 16 ps each, and a late gate is moved up its own tree. Each macro's feeder is moved to the tree level that clocks the macro nearest the ungated registers' mean. Every such decision is taken from one timing reading in a session of its own, with the constraints read before the parasitics are estimated, and the repair follows in another session.
 
