@@ -4,6 +4,98 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_1_cts.odb 3_place.sdc
 source [file join [file dirname [info script]] clock_tree.tcl]
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Split the long leaf nets
+# The tree builder leaves the level buffers of a gated branch in a column beside the
+# branch's root, so a leaf net can run 50 um across to its registers. Run r11 had up
+# to 117 ps of clock slew at the typical corner on such leaves, against the 60 ps
+# limit. A leaf whose loads spread further than leaf_span is cut into tiles of that
+# size, each driven by its own buffer from the same parent net at its loads' median,
+# and a leaf buffer further than leaf_span from a load is moved to that median.
+# Nets that also drive buffers, such as the macro feeders' nets, are left whole.
+# This runs ahead of the timing read below, so that the balance sees the new leaves.
+set leaf_span [expr {24 * $dbu}]
+set long_leaves {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
+        || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set loads {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] \
+            [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            incr buffers
+        }
+    }
+    if {$buffers || [llength $loads] < 2} {
+        continue
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set columns [expr {int(ceil(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($leaf_span)))}]
+    set rows [expr {int(ceil(([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($leaf_span)))}]
+    set box [[$driver getInst] getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set reach [tcl::mathfunc::max {*}[lmap x $xs y $ys {expr {abs($x - $driver_x) + abs($y - $driver_y)}}]]
+    if {max($columns, $rows) > 1 || $reach > $leaf_span} {
+        lappend long_leaves [list $net $loads [expr {max($columns, 1)}] [expr {max($rows, 1)}]]
+    }
+}
+set split_count 0
+foreach leaf $long_leaves {
+    lassign $leaf net loads columns rows
+    set buffer [[$net getFirstOutput] getInst]
+    set parent [[$buffer findITerm A] getNet]
+    set groups {}
+    set by_x [lsort -integer -index 1 $loads]
+    set column_size [expr {int(ceil([llength $by_x] / double($columns)))}]
+    for {set column 0} {$column < $columns} {incr column} {
+        set slice [lsort -integer -index 2 [lrange $by_x [expr {$column * $column_size}] [expr {($column + 1) * $column_size - 1}]]]
+        set row_size [expr {max(1, int(ceil([llength $slice] / double($rows))))}]
+        for {set row 0} {$row < $rows} {incr row} {
+            set group [lrange $slice [expr {$row * $row_size}] [expr {($row + 1) * $row_size - 1}]]
+            if {[llength $group]} {
+                lappend groups $group
+            }
+        }
+    }
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        set group [lindex $groups $index]
+        set xs [lsort -integer [lmap load $group {lindex $load 1}]]
+        set ys [lsort -integer [lmap load $group {lindex $load 2}]]
+        set middle [expr {[llength $group] / 2}]
+        if {$index == 0} {
+            set group_buffer $buffer
+        } else {
+            set group_buffer [odb::dbInst_create $block [$buffer getMaster] "clkbuf_leaf_split_$split_count"]
+            set group_net [odb::dbNet_create $block "clknet_leaf_split_$split_count"]
+            $group_net setSigType CLOCK
+            [$group_buffer findITerm A] connect $parent
+            [$group_buffer findITerm Y] connect $group_net
+            foreach load $group {
+                set iterm [lindex $load 0]
+                $iterm disconnect
+                $iterm connect $group_net
+            }
+            incr split_count
+        }
+        $group_buffer setLocation [lindex $xs $middle] [lindex $ys $middle]
+        $group_buffer setPlacementStatus PLACED
+    }
+}
+
+detailed_placement
+puts "Long clock leaves: [llength $long_leaves] split by $split_count new buffers"
 
 # Read the constraints with the built tree
 # Every change below is decided from this one timing update, because timing read in
@@ -63,7 +155,7 @@ foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         set pins [gated_register_pins $inst]
         foreach pin $pins {
-            dict set gated $pin 1
+            dict set gated $pin [$inst getName]
         }
         dict set gate_means [$inst getName] [mean_of $arrivals $pins]
     }
@@ -78,8 +170,10 @@ set target [mean_of $arrivals $ungated]
 set delay_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
 set delay_count 0
 set moved_up 0
+set gate_fanout 16
 set earliest 0.0
 set latest 0.0
+set gate_shift [dict create]
 dict for {gate_name gate_mean} $gate_means {
     set early [expr {$target - $gate_mean}]
     set earliest [expr {max($earliest, $early)}]
@@ -88,6 +182,8 @@ dict for {gate_name gate_mean} $gate_means {
     set clock_pin [$gate findITerm CLK]
 
     # Move a late gate up its own tree, to the net whose arrival makes up the lateness
+    # A net that already has gate_fanout loads takes no more gates. Run r11 hung 22
+    # tracker gates beside 8 leaf buffers on one net, with 63 ps of slew at the gates.
     set driver [[$clock_pin getNet] getFirstOutput]
     if {$early < -12.0 && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
         set gate_arrival [clock_arrival_at "$gate_name/CLK" $corner]
@@ -95,16 +191,21 @@ dict for {gate_name gate_mean} $gate_means {
         set best_error [expr {abs($early)}]
         foreach level [tree_chain [$clock_pin getNet]] {
             lassign $level net child
+            if {[llength [$net getITerms]] > $gate_fanout} {
+                continue
+            }
             set gain [expr {$gate_arrival - [clock_arrival_at "[$child getName]/A" $corner]}]
             set error [expr {abs($gain + $early)}]
             if {$error < $best_error - 8.0} {
                 set best $net
                 set best_error $error
+                set best_gain $gain
             }
         }
         if {$best ne ""} {
             $clock_pin disconnect
             $clock_pin connect $best
+            dict set gate_shift $gate_name [expr {-$best_gain}]
             incr moved_up
         }
         continue
@@ -121,9 +222,71 @@ dict for {gate_name gate_mean} $gate_means {
         $buffer setPlacementStatus PLACED
         incr delay_count
     }
+    dict set gate_shift $gate_name [expr {16.0 * max(0, int(round($early / 16.0)))}]
 }
 puts [format "Clock gates: ungated register mean %.1f ps, earliest gate %.1f ps ahead, latest %.1f ps behind, %d delay buffers, %d gates moved up" \
     $target $earliest $latest $delay_count $moved_up]
+
+# Bring each interface's port registers together
+# The port budgets count from the registers' mean arrival, and every register on a
+# port path must stay within 44 ps of it. In sign-off run full1 the earliest phy_
+# register arrived 51 ps ahead of the mean at the slow corner. Each port register
+# that arrives more than port_window ahead of its interface's latest one is moved
+# onto a clock buffer of its own, shared with the early port registers of its leaf.
+# Arrivals are predicted from the reading above and the gate changes, at 16 ps for
+# each delay buffer.
+set port_window 26.0
+set port_delay_count 0
+foreach prefix {phy_ ctl_} {
+    set predicted {}
+    foreach inst [port_registers $prefix] {
+        set pin "[string map {\\ {}} [$inst getName]]/CLK"
+        if {![dict exists $arrivals $pin]} {
+            continue
+        }
+        set arrival [dict get $arrivals $pin]
+        if {[dict exists $gated $pin] && [dict exists $gate_shift [dict get $gated $pin]]} {
+            set arrival [expr {$arrival + [dict get $gate_shift [dict get $gated $pin]]}]
+        }
+        lappend predicted [list $inst $arrival]
+    }
+    set predicted [lsort -real -index 1 $predicted]
+    set first [lindex $predicted 0 1]
+    set last [lindex $predicted end 1]
+    set early [dict create]
+    foreach entry $predicted {
+        lassign $entry inst arrival
+        if {$arrival < $last - $port_window} {
+            dict lappend early [[$inst findITerm CLK] getNet] $entry
+        }
+    }
+    dict for {net entries} $early {
+        set lead [expr {$last - $port_window - [lindex $entries 0 1]}]
+        set xs [lsort -integer [lmap entry $entries {lindex [[lindex $entry 0] getLocation] 0}]]
+        set ys [lsort -integer [lmap entry $entries {lindex [[lindex $entry 0] getLocation] 1}]]
+        set middle [expr {[llength $entries] / 2}]
+        for {set stage 0} {$stage < max(1, int(ceil($lead / 16.0)))} {incr stage} {
+            set buffer [odb::dbInst_create $block $delay_master "clkbuf_port_delay_$port_delay_count"]
+            set buffer_net [odb::dbNet_create $block "clknet_port_delay_$port_delay_count"]
+            $buffer_net setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $buffer_net
+            $buffer setLocation [lindex $xs $middle] [lindex $ys $middle]
+            $buffer setPlacementStatus PLACED
+            set net $buffer_net
+            incr port_delay_count
+        }
+        foreach entry $entries {
+            set clock_pin [[lindex $entry 0] findITerm CLK]
+            $clock_pin disconnect
+            $clock_pin connect $net
+        }
+    }
+    puts [format "Port registers %s: %d, predicted from %.1f to %.1f ps, %d early on %d leaves" \
+        $prefix [llength $predicted] $first $last \
+        [tcl::mathop::+ 0 {*}[lmap {net entries} $early {llength $entries}]] [dict size $early]]
+}
+puts "Port register delay buffers: $port_delay_count"
 
 # Move each macro's tap up the tree to the level that clocks it nearest the ungated
 # registers' mean

@@ -115,3 +115,60 @@ proc mean_of { arrivals pins } {
     }
     return [expr {$count ? $sum / $count : 0.0}]
 }
+
+# Return the registers that an input port's paths reach, or that drive an output
+# port, for every port whose name starts with prefix. Clock gates end a path but are
+# not counted, and macros are counted.
+proc port_registers { prefix } {
+    set block [ord::get_db_block]
+    set registers [dict create]
+    foreach bterm [$block getBTerms] {
+        if {![string match ${prefix}* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        set seen [dict create]
+        set pending [list [$bterm getNet]]
+        while {[llength $pending]} {
+            set pending [lassign $pending net]
+            if {[dict exists $seen $net]} {
+                continue
+            }
+            dict set seen $net 1
+            if {$forward} {
+                set iterms {}
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        lappend iterms $iterm
+                    }
+                }
+            } else {
+                set iterms {}
+                if {[$net getFirstOutput] ne "NULL"} {
+                    set iterms [list [$net getFirstOutput]]
+                }
+            }
+            foreach iterm $iterms {
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[string match ICG* [$master getName]]} {
+                    continue
+                }
+                if {[$master isBlock] || [$inst findITerm CLK] ne "NULL"} {
+                    dict set registers $inst 1
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    set next [$other getNet]
+                    if {$next eq "NULL" || [$next getSigType] in {POWER GROUND CLOCK}} {
+                        continue
+                    }
+                    if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
+                        lappend pending $next
+                    }
+                }
+            }
+        }
+    }
+    return [dict keys $registers]
+}

@@ -50,6 +50,23 @@ foreach pin_name $macro_clock_pins {
 }
 report_corner_slack "cts before repair"
 
+# Repair slew, capacitance and fanout
+# The resizer skips a net under case analysis, and the floorplan's port buffering
+# skipped scan_mode for the same reason, so its port drives its two loads across the
+# die (680 ps of slew at the slow corner). Its case analysis is lifted for this repair
+# and set again after it, because sign-off checks slew on held nets too. The 20%
+# slew margin is for the routed wires. In sign-off run full1 scan_en's loads were up
+# to 40 ps over the 320 ps limit, where the placement estimate of run r11 showed no
+# miss.
+set count_before [llength [$block getInsts]]
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 20 -cap_margin 10 -verbose
+set_case_analysis 0 [get_ports scan_mode]
+puts "Design repair added [expr {[llength [$block getInsts]] - $count_before}] instances"
+report_electrical "cts after design repair"
+report_high_fanout_ports {scan_mode scan_en}
+report_corner_slack "cts after design repair"
+
 # Repair setup and hold at both corners, then legalize
 # About 14,000 scan paths from QN to SI need a hold buffer for the margin alone, which
 # is more than the resizer's default allowance of buffers.
@@ -86,6 +103,7 @@ foreach inst [$block getInsts] {
 }
 puts "Hold buffers on $macro_inputs macro inputs: [dict size $hold_buffers]"
 report_corner_slack "cts after repair"
+report_electrical "cts after repair"
 
 orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
