@@ -9,6 +9,7 @@ include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
 include eco/eco.mk
+include scripts/handoff.mk
 
 .PHONY: all ci ci-floorplan bench early reset-xcheck signoff clean
 

@@ -42,6 +42,7 @@ You need the tools of this machine kind: `signoff` (the project's sign-off comma
 | `make eco-bench` | The byte-lane mask ECO: applies `eco/bytelane.patch` to a copy in `build/eco/src`, then runs lock, design, bench, coverage and mutants on it with `signoff/portofino_pex_eco.toml` |
 | `make eco-synth` | Synthesis of the patched copy in `build/eco/flow` |
 | `make eco-edit`, `make eco-patch` | A copy of the patched sources to edit in `build/eco/edit`, and the patch regenerated from it |
+| `make handoff` | The hand-off views (GDS, LEF abstract, boundary DEF, netlist, SPEF, slow and fast Liberty, resolved SDC per mode) in `build/handoff/NAME`, checked and listed |
 
 `build/` is a link to a folder under `/var/cache` on the development machines and an ordinary folder elsewhere.
 
@@ -51,4 +52,5 @@ You need the tools of this machine kind: `signoff` (the project's sign-off comma
 - `doc/interface.rst`: ports, beats, packets, registers and records, for verification.
 - `doc/design_review.rst`: the review findings and the test or run that covers each.
 - `doc/models.rst`: what the protocol models cover and found.
+- `doc/integration.rst`: the integration notes for the chip: pins, reserved tracks, supply, clock and reset, port budgets, scan and the hand-off views.
 - `runs/`: the run table and a record of each run that decided something. `runs/signoff.csv` is written by `signoff run --record` (from `make signoff`).
