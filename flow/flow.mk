@@ -130,3 +130,26 @@ final-picture: final
 	    $(OPENROAD_BATCH) $(FLOW_PROJECT)/scripts/layout_picture.tcl
 	$(PYTHON_EXE) $(FLOW_PROJECT)/scripts/layout_picture.py \
 	    $(FLOW_REPORTS)/6_final_boxes.txt $(FLOW_REPORTS)/6_final.png
+
+.PHONY: eco-repair
+
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/portofino_pex/eco
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco NUM_CORES=4
+
+# The finished database and its extraction come from one step, which ORFS judges.
+$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef &: flow-always
+	$(ORFS) finish
+
+# Repair timing on the finished database, write it as the eco variant's filled
+# database, then run the flow's final report and GDS on it.
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef \
+    $(FLOW_PROJECT)/flow/eco_repair.tcl $(FLOW_PROJECT)/constraints/portofino_pex_func.sdc \
+    $(FLOW_PROJECT)/constraints/portofino_pex_shift.sdc
+	ECO_SOURCE_DB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	ECO_SHIFT_SDC_FILE=$(FLOW_PROJECT)/constraints/portofino_pex_shift.sdc \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair
+
+eco-repair: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_report
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-gds
