@@ -236,6 +236,27 @@ The ECO's own target is at most 1,300 added cells. On the routed block the 64 se
 
 ``make eco-bench`` runs the bench on the patched copy. Its workload writes a random mask to every stream before START and must still check one return and issue one write every two cycles. The mask cases follow the ECC run, as the run ``test=ecc,masks``, because the bench allows at most twelve runs. They cover masked and unmasked differing bytes in every slice, a different mask for each stream with returns packed and out of ID order, masks toggled while traffic runs (returns on both sides of a change), ECC errors in masked bytes, and reset.
 
+The patch applies to the frozen files as they stand after the changes listed under RTL freeze. Since the control link change, the masks load from ``in_beat`` instead of ``write_data``. A WRITE's data beat is still registered at the edge D at which it transfers, and the register write is still made in ``ST_WRITE``, so a mask holds its new value from D + 1 as the interface document states, like every other register. The bench case that writes masks while traffic runs holds each return to that edge, and it must see returns on both sides of a change.
+
+Physical stage
+^^^^^^^^^^^^^^
+
+``make eco-final`` builds the ECO in ``build/eco/flow`` from a routed block, by default ``build/flow``'s ``6_final.odb`` (``ECO_START``), and from the netlist that ``make eco-synth`` gives for the patched copy (``ECO_SYNTH``). It runs on ``ECO_THREADS`` threads, four by default, with OpenMP held to the same number.
+
+The cone match (``eco/cone_match.py``) compares the patched netlist with the start's synthesized netlist. Both are cut at their flip-flops, clock gates, macros and ports, joined into one network and swept by ABC's ``fraig``, so that signals proven equal share a node. Registers are paired by name. A register that only one netlist has is paired with one of the other whose next state is equal, because synthesis keeps a different member of each set of merged registers. XOR and XNOR trees summed in another order are joined by the set of signals that they sum, and cells of one function with equal inputs by congruence. Every register, clock gate or macro input whose function differs is moved to the patched netlist's cone, and the cone is copied only back to signals that the start design has. Synthesis buffers are not copied. A merge that cannot be proven leaves two signals apart, so a missed match costs cells but never changes the function.
+
+The layout script (``eco/eco_layout.tcl``) then works on the routed database:
+
+#. It creates the new cells (registers and clock gates keep their names, other cells get the prefix ``eco_``), reconnects the changed pins and removes every start cell that no longer drives anything. The removed cells are listed in ``eco_removed.txt`` with the register pin whose old cone held them. A start net that gains more than four new loads feeds them through a BUFx4f of its own (``eco_tap_*``).
+#. Each new cell is put at the mean of the start cells that it connects to, or of its new neighbours. Fill cells within 1.5 um and one row of each target are removed, and ``detailed_placement`` places the new cells with every other cell locked.
+#. A new flip-flop is joined to the nearest leaf of its clock gate's branch. A new clock gate takes the clock of the nearest start gate and drives a BUFx12f of its own.
+#. ``repair_design`` buffers the new nets, with every start cell and net set dont_touch, and its buffers are placed in the same way. ``repair_timing`` is not run, because with the start nets held it stops on ODB-0372 when it rebuffers a start net into a new cell.
+#. The wires of every net whose pins changed are removed, and the nets are routed again by ``global_route -end_incremental`` and ``detailed_route``. The rows are filled again (cells named ``ECO_FILL_*``), and the result goes through the flow's final report and GDS steps.
+
+``make eco-layout`` stops after the global route and writes the database and its guides, so that you can judge placement and timing first. ``make eco-route`` then routes in detail in a session of its own, and starts only when ``ECO_ROUTE_MEMORY_GB`` (25 GB) is available.
+
+The ECO keeps the outline and pins of the start, which ``make eco-boundary`` checks. It writes the ECO's boundary DEF with ``scripts/boundary_def.tcl`` and compares its die area and pins with the start's boundary DEF (``eco/boundary_compare.py``). ``make eco-boundary-bad`` moves one pin by one M3 pitch in a copy, which the comparison must fail. ``signoff run signoff/portofino_pex_eco.toml`` judges the ECO database against the start under its ``[frozen]`` table, whose ``except`` list names each start cell that the ECO removes. ``make eco-except`` writes that list from ``eco_removed.txt``, grouped by old cone.
+
 RTL freeze
 ----------
 

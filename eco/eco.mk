@@ -6,7 +6,8 @@ ECO_EDIT := $(ECO_BUILD)/edit
 ECO_PATCH := eco/bytelane.patch
 ECO_CONFIG := signoff/portofino_pex_eco.toml
 
-.PHONY: eco-src eco-edit eco-patch eco-bench eco-synth eco-cells
+.PHONY: eco-src eco-edit eco-patch eco-bench eco-synth eco-cells eco-match eco-layout eco-route \
+	eco-final eco-boundary eco-boundary-bad eco-except
 
 # Apply the patch to a fresh copy, whole or not at all
 eco-src:
@@ -54,3 +55,69 @@ ECO_FROZEN_SYNTH ?= $(FLOW_RESULTS)/1_2_yosys.v
 
 eco-cells:
 	python3 eco/cell_delta.py $(ECO_FROZEN_SYNTH) $(ECO_FLOW)/results/asap7/portofino_pex/base/1_2_yosys.v
+
+# Physical ECO on the frozen routed block, in $(ECO_FLOW)
+ECO_START ?= $(FLOW_RESULTS)/6_final.odb
+ECO_START_SDC ?= $(dir $(ECO_START))6_final.sdc
+ECO_START_SYNTH ?= $(dir $(ECO_START))1_2_yosys.v
+ECO_START_BOUNDARY ?= $(dir $(ECO_START))portofino_pex_boundary.def
+ECO_RESULTS = $(abspath $(ECO_FLOW))/results/asap7/portofino_pex/base
+ECO_REPORTS = $(abspath $(ECO_FLOW))/reports/asap7/portofino_pex/base
+ECO_SYNTH ?= $(ECO_RESULTS)/1_2_yosys.v
+ECO_MATCH = $(abspath $(ECO_BUILD))/match
+ECO_THREADS ?= 4
+ECO_ROUTE_MEMORY_GB ?= 25
+
+# OpenMP takes every core unless told, whatever -threads says
+ECO_ORFS = OMP_NUM_THREADS=$(ECO_THREADS) $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
+	WORK_HOME=$(abspath $(ECO_FLOW)) \
+	NUM_CORES=$(ECO_THREADS) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	MAKE_TRACKS=$(PROJECT)/flow/tracks.tcl
+
+ECO_LAYOUT_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT)/eco/eco_layout.tcl \
+	ECO_START_DB=$(abspath $(ECO_START)) ECO_START_SDC=$(abspath $(ECO_START_SDC)) \
+	ECO_PLAN=$(ECO_MATCH)/plan.tcl ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
+	ECO_THREADS=$(ECO_THREADS)
+
+# Match the patched netlist against the start's, and list the cells to add and the pins to move
+eco-match:
+	@test -f $(ECO_SYNTH) || { echo "eco: no $(ECO_SYNTH); run make eco-synth first"; exit 1; }
+	python3 eco/cone_match.py $(ECO_START_SYNTH) $(ECO_SYNTH) $(FLOW_HOME)/platforms/asap7/lib/NLDM $(ECO_MATCH)
+
+# Edit, place and route globally, then route in detail and fill in a session of its own
+eco-layout: eco-match
+	$(ECO_LAYOUT_RUN) RUN_LOG_NAME_STEM=eco_layout
+
+eco-route:
+	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT)/eco/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	    ECO_START_SDC=$(abspath $(ECO_START_SDC)) ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
+	    ECO_THREADS=$(ECO_THREADS) ECO_ROUTE_MEMORY_GB=$(ECO_ROUTE_MEMORY_GB)
+
+eco-final: eco-layout
+	$(MAKE) --no-print-directory eco-route
+	$(ECO_ORFS) do-6_report
+	$(ECO_ORFS) do-gds
+	$(MAKE) --no-print-directory eco-boundary
+
+# Write the ECO's boundary DEF and hold it to the start's
+eco-boundary:
+	cd $(PROJECT) && BOUNDARY_DB=$(ECO_RESULTS)/6_final.odb BOUNDARY_DEF=$(ECO_RESULTS)/portofino_pex_boundary.def \
+	    openroad -no_init -no_splash -exit -threads 1 scripts/boundary_def.tcl
+	python3 eco/boundary_compare.py $(ECO_START_BOUNDARY) $(ECO_RESULTS)/portofino_pex_boundary.def
+
+# A copy of the start's boundary with ctl_check_fail moved by one M3 pitch must fail
+eco-boundary-bad:
+	mkdir -p $(ECO_BUILD)/cases
+	perl -pe 's/FIXED \( (\d+) /"FIXED ( " . ($$1 + 72) . " "/e if /^- ctl_check_fail /../^  ;/' \
+	    $(ECO_START_BOUNDARY) > $(ECO_BUILD)/cases/boundary_pin_moved.def
+	if python3 eco/boundary_compare.py $(ECO_START_BOUNDARY) $(ECO_BUILD)/cases/boundary_pin_moved.def \
+	    > $(ECO_BUILD)/cases/boundary_pin_moved.log 2>&1; \
+	    then echo "eco-boundary-bad: the comparison passed a moved pin"; exit 1; fi
+	grep '^FAIL pin ctl_check_fail:' $(ECO_BUILD)/cases/boundary_pin_moved.log
+	@echo "eco-boundary-bad: the comparison failed as expected"
+
+# List the start cells that the ECO removed under [frozen] except in the ECO's sign-off file
+eco-except:
+	python3 eco/frozen_except.py $(ECO_REPORTS)/eco_removed.txt $(ECO_CONFIG)

@@ -18,6 +18,7 @@ r09   clock tree, repaired  4          -178.6      -20.75     -76.2       n/a   
 r10   global route          4          -182.6      -32.11     -76.0       0          n/a    n/a                     r08_clock_tree
 r11   clock tree, repaired  4          -123.1      -17.87     -8.6        n/a        n/a    n/a                     r08_clock_tree
 r12   routed, full1         4          -131.0      -13.85     -59.5       0          693    40,114, 55%             r12_routed
+e01   ECO placement on r12  4          -930.3      n/a        -136.5      n/a        n/a    n/a                     e01_bytelane_eco
 ====  ====================  =========  ==========  =========  ==========  =========  =====  ======================  ================
 
 Run r05 comes from commit 0919756 of the RTL with the flow of commit b88adf0.
@@ -25,5 +26,7 @@ Run r05 comes from commit 0919756 of the RTL with the flow of commit b88adf0.
 Run r06 was the first clock tree run, at the planning outline. Its miss of 395 ps, and r08's of 255 ps at the frozen outline, came from the clock gates' own tree (record r08_clock_tree). Runs r07 to r09 come from the frozen RTL (commit 0919756) at the outline fixed at freeze. Slack of r08 is before repair. Slack of r09 and r11 is after repair, and their hold column is the fast corner's. Run r10 is the global route of r09 without repair.
 
 Run r12 is the route of r09's tree (commit 5bd6fa4), and its slack and DRC figures are those of the whole sign-off run ``full1`` (DRC markers beyond a stock block's, in 157 of 782 windows). ``runs/signoff.csv`` holds that run's recorded figures, written by ``signoff run --record``.
+
+Run e01 is the byte-lane mask ECO placed on r12's routed database, from the patch at freeze, with slack on placement parasitics before the incremental route.
 
 The gate-level reset run of ``full1`` failed through the testbench's drive of the reset and scan inputs, not the netlist (record full1_gatesim_reset).

@@ -1,0 +1,642 @@
+# Byte-lane mask ECO layout
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_START_DB)
+read_sdc $::env(ECO_START_SDC)
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+    source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(LAYER_PARASITICS_FILE)
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+    source $::env(FASTROUTE_TCL)
+} else {
+    source $::env(PLATFORM_DIR)/fastroute.tcl
+}
+set_propagated_clock [all_clocks]
+set_thread_count $::env(ECO_THREADS)
+source $::env(ECO_PLAN)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+set report_dir $::env(ECO_REPORTS)
+file mkdir $report_dir
+set start_time [clock seconds]
+
+proc db_name {name} {
+    return [string map {"\[" "\\\[" "\]" "\\\]"} $name]
+}
+
+proc is_state {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isBlock] || [string match "*DFF*" [$master getName]]
+        || [string match "ICG*" [$master getName]]}]
+}
+
+proc is_fill {inst} {
+    return [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]
+}
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc load_count {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Lock every start cell before the router starts to follow changes, so that only the nets
+# of new and reconnected cells are routed again
+set start_status [dict create]
+foreach inst [$block getInsts] {
+    dict set start_status [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+}
+global_route -start_incremental
+
+set changed_nets [dict create]
+proc net_changed {net} {
+    global changed_nets
+    if {$net ne "NULL"} {
+        dict set changed_nets [$net getName] 1
+    }
+}
+
+# Note the cells that already drive nothing, so the sweep leaves them alone
+set idle_before [dict create]
+foreach inst [$block getInsts] {
+    set out [output_iterm $inst]
+    if {$out ne "NULL" && [$out getNet] ne "NULL" && [load_count [$out getNet]] == 0} {
+        dict set idle_before [$inst getName] 1
+    }
+}
+
+# Create the added cells with a net on each output
+set new_insts {}
+set new_nets [dict create]
+set net_index 0
+foreach {name master_name pins} $eco_added {
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco: no master $master_name"
+    }
+    if {[string match "*DFF*" $master_name] || [string match "ICG*" $master_name]} {
+        set inst_name $name
+    } else {
+        set inst_name "eco_$name"
+    }
+    set inst [odb::dbInst_create $block $master [db_name $inst_name]]
+    if {$inst eq "NULL"} {
+        error "eco: cannot create $inst_name"
+    }
+    $inst setSourceType TIMING
+    lappend new_insts $inst
+    dict set new_cell $name $inst
+    foreach {pin source} $pins {
+        if {[lindex $source 0] eq "new" && [lindex $source 1] eq $name} {
+            set net [odb::dbNet_create $block "eco_net_[incr net_index]"]
+            [$inst findITerm $pin] connect $net
+            dict set new_nets "$name/$pin" $net
+        }
+    }
+}
+puts "eco: created [llength $new_insts] cells"
+
+# Find the database net of a signal of the frozen design
+set tie_index 0
+proc frozen_net {source} {
+    global block db new_nets tie_index
+    switch [lindex $source 0] {
+        new {
+            return [dict get $new_nets "[lindex $source 1]/[lindex $source 2]"]
+        }
+        const {
+            set master [$db findMaster [expr {[lindex $source 1] eq "1" ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]]
+            set tie [odb::dbInst_create $block $master "eco_tie_[incr tie_index]"]
+            set net [odb::dbNet_create $block "eco_tie_net_$tie_index"]
+            [$tie findITerm [expr {[lindex $source 1] eq "1" ? "H" : "L"}]] connect $net
+            lappend ::new_insts $tie
+            return $net
+        }
+        frozen {
+            foreach candidate [lrange $source 1 end] {
+                lassign $candidate kind name pin bit
+                if {$kind eq "port"} {
+                    set bterm [$block findBTerm $name]
+                    if {$bterm ne "NULL"} {
+                        return [$bterm getNet]
+                    }
+                    continue
+                }
+                set inst [$block findInst [db_name $name]]
+                if {$inst eq "NULL"} {
+                    continue
+                }
+                set iterm [$inst findITerm $pin]
+                if {$iterm eq "NULL"} {
+                    set iterm [$inst findITerm "$pin\[$bit\]"]
+                }
+                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                    return [$iterm getNet]
+                }
+            }
+            error "eco: no database net for $source"
+        }
+    }
+    error "eco: cannot resolve $source"
+}
+
+# Connect the inputs of the added cells; clock pins wait for placement
+set clock_pins {}
+set new_loads [dict create]
+foreach {name master_name pins} $eco_added {
+    set inst [dict get $new_cell $name]
+    foreach {pin source} $pins {
+        if {[lindex $source 0] eq "new" && [lindex $source 1] eq $name} {
+            continue
+        }
+        if {[lindex $source 0] eq "clock"} {
+            lappend clock_pins $inst $pin [lindex $source 1]
+            continue
+        }
+        set net [frozen_net $source]
+        [$inst findITerm $pin] connect $net
+        net_changed $net
+        dict lappend new_loads [$net getName] [$inst findITerm $pin]
+    }
+}
+
+# Give each start net that gains many new loads a buffer of its own for them, so that
+# repair can buffer the new part of the net without touching the start cells on it
+set tap_index 0
+dict for {net_name iterms} $new_loads {
+    if {[llength $iterms] <= 4} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_R] "eco_tap_[incr tap_index]"]
+    set tap_net [odb::dbNet_create $block "eco_tap_net_$tap_index"]
+    [$buffer findITerm A] connect [$block findNet $net_name]
+    [$buffer findITerm Y] connect $tap_net
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $tap_net
+    }
+    lappend new_insts $buffer
+}
+puts "eco: $tap_index start nets with more than four new loads got a buffer for them"
+
+# Move the changed pins of frozen cells to their new cones
+set reconnected 0
+set cone_of [dict create]
+foreach {name pin bit source} $eco_reconnect {
+    if {$name eq "port"} {
+        error "eco: output port $pin changes its driver"
+    }
+    set inst [$block findInst [db_name $name]]
+    if {$inst eq "NULL"} {
+        error "eco: no cell $name in the start database"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        set iterm [$inst findITerm "$pin\[$bit\]"]
+    }
+    set net [frozen_net $source]
+    net_changed [$iterm getNet]
+    if {[$iterm getNet] ne "NULL"} {
+        dict set cone_of [[$iterm getNet] getName] "$name/$pin"
+    }
+    $iterm disconnect
+    $iterm connect $net
+    net_changed $net
+    incr reconnected
+}
+puts "eco: reconnected $reconnected pins of frozen cells"
+
+# Sweep the frozen cells that drive nothing now, cone by cone
+set removed {}
+set sweeping 1
+while {$sweeping} {
+    set sweeping 0
+    foreach net_name [dict keys $changed_nets] {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL" || [load_count $net] > 0 || [$net isSpecial]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isOutputSignal] || [is_state $inst] || [dict exists $idle_before [$inst getName]]
+                || [lsearch -exact $new_insts $inst] >= 0} {
+                continue
+            }
+            set cone [expr {[dict exists $cone_of $net_name] ? [dict get $cone_of $net_name] : "unknown"}]
+            lappend removed [list [$inst getName] [[$inst getMaster] getName] $cone]
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    net_changed [$input getNet]
+                    if {![dict exists $cone_of [[$input getNet] getName]]} {
+                        dict set cone_of [[$input getNet] getName] $cone
+                    }
+                }
+            }
+            odb::dbInst_destroy $inst
+            set sweeping 1
+        }
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+            dict unset changed_nets $net_name
+        }
+    }
+}
+set removed_file [open $report_dir/eco_removed.txt w]
+foreach item $removed {
+    puts $removed_file [join $item " "]
+}
+close $removed_file
+puts "eco: removed [llength $removed] frozen cells that drive nothing now, listed in $report_dir/eco_removed.txt"
+
+# Put each added cell at the mean of the frozen cells it connects to, then of its neighbours
+set target [dict create]
+foreach inst $new_insts {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 40} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set peer [$other getInst]
+            if {$peer ne $inst && [lsearch -exact $new_insts $peer] < 0} {
+                lassign [centre $peer] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+    }
+    if {[llength $xs]} {
+        dict set target $inst [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+            [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] 1]
+    }
+}
+for {set round 0} {$round < 20} {incr round} {
+    foreach inst $new_insts {
+        if {[dict exists $target $inst] && [lindex [dict get $target $inst] 2]} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set peer [$other getInst]
+                if {$peer ne $inst && [dict exists $target $peer]} {
+                    lappend xs [lindex [dict get $target $peer] 0]
+                    lappend ys [lindex [dict get $target $peer] 1]
+                }
+            }
+        }
+        if {[llength $xs]} {
+            dict set target $inst [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] 0]
+        }
+    }
+}
+
+# Add a BUFx12f beside each new clock gate, as the tree has beside the others
+set gate_buffers [dict create]
+foreach inst $new_insts {
+    if {![string match "ICG*" [[$inst getMaster] getName]]} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] "[$inst getName]_buffer"]
+    set gated [[$inst findITerm GCLK] getNet]
+    [$buffer findITerm A] connect $gated
+    set leaf [odb::dbNet_create $block "[$gated getName]_leaf"]
+    [$buffer findITerm Y] connect $leaf
+    dict set gate_buffers [$inst getName] $leaf
+    lappend new_insts $buffer
+}
+
+# Gather the mean of the targets by clock gate, for the gates and their buffers
+set gate_sinks [dict create]
+foreach {inst pin clock_source} $clock_pins {
+    if {[dict exists $target $inst]} {
+        lassign [dict get $target $inst] x y
+        dict lappend gate_sinks [db_name $clock_source] [list $x $y]
+    }
+}
+foreach inst $new_insts {
+    set gate_name [regsub {_buffer$} [$inst getName] ""]
+    if {[string match "ICG*" [[$inst getMaster] getName]] || [string match "*_buffer" [$inst getName]]} {
+        if {[dict exists $gate_sinks $gate_name]} {
+            set points [dict get $gate_sinks $gate_name]
+            set x [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / [llength $points]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / [llength $points]}]
+            dict set target $inst [list $x $y 1]
+        }
+    }
+}
+
+# Report where the cells are meant to go
+set missing 0
+foreach inst $new_insts {
+    if {![dict exists $target $inst]} {
+        incr missing
+        puts "eco: no place found for [$inst getName]"
+    }
+}
+if {$missing} {
+    error "eco: $missing added cells have no target"
+}
+
+# Clear fill cells in a window around each target, then place the given cells among the
+# locked start cells
+set window_x [expr {int(1.5 * $dbu)}]
+set window_y [expr {int(0.6 * $dbu)}]
+set cleared_names {}
+
+proc place_locked {insts} {
+    global block dbu window_x window_y cleared_names target
+    set bin [expr {5 * $dbu}]
+    set fill_bins [dict create]
+    foreach inst [$block getInsts] {
+        if {[is_fill $inst]} {
+            lassign [$inst getLocation] x y
+            dict lappend fill_bins "[expr {$x / $bin}],[expr {$y / $bin}]" $inst
+        }
+    }
+    set cleared 0
+    foreach inst $insts {
+        lassign [dict get $target $inst] x y
+        set x [expr {int($x)}]
+        set y [expr {int($y)}]
+        for {set bx [expr {($x - $window_x) / $bin - 1}]} {$bx <= ($x + $window_x) / $bin} {incr bx} {
+            for {set by [expr {($y - $window_y) / $bin - 1}]} {$by <= ($y + $window_y) / $bin} {incr by} {
+                if {![dict exists $fill_bins "$bx,$by"]} {
+                    continue
+                }
+                set kept {}
+                foreach fill [dict get $fill_bins "$bx,$by"] {
+                    set box [$fill getBBox]
+                    if {[$box xMax] > $x - $window_x && [$box xMin] < $x + $window_x
+                        && [$box yMax] > $y - $window_y && [$box yMin] < $y + $window_y} {
+                        lappend cleared_names [$fill getName]
+                        odb::dbInst_destroy $fill
+                        incr cleared
+                    } else {
+                        lappend kept $fill
+                    }
+                }
+                dict set fill_bins "$bx,$by" $kept
+            }
+        }
+    }
+    puts "eco: cleared $cleared fill cells around the targets"
+
+    set core [$block getCoreArea]
+    foreach inst $insts {
+        lassign [dict get $target $inst] x y
+        set x [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], int($x)))}]
+        set y [expr {max([$core yMin], min([$core yMax] - [[$inst getMaster] getHeight], int($y)))}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    detailed_placement -max_displacement {60 20}
+    check_placement -verbose
+
+    # Report how far each cell went from its target
+    set moved_total 0.0
+    set moved_most 0.0
+    foreach inst $insts {
+        lassign [dict get $target $inst] tx ty
+        lassign [centre $inst] x y
+        set distance [expr {(abs($x - $tx) + abs($y - $ty)) / double($dbu)}]
+        set moved_total [expr {$moved_total + $distance}]
+        set moved_most [expr {max($moved_most, $distance)}]
+    }
+    puts [format "eco: placed %d cells, %.1f um from their targets on average, %.1f um at most" \
+        [llength $insts] [expr {$moved_total / [llength $insts]}] $moved_most]
+}
+
+place_locked $new_insts
+
+# Find the leaf nets below a clock net, through clock buffers but not clock gates
+proc clock_leaves {net} {
+    set leaves {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set has_register 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master_name [[$inst getMaster] getName]
+            if {[string match "BUF*" $master_name] || [string match "CKINV*" $master_name]} {
+                set out [output_iterm $inst]
+                if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+                    lappend queue [$out getNet]
+                }
+            } elseif {[string match "*DFF*" $master_name]} {
+                set has_register 1
+            }
+        }
+        if {$has_register} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc net_driver_centre {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [centre [$iterm getInst]]
+        }
+    }
+    return {0 0}
+}
+
+# Hang the new flip-flops on the nearest leaf of their gate's branch, and each new gate
+# on the clock net of the nearest frozen gate
+set leaf_cache [dict create]
+set frozen_gates {}
+foreach inst [$block getInsts] {
+    if {[string match "ICG*" [[$inst getMaster] getName]] && [lsearch -exact $new_insts $inst] < 0} {
+        lappend frozen_gates $inst
+    }
+}
+set clock_report [open $report_dir/eco_clock.txt w]
+foreach {inst pin clock_source} $clock_pins {
+    lassign [centre $inst] x y
+    if {[string match "ICG*" [[$inst getMaster] getName]]} {
+        set best ""
+        set best_distance 1e18
+        foreach gate $frozen_gates {
+            lassign [centre $gate] gx gy
+            set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+            if {$distance < $best_distance} {
+                set best $gate
+                set best_distance $distance
+            }
+        }
+        set net [[$best findITerm CLK] getNet]
+        [$inst findITerm $pin] connect $net
+        net_changed $net
+        puts $clock_report [format "%s CLK on %s, beside %s (%.1f um)" [$inst getName] [$net getName] \
+            [$best getName] [expr {$best_distance / double($dbu)}]]
+        continue
+    }
+    if {[dict exists $gate_buffers [db_name $clock_source]]} {
+        set net [dict get $gate_buffers [db_name $clock_source]]
+    } else {
+        if {![dict exists $leaf_cache $clock_source]} {
+            if {$clock_source eq "clk"} {
+                set root [[$block findBTerm clk] getNet]
+            } else {
+                set root [[[$block findInst [db_name $clock_source]] findITerm GCLK] getNet]
+            }
+            dict set leaf_cache $clock_source [clock_leaves $root]
+        }
+        set net ""
+        set best_distance 1e18
+        foreach leaf [dict get $leaf_cache $clock_source] {
+            lassign [net_driver_centre $leaf] lx ly
+            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$distance < $best_distance} {
+                set net $leaf
+                set best_distance $distance
+            }
+        }
+        if {$net eq ""} {
+            error "eco: no clock leaf for [$inst getName] under $clock_source"
+        }
+    }
+    [$inst findITerm $pin] connect $net
+    net_changed $net
+    puts $clock_report "[$inst getName] $pin on [$net getName]"
+}
+close $clock_report
+
+# Tie every supply pin of the new cells
+global_connect
+
+# Repair slew and capacitance on the new nets, with every start cell and net held as it is.
+# repair_timing is left out: with the frozen nets held it stops on ODB-0372 when it
+# rebuffers a frozen net into a new cell.
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+    dict set before_repair $inst 1
+    if {[lsearch -exact $new_insts $inst] < 0} {
+        $inst setDoNotTouch 1
+    }
+}
+set frozen_nets {}
+foreach net [$block getNets] {
+    if {![string match "eco_*" [$net getName]]} {
+        $net setDoNotTouch 1
+        lappend frozen_nets $net
+    }
+}
+repair_design -slew_margin 15 -cap_margin 15
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+foreach net $frozen_nets {
+    $net setDoNotTouch 0
+}
+
+# Place the repair's cells beside where the resizer put them
+set repair_insts {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before_repair $inst]} {
+        dict set target $inst [concat [centre $inst] 1]
+        lappend repair_insts $inst
+    }
+}
+puts "eco: repair added [llength $repair_insts] cells"
+
+# Place the added cells again with the repair's, since resized cells can overlap
+foreach inst $new_insts {
+    dict set target $inst [concat [$inst getLocation] 1]
+}
+lappend new_insts {*}$repair_insts
+place_locked $new_insts
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_worst_slack -max
+report_worst_slack -min
+
+# List the added cells with their places, and the fill cells cleared for them
+set listing [open $report_dir/eco_added.txt w]
+foreach inst $new_insts {
+    lassign [$inst getLocation] x y
+    puts $listing [format "%s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+close $listing
+set listing [open $report_dir/eco_fill_cleared.txt w]
+puts $listing [join $cleared_names "\n"]
+close $listing
+
+# Take off the wires of every net whose pins changed, then route them
+set destroyed 0
+foreach net_name [dict keys $changed_nets] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+}
+puts "eco: [dict size $changed_nets] nets changed, $destroyed wires taken off"
+write_db $::env(ECO_RESULTS)/eco_placed.odb
+set route_start [clock seconds]
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+puts "eco: incremental global route took [expr {[clock seconds] - $route_start}] s"
+
+# Give the start cells their own placement status again
+foreach inst [$block getInsts] {
+    if {[dict exists $start_status [$inst getName]]} {
+        $inst setPlacementStatus [dict get $start_status [$inst getName]]
+    }
+}
+write_db $::env(ECO_RESULTS)/eco_global_route.odb
+write_guides $::env(ECO_RESULTS)/eco_global_route.guide
+puts "eco: [llength $new_insts] cells added, [llength $removed] removed, [llength $cleared_names] fill cells cleared,\
+    [expr {[clock seconds] - $start_time}] s in all"

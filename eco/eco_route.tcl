@@ -1,0 +1,35 @@
+# Byte-lane mask ECO detailed route
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_RESULTS)/eco_global_route.odb
+read_sdc $::env(ECO_START_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+set_thread_count $::env(ECO_THREADS)
+set report_dir $::env(ECO_REPORTS)
+
+# Start only with room beside the other jobs on the machine
+set meminfo [open /proc/meminfo]
+regexp {MemAvailable:\s+(\d+)} [read $meminfo] -> available_kb
+close $meminfo
+set available_gb [expr {$available_kb / 1048576.0}]
+if {$available_gb < $::env(ECO_ROUTE_MEMORY_GB)} {
+    error [format "eco: %.1f GB available, under the %s GB that the detailed route needs" \
+        $available_gb $::env(ECO_ROUTE_MEMORY_GB)]
+}
+
+# Route the changed nets on their incremental guides
+read_guides $::env(ECO_RESULTS)/eco_global_route.guide
+set route_start [clock seconds]
+detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1
+puts "eco: detailed route took [expr {[clock seconds] - $route_start}] s"
+check_antennas -report_file $report_dir/eco_antennas.log
+
+# Fill the cleared rows again and tie the supplies
+filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(ECO_RESULTS)/6_1_fill.odb
+file copy -force $::env(ECO_START_SDC) $::env(ECO_RESULTS)/6_1_fill.sdc

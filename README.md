@@ -43,6 +43,8 @@ You need the tools of this machine kind: `signoff` (the project's sign-off comma
 | `make eco-synth` | Synthesis of the patched copy in `build/eco/flow` |
 | `make eco-edit`, `make eco-patch` | A copy of the patched sources to edit in `build/eco/edit`, and the patch regenerated from it |
 | `make handoff` | The hand-off views (GDS, LEF abstract, boundary DEF, netlist, SPEF, slow and fast Liberty, resolved SDC per mode) in `build/handoff/NAME`, checked and listed |
+| `make eco-final` | The physical ECO on the routed block named by `ECO_START`: cone match, placement, clock leaves, incremental routing, fill, the flow's final report, GDS and the boundary comparison, in `build/eco/flow` (`make eco-layout` stops before the detailed route) |
+| `make eco-boundary-bad` | A boundary DEF with one pin moved, which the boundary comparison must fail |
 
 `build/` is a link to a folder under `/var/cache` on the development machines and an ordinary folder elsewhere.
 
