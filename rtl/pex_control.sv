@@ -607,8 +607,10 @@ module pex_control
   // Move on from ST_HEADER or ST_DATA when a beat is taken
   always_comb begin
     state_next = state_stay;
-    if (in_waiting && in_fire) begin
-      state_next = (state == ST_HEADER) ? ST_DECODE : ST_WRITE;
+    if (in_waiting && in_fire && state == ST_HEADER) begin
+      state_next = ST_DECODE;
+    end else if (in_waiting && in_fire) begin
+      state_next = ST_WRITE;
     end
   end
 
