@@ -81,7 +81,7 @@ First review
      - high
      - Upper pair flipped so that all control and clock pins meet at mid-column.
      - clock tree run: slew and arrival at the 16 shadow clock pins, hold buffers on macro inputs
-     - partly met (clock report on run r09): the 16 shadow clock pins have 26 to 28 ps of slew and arrive 43 ps early to 19 ps late against the flip-flop mean, 6 of them within the 20 ps aim; 160 hold buffers stand in front of 324 of 2,640 macro inputs
+     - partly met (clock report on the extracted parasitics of sign-off run full2, routed run r16): the 16 shadow clock pins have 16 to 28 ps of slew, and 13 of them arrive within 20 ps of the flip-flop mean at SS; slice 3's banks 0, 2 and 3 arrive up to 31.9 ps early, and slice 0's bank 2 up to 21.2 ps late at FF (full1: 11 pins out at SS, up to 46.6 ps); 228 hold buffers stand in front of 454 of 2,640 macro inputs
    * - DR-12
      - One response event per beat limits both intervals to 3.0.
      - high

@@ -18,6 +18,10 @@ r09   clock tree, repaired  4          -178.6      -20.75     -76.2       n/a   
 r10   global route          4          -182.6      -32.11     -76.0       0          n/a    n/a                     r08_clock_tree
 r11   clock tree, repaired  4          -123.1      -17.87     -8.6        n/a        n/a    n/a                     r08_clock_tree
 r12   routed, full1         4          -131.0      -13.85     -59.5       0          693    40,114, 55%             r12_routed
+r13   clock tree, repaired  4          -107.6      -16.71     -16.3       n/a        n/a    n/a                     r13_closure
+r14   clock tree, repaired  4          -6.9        -0.06      -11.7       n/a        n/a    n/a                     r13_closure
+r15   global route          4          -30.1       -0.08      +8.6        0          n/a    n/a                     r13_closure
+r16   routed, full2         4          -17.3       -0.11      -43.8       0          0      39,747, 54.3%           r13_closure
 e01   ECO placement on r12  4          -930.3      n/a        -136.5      n/a        n/a    n/a                     e01_bytelane_eco
 ====  ====================  =========  ==========  =========  ==========  =========  =====  ======================  ================
 
@@ -30,3 +34,5 @@ Run r12 is the route of r09's tree (commit 5bd6fa4), and its slack and DRC figur
 Run e01 is the byte-lane mask ECO placed on r12's routed database, from the patch at freeze, with slack on placement parasitics before the incremental route.
 
 The gate-level reset run of ``full1`` failed through the testbench's drive of the reset and scan inputs, not the netlist (record full1_gatesim_reset).
+
+Run r13 is the clock stage's fixes tried on r11's placement. Runs r14 to r16 are the block built again from synthesis with the RTL and flow of commit bc81b08, and r16's figures are those of the whole sign-off run ``full2``. Its hold column is the worst of either mode and every corner (shift mode at SS, from the ``scan_in[5]`` port). ``runs/signoff.csv`` now holds the figures of ``full2``.

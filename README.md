@@ -2,30 +2,36 @@
 
 Portofino-PEX is the host side of an NVDIMM-P exerciser for one DIMM slot of a memory validation instrument. Its traffic streams issue randomized XREAD, XWRITE and PWRITE commands to the PHY adapter, and every returned line is ECC-checked and compared against a shadow store of what was written, at one line each way every two cycles. It is a flat ASAP7 block at 1.125 GHz with 20 SRAM macros, built with OpenROAD-flow-scripts and the team's own Tcl hooks.
 
-![Routed block, run r12](runs/routed.png)
+![Routed block, run r16](runs/routed.png)
 
-The block is **not signed off**. The first whole sign-off run (`full1`, on the routed run r12 of commit 5bd6fa4) passed 22 of its checks, found 6 not applicable, and failed slack, clocks, electrical, gatesim, drc and goals (the last because the locked limits name figures that the command does not measure). Each miss stands in `signoff/pending` with its figure and cause. The figures below are from that run unless another run is named.
+The block is **not signed off**. The latest whole sign-off run (`full2`, on the routed run r16 of commit bc81b08, with the RTL fixed after freeze) passed 23 checks, among them gatesim, drc, lvs, ir, goals and the port-register skew, and missed setup by 17 ps, hold by 44 ps in shift mode, the electrical slew limit on one buffer tree and the clock slew limit at one pin. Each miss stands in `signoff/pending` with its figure and cause. The timing ECO stage (`make eco-repair`) that repairs these on the routed database exists but has not yet run on r16. The byte-lane mask ECO passes its bench, but its physical stage has only reached placement (run e01), so nothing of the ECO is signed off, and release 1.0 is not yet made.
 
-| Target (block implementation specification) | Measured | Run |
+| Target (block implementation specification) | Frozen block, measured | Run (commit) |
 |---|---|---|
-| Core clock 1.125 GHz at SS, 0.63 V, 100 C | worst setup slack -131 ps, 487 endpoints (estimate: typical-only SRAM views) | full1 |
-| Hold at every corner | -98 ps at SS, -60 ps at FF | full1 |
-| Clock slew at most 60 ps, port-register skew at most 44 ps | 146 ps at 59 pins, 51 ps | full1 |
-| One return checked every two cycles | 2.000 cycles | full1 bench |
-| One write issued every two cycles | 2.000 cycles | full1 bench |
-| Pass/fail flag within 7 cycles | 6 cycles | full1 bench |
-| Outline aspect 1:1 to 1.5:1, long side south | 331 x 222 um, 1.49 | r07 |
-| Starting utilization 52% | 52.0% at the floorplan, 55% routed | r07, r12 |
-| Every third M7 track empty | 1,724 tracks blocked, no shape on them | r12 |
-| SLVT at most 32% of cells | 3.5% | r12 |
-| Static IR drop at most 3% per rail | 1.87% (13.1 mV), worst rail | full1 |
-| About 50,000 cells | 78,165 logic cells synthesized, 101,499 routed | r07, r12 |
-| Coverage at least 90% of lines and branches | 99.6% and 99.2% | full1 |
-| Mutants caught: 26 of 30, 14 of 20 in control | 28 of 30 (93%), 19 of 20 (95%) | full1 |
-| DRC with no class of error beyond a stock block's | 560 M6.W.2 and 133 V7.M7.EN.1 markers at the grid's via stacks | full1 |
-| LVS | passed | full1 |
+| Core clock 1.125 GHz at SS, 0.63 V, 100 C | worst setup slack -17.3 ps, 22 of 41,081 endpoints (estimate: typical-only SRAM views) | full2 (bc81b08) |
+| Hold at every corner, both modes | -43.8 ps in shift mode (scan_in[5] to its chain), -0.7 ps in func at FF on 2 endpoints | full2 (bc81b08) |
+| Clock slew at most 60 ps | 61.2 ps at 1 of 19,157 pins (TT) | full2 (bc81b08) |
+| Port-register skew at most 44 ps | 27.2 ps at SS, 22.9 ps at TT | full2, clock report (bc81b08) |
+| Electrical slew at most 320 ps | 391 ps on 139 to 216 pins of one buffer tree | full2 (bc81b08) |
+| One return checked every two cycles | 2.000 cycles | full2 bench (bc81b08) |
+| One write issued every two cycles | 2.000 cycles | full2 bench (bc81b08) |
+| Pass/fail flag within 7 cycles | 6 cycles | full2 bench (bc81b08) |
+| Outline aspect 1:1 to 1.5:1, long side south | 331 x 222 um, 1.491 | full2 goals (bc81b08) |
+| Starting utilization 52% | 52.4% at the floorplan, 54.3% routed | r16 (bc81b08) |
+| Every third M7 track empty | 1,724 tracks blocked, no shape on them | r16 (bc81b08) |
+| SLVT at most 32% of cells | 3.4% | r16 (bc81b08) |
+| Static IR drop at most 3% per rail | 1.63% (11.4 mV) on VDD | full2 (bc81b08) |
+| About 50,000 cells | 89,303 cells synthesized (the plan's corrected estimate, section Size), 99,973 logic cells routed | full2, r16 (bc81b08) |
+| Coverage at least 90% of lines and branches | 99.6% and 99.2% | full2 (bc81b08) |
+| Mutants caught: 26 of 30, 14 of 20 in control | 28 of 30 (93%), 19 of 20 (95%) | full2 (bc81b08) |
+| DRC with no class of error beyond a stock block's | no marker beyond a stock block's | full2 (bc81b08) |
+| LVS, gate-level simulation, equivalence | passed | full2 (bc81b08) |
 
-The RTL is frozen at commit 0919756, and the outline is fixed at 331 x 222 um for 52% starting utilization (see the plan, sections Floorplan and RTL freeze). An RTL change from now on needs a reason from a report, a review finding or a failing test.
+The size estimate of about 50,000 cells is corrected, not met: at four streams, the fewest allowed, synthesis gives 89,303 cells, and the plan (section Size) shows where they go unit by unit.
+
+The RTL was frozen at commit 0919756, and the outline is fixed at 331 x 222 um (see the plan, sections Floorplan and RTL freeze). Four changes were made after freeze, each with its reason in the plan's section RTL freeze.
+
+What is still open: the four sign-off misses above and the review finding DR-11 (three shadow macro clock pins of slice 3 arrive up to 32 ps early), which the clock report fails on; a full run of the timing ECO stage; the byte-lane ECO's routing and sign-off; the hand-off views of the routed r16 block (`make handoff` was built and checked on run r12); and release 1.0. Known weaknesses: mutants 21 and 23 of the ID tracker survive because the interface document allows up to 256 cycles for a timeout record and the tracker's scan takes about 75; the drain's `send_idle` term does not look at `drain_closing`, so a device that sends a READY in every cycle could hold the drain open (found by reading, not yet tested); and a detailed route of the whole block needs about 45 GB.
 
 ## Using it
 
@@ -33,12 +39,14 @@ You need the tools of this machine kind: `signoff` (the project's sign-off comma
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by CI: design, bench, coverage and mutant checks, the flow through global placement with its gates, `signoff --early`, the floorplan check and its failing case, and the four-state reset check |
+| `make ci` | The test command, run by CI: design, bench, coverage and mutant checks, the flow through global placement with its gates, `signoff --early` on the floorplan, the floorplan check and its failing cases, and the four-state reset check |
 | `make bench` | `signoff run --only lock,design,bench` on the RTL |
 | `make place` | Synthesis, floorplan and placement in `build/flow` |
 | `make model` | The Murphi models of the protocol and the check pipeline (outside CI) |
 | `make signoff` | Everything from a clean checkout to GDS and the boundary DEF, then `signoff run` and the project's own checks |
-| `make drain-end` | The model case M-1 alone |
+| `make drain-end` | The model case M-1 alone (it also runs in the bench's reset run) |
+| `make eco-repair` | The timing ECO stage on the routed database, written as the flow's eco variant |
+| `make unit-size` | Cells and flip-flops per unit from a synthesis that keeps the unit boundaries |
 | `make eco-bench` | The byte-lane mask ECO: applies `eco/bytelane.patch` to a copy in `build/eco/src`, then runs lock, design, bench, coverage and mutants on it with `signoff/portofino_pex_eco.toml` |
 | `make eco-synth` | Synthesis of the patched copy in `build/eco/flow` |
 | `make eco-edit`, `make eco-patch` | A copy of the patched sources to edit in `build/eco/edit`, and the patch regenerated from it |
