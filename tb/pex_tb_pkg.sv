@@ -177,6 +177,7 @@ package pex_tb_pkg;
     int read_fault_every;
     int write_fault_every;
     int ready_bank;
+    int repeat_ready;
     bit pack_returns;
     longint last_return_at;
 
@@ -236,6 +237,7 @@ package pex_tb_pkg;
       write_fault_every = 0;
       drop_ready_streams = '0;
       ready_bank = -1;
+      repeat_ready = -1;
       pack_returns = 0;
       read_faults.delete();
       write_faults.delete();
@@ -441,6 +443,12 @@ package pex_tb_pkg;
         return;
       end
       data = stored_line(reads[id].line);
+
+      // A read whose READY repeats in every cycle is answered for each SEND and stays held
+      if (id == repeat_ready) begin
+        void'(schedule_return(at, 8'(id), data, -1));
+        return;
+      end
       reads[id].valid = 0;
       // Packed returns follow each other on consecutive edges, as early as their SENDs allow, so a run of them reads
       // one shadow bank in every cycle
@@ -478,7 +486,9 @@ package pex_tb_pkg;
       if (random.chance(rsp_gap_percent)) begin
         return;
       end
-      if (!hold_ready) begin
+      if (repeat_ready >= 0) begin
+        ready_id = repeat_ready;
+      end else if (!hold_ready) begin
         /* verilator unroll_disable */
         for (int i = 0; i < NUM_IDS; i++) begin
           if (reads[i].valid && !reads[i].ready_placed && reads[i].ready_due <= cycle + 1

@@ -64,6 +64,10 @@ package pex_test_pkg;
           bring_up();
           model_drain_end();
         end
+        "drain_flood": begin
+          bring_up();
+          drain_flood();
+        end
         default: error($sformatf("unknown test %s", test));
       endcase
       finish_run();
@@ -1754,6 +1758,115 @@ package pex_test_pkg;
       end
       end_case("M-1", errors);
       progress("M-1: drain end with a drain SEND outstanding");
+    endtask
+
+    // The device sends READY 9 in every cycle from reset until well past the latest edge at which the drain may end.
+    // READYs after drain_cycles are discarded, so the drain must end once the SENDs of the drain time have had their
+    // data time, at most 64 SEND spacings plus send_latency after drain_cycles, whatever the device sends.
+    task automatic drain_flood();
+      int errors = error_count;
+      int id = 9;
+      longint last;
+      longint bound;
+      longint flood_end;
+      longint cleared = -1;
+      longint open_edge = -1;
+      longint last_due = -1;
+      longint sends;
+      longint value;
+      int records = 0;
+      logic [63:0] status;
+      response_t response;
+
+      // Leave read 9 outstanding at the device across the reset
+      device.hold_ready = 1;
+      start_streams();
+      wait_reads_waiting("drain flood", id);
+      stop_streams();
+      run_cycles(20);
+      progress("drain flood: XREAD with ID 9 outstanding, its READY held");
+      device.repeat_ready = id;
+      device.reads[id].ready_placed = 1;
+      reset_block(8, 120);
+      last = model.release_edge + registers.drain_cycles;
+      bound = last + 64 * longint'(registers.send_spacing) + longint'(registers.send_latency) + 4;
+      flood_end = bound + 200;
+      $display("[%0d] %s: drain flood: READY 9 in every cycle, drain time ends at edge %0d, drain must end by edge %0d",
+               now, test, last, bound);
+
+      // Read the status while the READYs go on
+      while (cleared < 0 && now < flood_end) begin
+        control(CTL_READ, REG_STATUS, 0, '0, response);
+        if (!check_status("drain flood: READ status", response, STATUS_OK) || response.beats.size() != 1) break;
+        status = response.beats[0];
+        if (!status[STATUS_DRAINING]) begin
+          cleared = response.header_edge;
+        end else if (response.header_edge > bound) begin
+          open_edge = response.header_edge;
+        end
+        foreach (model.drain_send_due[i]) begin
+          if (model.drain_send_due[i] > last_due) last_due = model.drain_send_due[i];
+        end
+      end
+      // The beat for the next edge is already formed, so the last READY transfers there
+      sends = model.counters[CNT_SEND];
+      device.repeat_ready = -1;
+      device.reads[id].valid = 0;
+      $display("[%0d] %s: drain flood: %0d SENDs in the drain, last data due at edge %0d, last READY 9 at edge %0d",
+               now, test, sends, last_due, now + 1);
+      if (sends == 0) error("drain flood: no SEND for READY 9 in the drain time");
+      if (cleared < 0) begin
+        error($sformatf("drain flood: status draining still set at edge %0d, %0d cycles after the drain time ended at edge %0d and %0d cycles past the latest end at edge %0d, while READY 9 came in every cycle",
+                        open_edge, open_edge - last, last, open_edge - bound, bound));
+        do begin
+          run_cycles(4);
+          control(CTL_READ, REG_STATUS, 0, '0, response);
+          if (response.beats.size() == 1 && !response.beats[0][STATUS_DRAINING]) cleared = response.header_edge;
+        end while (cleared < 0 && now < flood_end + 2000);
+        if (cleared < 0) fatal("drain flood: drain did not end after READY 9 stopped");
+        $display("[%0d] %s: drain flood: status draining read clear at edge %0d, after the READYs stopped", now, test, cleared);
+      end else begin
+        $display("[%0d] %s: drain flood: status draining read clear at edge %0d, %0d cycles after the drain time", now, test,
+                 cleared, cleared - last);
+      end
+      wait_drain_end();
+
+      // READYs after the drain are unexpected, and nothing of the drain is logged. The model cannot tell at which edge
+      // the drain ended, so it takes the block's log and counters.
+      do begin
+        control(CTL_LOG_READ, 16'd255, 0, '0, response);
+        /* verilator unroll_disable */
+        for (int i = 0; i + 1 < response.beats.size(); i += 2) begin
+          record_t record = {response.beats[i+1], response.beats[i]};
+          records++;
+          if (record.source != SRC_RESPONSE || record.flags != 8'(1 << FLAG_UNEXPECTED_READY) || int'(record.id) != id) begin
+            error($sformatf("drain flood: record %s, expected only unexpected_ready for read ID 9", record_text(record)));
+          end
+        end
+      end while (!response.aborted && response.beats.size() > 0);
+      model.expected.delete();
+      model.log_queue.delete();
+      model.log_entries = 0;
+      control(CTL_SNAPSHOT, '0, 0, '0, response);
+      if (response.beats.size() == NUM_COUNTERS) begin
+        if (response.beats[CNT_SEND][31:0] != 32'(sends)) begin
+          error($sformatf("drain flood: counter 3 is %0d, expected the %0d SENDs of the drain", response.beats[CNT_SEND][31:0], sends));
+        end
+        /* verilator unroll_disable */
+        for (int n = 0; n < NUM_COUNTERS; n++) model.counters[n] = longint'(response.beats[n][31:0]);
+      end
+      $display("[%0d] %s: drain flood: %0d unexpected_ready records after the drain, counter 14 is %0d", now, test, records,
+               model.counters[CNT_DRAIN_EVENTS]);
+
+      // Traffic after the drain passes
+      peer_clean();
+      device.hold_ready = 0;
+      value = monitor.fail_count;
+      start_streams();
+      run_cycles(300);
+      if (monitor.fail_count != value) error($sformatf("drain flood: %0d returns failed after the drain", monitor.fail_count - value));
+      end_case("drain flood", errors);
+      progress("drain flood: drain end under READYs in every cycle");
     endtask
 
     // M-2: READY 3 repeated in the drain is answered once

@@ -1,0 +1,17 @@
+// Arbiter grant invariant
+
+module grant_check (
+  input logic grant_valid,
+  input logic grant_write
+);
+
+  always_comb begin
+    grant_write_valid : assert (!grant_write || grant_valid);
+  end
+
+endmodule
+
+bind pex_arbiter grant_check u_grant_check (
+  .grant_valid (grant_valid),
+  .grant_write (grant_write)
+);
