@@ -16,7 +16,7 @@ include scripts/handoff.mk
 all: place
 
 # Run what CI runs on every landing
-ci: bench flow-ci early ci-floorplan floorplan-check-bad reset-xcheck
+ci: bench flow-ci early ci-floorplan floorplan-check-bad reset-xcheck mutant-proof
 
 # Hold the floorplan and the globally placed design to the floorplan and scan targets
 ci-floorplan: flow-ci
@@ -40,9 +40,9 @@ reset-xcheck:
 
 # Rebuild everything from a clean checkout to GDS, sign off, then run the project's own
 # checks. Every step runs, and the target fails if any one failed.
-SIGNOFF_CHECKS = floorplan-check reset-xcheck scan-flush cell-mix clock-report m7-reserved drain-end
+SIGNOFF_CHECKS = floorplan-check reset-xcheck scan-flush cell-mix clock-report m7-reserved drain-end drain-flood
 
-signoff: gds boundary-def final-picture
+signoff: eco-repair boundary-def final-picture
 	status=0; \
 	signoff run $(CONFIG) -j 8 --record || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \

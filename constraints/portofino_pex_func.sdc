@@ -61,13 +61,16 @@ set_output_delay {*}$outside -min 0 $ctl_outputs
 # scan_out. Their hold is checked in the shift mode.
 set_max_delay -ignore_clock_latency 888.8 -from [get_ports {scan_in[*]}]
 set_max_delay -ignore_clock_latency 888.8 -to [get_ports {scan_out[*]}]
-set_false_path -hold -from [get_ports {scan_in[*]}]
-set_false_path -hold -to [get_ports {scan_out[*]}]
 # The flow, which leaves scan_en free, also times the scan ports from the clock edge,
 # so that the enable tree is built and the shift paths are repaired with the rest.
+# Their hold is kept in this mode, because shift holds scan_en high, and OpenSTA then
+# passes no clock through the gates to the first flip-flop of most chains.
 if {[info exists ::env(SCAN_ENABLE_FREE)] && $::env(SCAN_ENABLE_FREE)} {
     set_input_delay {*}$outside 0 [get_ports {scan_en scan_in[*]}]
     set_output_delay {*}$outside 0 [get_ports {scan_out[*]}]
+} else {
+    set_false_path -hold -from [get_ports {scan_in[*]}]
+    set_false_path -hold -to [get_ports {scan_out[*]}]
 }
 
 # Bound the reset

@@ -200,6 +200,17 @@ The tree builder gives the 259 clock gates a tree of their own and balances thei
 
 Scan uses SDFH cells (QN only, so chains invert), 16 chains stitched by location after placement, with the scan ports on the west edge. Within each chain's region the flip-flops of one clock gate (or of the ungated clock) are stitched one after another, and the chain moves to another gate's flip-flops only once they are used up. A link between two gated branches sees their skew in the built tree, which is where most of the scan-input hold misses of run full1 were. Clock gates are ICG cells whose test enable is ``scan_en``.
 
+Timing ECO on the routed block
+------------------------------
+
+The last violations of the routed block are fixed by ECO on its database, by ``make eco-repair``, as the flow's ``eco`` variant. The signed database is the result (``build/flow/results/asap7/portofino_pex/eco``), and sign-off, the own checks, the boundary DEF and the hand-off read it. The stage reads the routed database with its extracted parasitics at every corner of both modes. The parasitics are read ahead of the constraints, so that the port budgets take their reference register from the extracted clock arrivals, as sign-off does. The stage then makes these edits in order:
+
+#. The clock driver of each shadow macro is sized so that the macro's clock pin comes nearest the flip-flop mean (DR-11), wherever the pin is more than 15 ps from it at the slow corner (late) or the fast corner (early). Sizing keeps the extracted wires valid, which an inserted buffer would not. The driver must keep the macro pin's slew 10 ps under the 60 ps limit.
+#. ``repair_design`` repairs slew and capacitance with the flow's 15% margins, and ``repair_timing`` repairs setup in the functional mode to a margin of 10 ps, because the rerouted nets can come out longer than their estimate, then hold in both modes.
+#. Endpoints that hold repair leaves short get a hold buffer on their pin. The scan inputs' first SI pins are held to 20 ps of hold in the functional mode, where the flow times them with ``scan_en`` free. Shift holds ``scan_en`` high, and OpenSTA then passes no clock through the clock gates to the first flip-flop of 14 of the 16 chains, which sign-off does time. The functional constraints used to cut the scan inputs' hold in the flow as well, so no stage repaired it (run full2, -43.8 ps from ``scan_in[5]``). They now keep it whenever the flow leaves ``scan_en`` free.
+#. A clock buffer or gate that drives a pin within 5 ps of the clock slew limit gets the next drive strength.
+#. Only new and resized cells are legalized, the rows are filled again, and every net whose pins changed or moved is routed again, globally in the same session and in detail in a session of its own, because the parasitics of four scenes and the detailed route together needed 45 GB.
+
 Late change
 -----------
 
@@ -243,15 +254,25 @@ Physical stage
 
 ``make eco-final`` builds the ECO in ``build/eco/flow`` from a routed block, by default ``build/flow``'s ``6_final.odb`` (``ECO_START``), and from the netlist that ``make eco-synth`` gives for the patched copy (``ECO_SYNTH``). It runs on ``ECO_THREADS`` threads, four by default, with OpenMP held to the same number.
 
-The cone match (``eco/cone_match.py``) compares the patched netlist with the start's synthesized netlist. Both are cut at their flip-flops, clock gates, macros and ports, joined into one network and swept by ABC's ``fraig``, so that signals proven equal share a node. Registers are paired by name. A register that only one netlist has is paired with one of the other whose next state is equal, because synthesis keeps a different member of each set of merged registers. XOR and XNOR trees summed in another order are joined by the set of signals that they sum, and cells of one function with equal inputs by congruence. Every register, clock gate or macro input whose function differs is moved to the patched netlist's cone, and the cone is copied only back to signals that the start design has. Synthesis buffers are not copied. A merge that cannot be proven leaves two signals apart, so a missed match costs cells but never changes the function.
+The cone match (``eco/cone_match.py``) compares the patched netlist with the start's synthesized netlist. Both are cut at their flip-flops, clock gates, macros and ports, joined into one network and swept by ABC's ``fraig``, so that signals proven equal share a node. Registers are paired by name. A register that only one netlist has is paired with one of the other whose next state is equal, because synthesis keeps a different member of each set of merged registers. XOR and XNOR trees summed in another order are joined by the set of signals that they sum, and cells of one function with equal inputs by congruence. Every register, clock gate or macro input whose function differs is moved to the patched netlist's cone, and the cone is copied only back to signals that the start design has. Synthesis buffers are not copied. A merge that cannot be proven leaves two signals apart, so a missed match costs cells but never changes the function. An input port that reaches only state inputs (``scan_en`` at the new clock gates) never enters the sweep, and it is taken straight from the start's port.
+
+The masks' gate stage at the 64 ``mismatch_mask`` and 64 ``response_value`` registers is not copied from the patched netlist. Synthesis folds the mask select into each byte compare and the mask read-back into the last stages of the read mux, so no start net equals either half, and copying those cones rebuilt the byte compares and the read mux (1,676 added cells on r16's netlist). The start netlist already forms the old next state of both registers, so the stage keeps that net and puts one gate stage in front of each register:
+
+* ``mismatch_mask`` takes the old next state ANDed with the inverted mask bit of the compared stream, selected by ``compare_stream``.
+* ``response_value`` takes the old next state ORed with the mask selected by ``address[1:0]``, when the state is ``ST_DECODE``, the block is out of reset and the address is 0x0080 to 0x0083. The start's read mux gives zero at those addresses, so an OR is enough.
+
+The stage is written in ``eco/bytelane_rectify.sv``. ``make eco-rectify`` maps it for area with ABC's ``amap`` (402 cells), since every one of its cells is an added cell, and the cone match joins its ports to the start's register pins and to the patched netlist's registers (the table in ``rectify_bindings``). The binding names ``u_control.state[7]`` as the one-hot ``ST_DECODE`` bit of the synthesized state register, which holds only while synthesis encodes the state machine in the same way. The proof below fails if it does not.
+
+``make eco-equiv`` applies the plan to the start netlist, as the layout does, and proves with ABC's ``cec`` that every register and clock gate input that the plan moves or adds equals the patched synthesis, with registers paired by name and by the cone match's pairs. Every other input keeps a start signal that the sweep proved equal to the patched one. It also checks that each new flip-flop and clock gate takes the patched netlist's clock. ``make eco-equiv-bad`` swaps the sources of two ``mismatch_mask`` pins in a copy of the plan, which the proof must fail. The proof covers the plan, not the buffers, scan links and repair cells that the layout adds.
 
 The layout script (``eco/eco_layout.tcl``) then works on the routed database:
 
 #. It creates the new cells (registers and clock gates keep their names, other cells get the prefix ``eco_``), reconnects the changed pins and removes every start cell that no longer drives anything. The removed cells are listed in ``eco_removed.txt`` with the register pin whose old cone held them. A start net that gains more than four new loads feeds them through a BUFx4f of its own (``eco_tap_*``).
 #. Each new cell is put at the mean of the start cells that it connects to, or of its new neighbours. Fill cells within 1.5 um and one row of each target are removed, and ``detailed_placement`` places the new cells with every other cell locked.
 #. A new flip-flop is joined to the nearest leaf of its clock gate's branch. A new clock gate takes the clock of the nearest start gate and drives a BUFx12f of its own.
-#. ``repair_design`` buffers the new nets, with every start cell and net set dont_touch, and its buffers are placed in the same way. ``repair_timing`` is not run, because with the start nets held it stops on ODB-0372 when it rebuffers a start net into a new cell.
-#. The wires of every net whose pins changed are removed, and the nets are routed again by ``global_route -end_incremental`` and ``detailed_route``. The rows are filled again (cells named ``ECO_FILL_*``), and the result goes through the flow's final report and GDS steps.
+#. New flip-flops are created as SDFH cells and spliced into the chains, with ``SE`` from the scan enable net of their neighbour. A flip-flop on a start leaf goes in behind the nearest start flip-flop of that leaf. The flip-flops of a new clock gate are chained among themselves by nearest neighbour and go in as one segment behind the start flip-flop nearest to the first of them, so that only the links at the two ends cross between branches. The splices are listed in ``eco_scan.txt``.
+#. ``repair_design``, ``repair_timing -setup`` and ``repair_timing -hold`` work on the new logic only, and their cells are placed in the same way. Every start cell is set dont_touch, and so is every start net that still has a start load. Such a net that also feeds new cells first gets a BUFx4f of its own for them, because the resizer stops on ODB-0372 when it rebuffers a held net and on RSZ-3006 when it buffers a net with a held load. A start net left with new loads only, such as an old next-state net, stays free. For the same reason each link from a new flip-flop back into a start chain goes through a BUFx2.
+#. The changed nets are routed again by ``global_route -end_incremental`` and ``detailed_route``. They keep their start wires until the global route, which takes them off and gives their tracks back. The router counts every wire that it finds at ``global_route -start_incremental`` as a blockage and frees the tracks only of the wires that it takes off itself, so a wire destroyed by the script would leave its tracks blocked. The script reports the changed nets that still carry start wires after the route, which must be none. The rows are filled again (cells named ``ECO_FILL_*``), and the result goes through the flow's final report and GDS steps.
 
 ``make eco-layout`` stops after the global route and writes the database and its guides, so that you can judge placement and timing first. ``make eco-route`` then routes in detail in a session of its own, and starts only when ``ECO_ROUTE_MEMORY_GB`` (25 GB) is available.
 

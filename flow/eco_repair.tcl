@@ -24,9 +24,15 @@ foreach mode {func shift} {
 }
 source $::env(LAYER_PARASITICS_FILE)
 
+# Read the extracted parasitics at each scene
+# ASAP7 has one set of extraction rules, so every corner reads the same file. The
+# parasitics go in ahead of the constraints, because the port budgets take their
+# reference register from the clock arrivals, as sign-off does on the extracted design.
+foreach scene $scenes {
+    log_cmd read_spef -corner $scene $::env(ECO_SPEF)
+}
+
 # Read the constraints of each mode
-# They go in ahead of the parasitics, because a load set after read_spef is timed
-# wrongly until the parasitics are read again.
 proc use_mode { mode } {
     sta::set_cmd_scene [sta::find_scene ${mode}_[lindex $::env(CORNERS) 0]]
 }
@@ -47,8 +53,9 @@ source $::env(TREE_SDC_FILE)
 # artifact. Its hold check stays.
 set_false_path -setup -from [get_ports scan_en]
 
-# Read the extracted parasitics at each scene
-# ASAP7 has one set of extraction rules, so every corner reads the same file.
+# Read the extracted parasitics at each scene again
+# A load that the constraints set after read_spef is timed wrongly until the
+# parasitics are read again.
 foreach scene $scenes {
     log_cmd read_spef -corner $scene $::env(ECO_SPEF)
 }
@@ -96,18 +103,121 @@ proc snapshot { block } {
 }
 
 report_eco_figures "eco before"
+
+# Serial numbers for the cells and nets that this stage inserts by hand
+set ::eco_serial 0
+
+# The drive strengths of a clock buffer's or clock gate's family, weakest first
+proc drive_ladder { master } {
+    set ladders {
+        BUF {x2 x3 x4f x5 x6f x8 x10 x12f x16f x24}
+        ICG {x1 x2 x3 x4 x5}
+    }
+    if {![regexp {^(BUF|ICG)(x[0-9p]+f?)(_ASAP7_75t_\w+)$} $master -> family size suffix]} {
+        return {}
+    }
+    set sizes {}
+    foreach candidate [dict get $ladders $family] {
+        set cell [get_lib_cells -quiet ${family}${candidate}${suffix}]
+        if {$cell ne ""} {
+            lappend sizes [get_name [lindex $cell 0]]
+        }
+    }
+    return $sizes
+}
+proc next_drive { master } {
+    set ladder [drive_ladder $master]
+    set index [lsearch -exact $ladder $master]
+    if {$index < 0} {
+        return ""
+    }
+    return [lindex $ladder [expr {$index + 1}]]
+}
+
 lassign [snapshot $block] cells_before nets_before
 
 # Open the routed design for edits
 log_cmd remove_fillers
 log_cmd global_route -start_incremental
 
+# Size the shadow macros' clock drivers toward the flip-flop mean (DR-11)
+# With every scene loaded, a pin's latest arrival is the slow corner's and its earliest
+# the fast corner's, so the offsets below are the clock report's late offset at SS and
+# early offset at FF. Each macro has a clock net of its own from the tree's macro tap.
+# Where a pin is more than ECO_MACRO_BAND ps from the mean, every drive strength of its
+# driver is tried and the one nearest the mean within the slew limit is kept. Resizing
+# keeps the extracted wires valid, while an inserted buffer would be timed on a net
+# without parasitics. This comes ahead of timing repair, so that the macro paths are
+# repaired on the new arrivals.
+proc flop_clock_means {} {
+    set late {}
+    set early {}
+    foreach pin [all_registers -clock_pins] {
+        if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+            lappend late [get_property $pin arrival_max_rise]
+            lappend early [get_property $pin arrival_min_rise]
+        }
+    }
+    return [list [expr {[tcl::mathop::+ 0.0 {*}$late] / [llength $late]}] \
+                [expr {[tcl::mathop::+ 0.0 {*}$early] / [llength $early]}]]
+}
+proc macro_clock_offset { pin means } {
+    lassign $means late_mean early_mean
+    return [list [expr {[get_property $pin arrival_max_rise] - $late_mean}] \
+                [expr {[get_property $pin arrival_min_rise] - $early_mean}] \
+                [get_property $pin slew_max]]
+}
+set means [flop_clock_means]
+set macro_resized 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+        continue
+    }
+    set name [$inst getName]
+    set pin [get_pins "$name/clk"]
+    lassign [macro_clock_offset $pin $means] late early slew
+    puts [format "eco before macro clock %s: %+.1f ps late at SS, %+.1f ps early at FF, %.1f ps slew" \
+        $name $late $early $slew]
+    if {max(abs($late), abs($early)) <= $::env(ECO_MACRO_BAND)} {
+        continue
+    }
+    set net [[$inst findITerm clk] getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {[llength [$net getITerms]] != 2} {
+        puts "ECO macro clock: [$net getName] has other loads, left as it is"
+        continue
+    }
+    set original [[$driver getMaster] getName]
+    set best $original
+    set best_offset [expr {max(abs($late), abs($early))}]
+    foreach size [drive_ladder $original] {
+        replace_cell [$driver getName] $size
+        lassign [macro_clock_offset $pin $means] late early slew
+        set offset [expr {max(abs($late), abs($early))}]
+        if {$slew <= $::env(ECO_CLOCK_SLEW_LIMIT) - 10.0 && $offset < $best_offset} {
+            set best $size
+            set best_offset $offset
+        }
+    }
+    replace_cell [$driver getName] $best
+    lassign [macro_clock_offset $pin $means] late early slew
+    puts [format "ECO macro clock: %s %s -> %s, now %+.1f ps late at SS, %+.1f ps early at FF, %.1f ps slew" \
+        [$driver getName] $original $best $late $early $slew]
+    if {$best ne $original} {
+        incr macro_resized
+    }
+}
+puts "ECO macro clock: $macro_resized drivers resized"
+
 # Repair slew and capacitance, then setup in the functional mode
 # The edited nets have no parasitics until they are routed again (EST-0027), so the
 # figures after repair are optimistic on them.
-log_cmd repair_design -verbose
-repair_timing_helper -setup -max_buffer_percent 10
+repair_design_helper
+repair_timing_helper -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent 10
 report_eco_figures "eco after setup"
+foreach scene $scenes {
+    report_check_types -max_slew -violators -scenes $scene
+}
 
 # Repair hold in each mode
 # Shift opens every clock gate, and OpenSTA passes no clock through a gate whose
@@ -118,6 +228,106 @@ use_mode shift
 repair_timing_helper -hold -max_buffer_percent 10
 use_mode func
 report_eco_figures "eco after hold"
+
+# Mend the hold misses that repair leaves
+# repair_timing -hold can leave a few endpoints in a round (RSZ-0064). Each is given a
+# hold buffer on its load pin, while the pin's setup slack allows the buffer's delay.
+# The scan inputs' first SI pins are held to a margin in the functional mode, where
+# the flow times them with scan_en free. Shift holds scan_en high, and OpenSTA then
+# passes no clock through the gates to the first flip-flop of most chains, which
+# sign-off does time.
+proc mend_hold { mode margin args } {
+    use_mode $mode
+    set mended 0
+    for {set round 1} {$round <= 6} {incr round} {
+        set pins [dict create]
+        foreach scene $::scenes {
+            if {![string match ${mode}_* $scene]} {
+                continue
+            }
+            foreach path [find_timing_paths -path_delay min -slack_max $margin -scenes $scene \
+                              -group_path_count 200 -endpoint_path_count 1 {*}$args] {
+                dict set pins [get_full_name [get_property $path endpoint]] 1
+            }
+        }
+        if {[dict size $pins] == 0} {
+            break
+        }
+        foreach name [dict keys $pins] {
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                puts "ECO hold mend: $name is a port, left to the report"
+                continue
+            }
+            use_mode func
+            set setup_slack [get_property $pin slack_max]
+            use_mode $mode
+            if {$setup_slack < 40.0} {
+                puts [format "ECO hold mend: %s left, setup slack %.1f ps" $name $setup_slack]
+                continue
+            }
+            incr ::eco_serial
+            insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [list $pin] \
+                -buffer_name eco_hold_$::eco_serial -net_name eco_hold_net_$::eco_serial
+            incr mended
+        }
+    }
+    use_mode func
+    puts "ECO hold mend in mode $mode at $margin ps: $mended buffers"
+}
+mend_hold func $::env(ECO_SCAN_IN_HOLD_MARGIN) -from [get_ports scan_in*]
+mend_hold shift 0.0
+mend_hold func 0.0
+report_eco_figures "eco after hold mend"
+
+# Upsize the clock cells that drive pins near the clock slew limit
+# repair_design leaves clock nets alone. A pin within 5 ps of the sign-off limit gets
+# the next drive strength of the buffer or gate that drives its net, up to three rounds.
+set clock_limit [expr {$::env(ECO_CLOCK_SLEW_LIMIT) - 5.0}]
+set_max_transition -clock_path $clock_limit [all_clocks]
+set upsized 0
+for {set round 1} {$round <= 3} {incr round} {
+    set drivers [dict create]
+    foreach scene $scenes {
+        utl::redirectStringBegin
+        report_check_types -max_slew -violators -scenes $scene
+        set text [utl::redirectStringEnd]
+        foreach line [split $text \n] {
+            if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\(VIOLATED\)} $line -> name limit slew]} {
+                continue
+            }
+            if {abs($limit - $clock_limit) > 0.05 || ![regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name]} {
+                continue
+            }
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+                continue
+            }
+            dict set drivers [[$driver getInst] getName] [format "%s %.1f ps" $name $slew]
+        }
+    }
+    if {[dict size $drivers] == 0} {
+        break
+    }
+    dict for {name why} $drivers {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        set bigger [next_drive $master]
+        if {$bigger eq ""} {
+            puts "ECO clock slew: $name ($master) has no larger size, at $why"
+            continue
+        }
+        puts "ECO clock slew: $name $master -> $bigger, at $why"
+        replace_cell $name $bigger
+        incr upsized
+    }
+}
+puts "ECO clock slew: $upsized cells upsized"
+report_eco_figures "eco after clock slew"
 
 # Legalize only new and resized cells
 set locked {}
@@ -202,68 +412,10 @@ log_cmd global_route -end_incremental
 log_cmd estimate_parasitics -global_routing
 report_eco_figures "eco global route"
 
-# Route in detail
-# DRT-1231 (a pin without an access point) can stop an ECO route on nets that were
-# not edited. Their wires are destroyed too and the route is run again.
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-set route_log $::env(LOG_DIR)/6_0_eco_detailed_route.log
-set route_start [clock seconds]
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeFileBegin $route_log
-    set failed [catch {detailed_route {*}$route_args} message]
-    utl::teeFileEnd
-    if {!$failed} {
-        break
-    }
-    set stream [open $route_log]
-    set lines [split [read $stream] \n]
-    close $stream
-    set blocked [dict create]
-    foreach line [lsearch -all -inline $lines {*DRT-1231*}] {
-        foreach word [regexp -all -inline {[^\s,;:()]+} $line] {
-            set net [$block findNet $word]
-            if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
-                set inst [$block findInst $inst_name]
-                if {$inst ne "NULL" && [set iterm [$inst findITerm $pin_name]] ne "NULL"} {
-                    set net [$iterm getNet]
-                }
-            }
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set blocked [$net getName] $net
-            }
-        }
-    }
-    if {$attempt >= 3 || [dict size $blocked] == 0} {
-        error "detailed route failed on attempt $attempt: $message"
-    }
-    puts "ECO detailed route attempt $attempt stopped on DRT-1231, unrouting [dict size $blocked] nets"
-    dict for {name net} $blocked {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
-set status [open /proc/self/status]
-regexp {VmHWM:\s+(\d+)} [read $status] -> peak_kb
-close $status
-set report [open $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
-puts [format "ECO detailed route: %.1f min, %d attempts, peak memory %.1f GB, %d violations" \
-    [expr {([clock seconds] - $route_start) / 60.0}] $attempt [expr {$peak_kb / 1048576.0}] $violations]
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
-if {![design_is_routed]} {
-    error "ECO left unrouted nets"
-}
-
-# Connect supplies and write the repaired database
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-puts [format "ECO finished in %.1f min" [expr {([clock seconds] - $eco_start) / 60.0}]]
+# Write the edited database and its guides for the detailed route
+# The route runs in a session of its own, because this one holds four scenes of
+# extracted parasitics, and with them the route needed 45 GB.
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_global_route.odb
+write_guides $::env(RESULTS_DIR)/6_0_eco_global_route.guide
+orfs_write_sdc $::env(RESULTS_DIR)/6_0_eco_global_route.sdc
+puts [format "ECO repair finished in %.1f min" [expr {([clock seconds] - $eco_start) / 60.0}]]

@@ -118,38 +118,65 @@ final:
 
 gds: final
 
-# Write the boundary for chip assembly: die area, pins, tracks and the reserved M7 tracks.
-boundary-def: final
-	cd $(FLOW_PROJECT) && BOUNDARY_DB=$(FLOW_RESULTS)/6_final.odb \
-	    BOUNDARY_DEF=$(FLOW_RESULTS)/portofino_pex_boundary.def \
+# Write the boundary for chip assembly from the signed database: die area, pins,
+# tracks and the reserved M7 tracks.
+boundary-def: eco-repair
+	cd $(FLOW_PROJECT) && BOUNDARY_DB=$(SIGNED_RESULTS)/6_final.odb \
+	    BOUNDARY_DEF=$(SIGNED_RESULTS)/portofino_pex_boundary.def \
 	    $(OPENROAD_BATCH) scripts/boundary_def.tcl
 
-# Draw the routed design by unit.
-final-picture: final
-	PICTURE_DB=$(FLOW_RESULTS)/6_final.odb PICTURE_BOXES=$(FLOW_REPORTS)/6_final_boxes.txt \
+# Draw the signed design by unit.
+final-picture: eco-repair
+	PICTURE_DB=$(SIGNED_RESULTS)/6_final.odb PICTURE_BOXES=$(SIGNED_REPORTS)/6_final_boxes.txt \
 	    $(OPENROAD_BATCH) $(FLOW_PROJECT)/scripts/layout_picture.tcl
 	$(PYTHON_EXE) $(FLOW_PROJECT)/scripts/layout_picture.py \
-	    $(FLOW_REPORTS)/6_final_boxes.txt $(FLOW_REPORTS)/6_final.png
+	    $(SIGNED_REPORTS)/6_final_boxes.txt $(SIGNED_REPORTS)/6_final.png
 
 .PHONY: eco-repair
 
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/portofino_pex/eco
-ECO_ORFS = $(ORFS) FLOW_VARIANT=eco NUM_CORES=4
+# The timing ECO on the routed block gives the signed database.
+REPAIR_RESULTS = $(FLOW_WORK)/results/asap7/portofino_pex/eco
+REPAIR_REPORTS = $(FLOW_WORK)/reports/asap7/portofino_pex/eco
+SIGNED_RESULTS = $(REPAIR_RESULTS)
+SIGNED_REPORTS = $(REPAIR_REPORTS)
+# The ECO runs alone on the machine, with its thread count pinned so that it repeats.
+REPAIR_ORFS = $(ORFS) FLOW_VARIANT=eco NUM_CORES=8
+# The sign-off command's clock slew limit at ASAP7, and the hold buffer that the flow uses.
+ECO_CLOCK_SLEW_LIMIT = 60
+ECO_HOLD_CELL = HB4xp67_ASAP7_75t_R
+ECO_SCAN_IN_HOLD_MARGIN = 20
+# Setup is repaired to a margin, because the rerouted nets can come out longer.
+ECO_SETUP_MARGIN = 10
+# DR-11 holds each shadow macro's clock pin within 20 ps of the flip-flop mean. A pin
+# more than 15 ps from it has its clock driver sized, which leaves room for the spread
+# between corners that this session does not time (TT).
+ECO_MACRO_BAND = 15
 
 # The finished database and its extraction come from one step, which ORFS judges.
 $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef &: flow-always
 	$(ORFS) finish
 
-# Repair timing on the finished database, write it as the eco variant's filled
-# database, then run the flow's final report and GDS on it.
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef \
+# Repair timing on the finished database and route the edits globally, then route
+# them in detail in a session of its own, as the eco variant's filled database. The
+# flow's final report and GDS steps then run on it.
+$(REPAIR_RESULTS)/6_0_eco_global_route.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef \
     $(FLOW_PROJECT)/flow/eco_repair.tcl $(FLOW_PROJECT)/constraints/portofino_pex_func.sdc \
     $(FLOW_PROJECT)/constraints/portofino_pex_shift.sdc
 	ECO_SOURCE_DB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	ECO_SHIFT_SDC_FILE=$(FLOW_PROJECT)/constraints/portofino_pex_shift.sdc \
-	    $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair
+	ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) ECO_HOLD_CELL=$(ECO_HOLD_CELL) \
+	ECO_SCAN_IN_HOLD_MARGIN=$(ECO_SCAN_IN_HOLD_MARGIN) \
+	ECO_MACRO_BAND=$(ECO_MACRO_BAND) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	    $(REPAIR_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair
 
-eco-repair: $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO_ORFS) do-6_report
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_ORFS) do-gds
+$(REPAIR_RESULTS)/6_1_fill.odb: $(REPAIR_RESULTS)/6_0_eco_global_route.odb $(FLOW_PROJECT)/flow/eco_repair_route.tcl
+	$(REPAIR_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_repair_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
+
+$(REPAIR_RESULTS)/6_final.odb: $(REPAIR_RESULTS)/6_1_fill.odb
+	$(REPAIR_ORFS) do-6_report
+	cp $(REPAIR_RESULTS)/6_1_fill.sdc $(REPAIR_RESULTS)/6_final.sdc
+
+$(REPAIR_RESULTS)/6_final.gds: $(REPAIR_RESULTS)/6_final.odb
+	$(REPAIR_ORFS) do-gds
+
+eco-repair: $(REPAIR_RESULTS)/6_final.gds

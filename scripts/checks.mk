@@ -3,6 +3,7 @@
 CHECKS_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 CHECKS_WORK = $(CHECKS_PROJECT)/build/checks
 CHECKS_RESULTS = $(CHECKS_PROJECT)/build/flow/results/asap7/portofino_pex/base
+CHECKS_REPAIRED = $(CHECKS_PROJECT)/build/flow/results/asap7/portofino_pex/eco
 CHECKS_CASES = $(CHECKS_PROJECT)/tests/cases
 FLOW_HOME ?= /opt/orfs/flow
 CHECKS_THREADS ?= 4
@@ -13,21 +14,23 @@ CHECKS_ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
 	NUM_CORES=$(CHECKS_THREADS)
 CHECKS_LOGS = $(CHECKS_WORK)/orfs/logs/asap7/portofino_pex/base
 
-# Return the first of the named databases that exists, or else the last one
-latest_database = $(firstword $(wildcard $(addprefix $(CHECKS_RESULTS)/,$(1))) $(CHECKS_RESULTS)/$(lastword $(1)))
+# Return the first of the named databases that exists, the timing-repaired block's
+# ahead of the flow's own, or else the last one
+latest_database = $(firstword $(wildcard $(addprefix $(CHECKS_REPAIRED)/,$(1)) $(addprefix $(CHECKS_RESULTS)/,$(1))) \
+	$(CHECKS_RESULTS)/$(lastword $(1)))
 
 # Databases checked by default. The M7 check fails on an unrouted database. The clock
 # report reads the routed database with the parasitics that the sign-off run extracted
 # from it, one corner a session.
 SCAN_FLUSH_DB ?= $(call latest_database,6_final.odb 3_place.odb)
 CELL_MIX_DB ?= $(call latest_database,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)
-CLOCK_REPORT_DB ?= $(CHECKS_RESULTS)/6_final.odb
+CLOCK_REPORT_DB ?= $(call latest_database,6_final.odb)
 CLOCK_REPORT_SDC ?= $(CHECKS_PROJECT)/constraints/portofino_pex_func.sdc
 CLOCK_REPORT_PARASITICS ?= $(CHECKS_PROJECT)/build/signoff/portofino_pex/parasitics
 CLOCK_REPORT_CORNERS = SS TT FF
 M7_RESERVED_DB ?= $(call latest_database,6_final.odb 5_route.odb 3_place.odb)
 
-.PHONY: checks scan-flush cell-mix clock-report m7-reserved drain-end \
+.PHONY: checks scan-flush cell-mix clock-report m7-reserved drain-end drain-flood mutant-proof \
 	checks-bad scan-flush-bad cell-mix-bad clock-report-bad m7-reserved-bad
 
 checks: scan-flush cell-mix clock-report m7-reserved
@@ -56,9 +59,19 @@ clock-report:
 	done; \
 	exit $$status
 
-# Run the model case M-1 alone, which the RTL still fails
+# Run the model case M-1 alone
 drain-end:
 	$(CHECKS_PROJECT)/scripts/drain_end.sh
+
+# Hold the drain's end to its bound while the device sends a READY in every cycle. The RTL
+# fails it: the READYs hold the drain open until they stop.
+drain-flood:
+	$(CHECKS_PROJECT)/scripts/drain_end.sh drain_flood
+
+# Prove that the arbiter's grant_write implies grant_valid, which makes mutant 95 change
+# no output, and fail the reversed invariant
+mutant-proof:
+	$(CHECKS_PROJECT)/scripts/mutant_proof.sh
 
 # Check the routed shapes against the reserved M7 tracks
 m7-reserved:
