@@ -5,6 +5,7 @@ import collections
 import glob
 import gzip
 import itertools
+import json
 import os
 import re
 import subprocess
@@ -12,6 +13,7 @@ import sys
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\($")
 PIN = re.compile(r"^\s*\.([A-Za-z_][A-Za-z0-9_]*)\((.*)\),?$")
+ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]]*)\s*=\s*(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]]*|1'[bh][01])\s*;")
 PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg"}
 CONSTANTS = {"1'b0": "0", "1'h0": "0", "1'b1": "1", "1'h1": "1"}
@@ -87,6 +89,7 @@ class Netlist:
         self.cells = {}
         self.ports = {}
         self.driver = {}
+        self.assigns = {}
         cell = None
         with open(path) as netlist:
             for line in netlist:
@@ -100,6 +103,10 @@ class Netlist:
                         else:
                             for bit in range(int(low), int(high) + 1):
                                 self.ports[f"{name}[{bit}]"] = direction
+                        continue
+                    match = ASSIGN.match(line)
+                    if match:
+                        self.assigns[net_name(match.group(1))] = net_name(match.group(2))
                         continue
                     match = INSTANCE.match(line)
                     if match and match.group(1) not in KEYWORDS:
@@ -124,6 +131,7 @@ class Netlist:
 
 def main():
     frozen_path, eco_path, library_folder, work = sys.argv[1:5]
+    rectify_path = sys.argv[5] if len(sys.argv) > 5 else None
     os.makedirs(work, exist_ok=True)
     functions = read_functions(library_folder)
     frozen = Netlist(frozen_path)
@@ -424,6 +432,9 @@ def main():
                 return ("new", name, pin, bit)
         elif eco.ports.get(net) == "input" and net in ("clk",):
             return ("clock", "clk")
+        elif eco.ports.get(net) == "input" and frozen.ports.get(net) == "input":
+            # A port that reaches only state inputs (scan_en) never enters the sweep
+            return ("frozen", ("port", net))
         where = node("n", eco, net)
         if where[0] == ("const", "0"):
             return ("const", "1" if where[1] else "0")
@@ -458,6 +469,7 @@ def main():
                 entry["pins"][pin] = source(nets[0])
 
     sys.setrecursionlimit(200000)
+    rectified = read_rectify(rectify_path, functions, eco, frozen, source, added) if rectify_path else {}
     reconnect = []
     for name, (master, pins) in sorted(eco.cells.items()):
         if not is_sequential(master):
@@ -472,7 +484,12 @@ def main():
             for bit, net in enumerate(nets):
                 before = frozen_pins[pin][bit]
                 if node("n", eco, net) != node("f", frozen, before):
-                    reconnect.append((name, pin, bit, source(net)))
+                    if (name, pin) in rectified:
+                        reconnect.append((name, pin, bit, rectified.pop((name, pin))))
+                    else:
+                        reconnect.append((name, pin, bit, source(net)))
+    if rectified:
+        sys.exit(f"cone_match: {len(rectified)} rectified pins do not change, for example {next(iter(rectified))}")
     for port, direction in sorted(eco.ports.items()):
         if direction == "output" and node("n", eco, port) != node("f", frozen, port):
             reconnect.append(("port", port, 0, source(port)))
@@ -507,5 +524,93 @@ def main():
         out.write("}\n")
     print(f"cone_match: wrote {plan}")
 
+    # The same plan as JSON, for the equivalence check
+    with open(os.path.join(work, "plan.json"), "w") as out:
+        json.dump({"added": {name: {"master": entry["master"], "pins": entry["pins"]}
+                             for name, entry in sorted(added.items())},
+                   "reconnect": reconnect, "alias": alias}, out, indent=0)
 
-main()
+
+# Ports of the rectification module and the start or patched signals they stand for
+def rectify_bindings():
+    inputs, outputs = {}, {}
+    for slice_index in range(4):
+        for byte in range(16):
+            register = f"g_slice[{slice_index}].u_slice.mismatch_mask[{byte}]$_SDFF_PP0_"
+            inputs[f"compare_next[{16 * slice_index + byte}]"] = ("start", register, "D")
+            outputs[f"compare_masked[{16 * slice_index + byte}]"] = (register, "D")
+    for bit in range(64):
+        register = f"u_control.response_value[{bit}]$_SDFFE_PP0P_"
+        inputs[f"read_next[{bit}]"] = ("start", register, "D")
+        outputs[f"read_masked[{bit}]"] = (register, "D")
+    for bit in range(256):
+        inputs[f"byte_mask_n[{bit}]"] = ("patched", f"u_control.byte_mask[{bit}]$_DFF_P_", "QN")
+    for bit in range(4):
+        inputs[f"compare_stream_n[{bit}]"] = ("patched", f"u_check.compare_stream[{bit}]$_DFF_P_", "QN")
+    for bit in range(16):
+        inputs[f"address_n[{bit}]"] = ("patched", f"u_control.address[{bit}]$_SDFFE_PP0P_", "QN")
+    inputs["decode_n"] = ("patched", "u_control.state[7]$_DFF_P_", "QN")
+    inputs["reset_q_n"] = ("patched", "u_reset_sync.reset_q$_DFF_P_", "QN")
+    inputs["rst_n"] = ("port", "rst_n", None)
+    inputs["scan_mode"] = ("port", "scan_mode", None)
+    return inputs, outputs
+
+
+# Add the rectification netlist's cells to the plan and return the source of each pin it drives.
+# A start input is the net on a start register's pin before the patch moves it.
+def read_rectify(path, functions, eco, frozen, source, added):
+    module = Netlist(path)
+    inputs, outputs = rectify_bindings()
+    unbound = [port for port, direction in module.ports.items()
+               if port not in (inputs if direction == "input" else outputs)]
+    if unbound:
+        sys.exit(f"cone_match: rectification ports without a binding: {unbound[:4]}")
+    driver = {}
+    for name, (master, pins) in module.cells.items():
+        if master not in functions:
+            sys.exit(f"cone_match: no function for {master} in {path}")
+        for pin, nets in pins.items():
+            if pin in functions[master]:
+                driver[nets[0]] = (name, pin)
+    for alias_net, target in module.assigns.items():
+        driver.setdefault(alias_net, ("assign", target))
+
+    def bound(port):
+        kind, name, pin = inputs[port]
+        if kind == "port":
+            return source(name)
+        if kind == "start":
+            if name not in frozen.cells:
+                sys.exit(f"cone_match: no start register {name}")
+            return ("frozen", ("cell", name, pin, 0))
+        if name not in eco.cells:
+            sys.exit(f"cone_match: no patched register {name}")
+        return source(eco.cells[name][1][pin][0])
+
+    def rectify_source(net):
+        if net in CONSTANTS:
+            return ("const", CONSTANTS[net])
+        if net in inputs and module.ports.get(net) == "input":
+            return bound(net)
+        if net not in driver:
+            sys.exit(f"cone_match: rectification net {net} has no driver")
+        name, pin = driver[net]
+        if name == "assign":
+            return rectify_source(pin)
+        cell = f"rectify{name}"
+        if cell not in added:
+            master, pins = module.cells[name]
+            entry = {"master": master, "pins": {}}
+            added[cell] = entry
+            for other, nets in pins.items():
+                entry["pins"][other] = (("new", cell, other, 0) if other in functions[master]
+                                        else rectify_source(nets[0]))
+        return ("new", cell, pin, 0)
+
+    rectified = {target: rectify_source(port) for port, target in outputs.items()}
+    print(f"cone_match: {len(rectified)} register pins rectified through {len(module.cells)} cells of {path}")
+    return rectified
+
+
+if __name__ == "__main__":
+    main()

@@ -7,7 +7,7 @@ ECO_PATCH := eco/bytelane.patch
 ECO_CONFIG := signoff/portofino_pex_eco.toml
 
 .PHONY: eco-src eco-edit eco-patch eco-bench eco-synth eco-cells eco-match eco-layout eco-route \
-	eco-final eco-boundary eco-boundary-bad eco-except
+	eco-final eco-boundary eco-boundary-bad eco-except eco-rectify eco-equiv eco-equiv-bad
 
 # Apply the patch to a fresh copy, whole or not at all
 eco-src:
@@ -57,7 +57,7 @@ eco-cells:
 	python3 eco/cell_delta.py $(ECO_FROZEN_SYNTH) $(ECO_FLOW)/results/asap7/portofino_pex/base/1_2_yosys.v
 
 # Physical ECO on the frozen routed block, in $(ECO_FLOW)
-ECO_START ?= $(FLOW_RESULTS)/6_final.odb
+ECO_START ?= $(SIGNED_RESULTS)/6_final.odb
 ECO_START_SDC ?= $(dir $(ECO_START))6_final.sdc
 ECO_START_SYNTH ?= $(dir $(ECO_START))1_2_yosys.v
 ECO_START_BOUNDARY ?= $(dir $(ECO_START))portofino_pex_boundary.def
@@ -81,10 +81,43 @@ ECO_LAYOUT_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT)/eco/eco_layout.tcl \
 	ECO_PLAN=$(ECO_MATCH)/plan.tcl ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
 	ECO_THREADS=$(ECO_THREADS)
 
+# Map the rectification, the masks' gate stage at the changed registers, for area, since
+# each of its cells is an added cell
+ECO_RECTIFY = $(ECO_BUILD)/rectify/bytelane_rectify.v
+ECO_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_RECTIFY_LIBS = AO_RVT_SS_nldm_211120.lib.gz OA_RVT_SS_nldm_211120.lib.gz \
+	SIMPLE_RVT_SS_nldm_211120.lib.gz INVBUF_RVT_SS_nldm_220122.lib.gz
+
+eco-rectify:
+	mkdir -p $(dir $(ECO_RECTIFY))
+	yosys -q -l $(dir $(ECO_RECTIFY))synth.log -p "read_verilog -sv eco/bytelane_rectify.sv; \
+	    synth -top bytelane_rectify -flatten; \
+	    abc -script eco/bytelane_rectify.abc $(foreach lib,$(ECO_RECTIFY_LIBS),-liberty $(ECO_LIBERTY)/asap7sc7p5t_$(lib)) \
+	        -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7*; \
+	    opt_clean -purge; stat; write_verilog -noattr -noexpr $(ECO_RECTIFY)"
+	grep -E '^ +[0-9]+ cells$$' $(dir $(ECO_RECTIFY))synth.log | tail -1
+
 # Match the patched netlist against the start's, and list the cells to add and the pins to move
-eco-match:
+eco-match: eco-rectify
 	@test -f $(ECO_SYNTH) || { echo "eco: no $(ECO_SYNTH); run make eco-synth first"; exit 1; }
-	python3 eco/cone_match.py $(ECO_START_SYNTH) $(ECO_SYNTH) $(FLOW_HOME)/platforms/asap7/lib/NLDM $(ECO_MATCH)
+	python3 eco/cone_match.py $(ECO_START_SYNTH) $(ECO_SYNTH) $(ECO_LIBERTY) $(ECO_MATCH) $(ECO_RECTIFY)
+
+# Prove the start netlist with the plan applied equal to the patched synthesis
+eco-equiv:
+	python3 eco/eco_equiv.py $(ECO_START_SYNTH) $(ECO_SYNTH) $(ECO_LIBERTY) $(ECO_MATCH)/plan.json $(ECO_BUILD)/equiv
+
+# A plan whose first two mismatch_mask pins swap their sources must fail the proof
+eco-equiv-bad:
+	mkdir -p $(ECO_BUILD)/cases
+	python3 -c 'import json, sys; plan = json.load(open(sys.argv[1])); \
+	    pins = [item for item in plan["reconnect"] if "mismatch_mask" in item[0]][:2]; \
+	    pins[0][3], pins[1][3] = pins[1][3], pins[0][3]; \
+	    json.dump(plan, open(sys.argv[2], "w"))' $(ECO_MATCH)/plan.json $(ECO_BUILD)/cases/plan_swapped.json
+	if python3 eco/eco_equiv.py $(ECO_START_SYNTH) $(ECO_SYNTH) $(ECO_LIBERTY) $(ECO_BUILD)/cases/plan_swapped.json \
+	    $(ECO_BUILD)/cases/equiv_swapped > $(ECO_BUILD)/cases/equiv_swapped.log 2>&1; \
+	    then echo "eco-equiv-bad: the proof passed two swapped pins"; exit 1; fi
+	grep '^FAIL eco equivalence: abc cec did not prove' $(ECO_BUILD)/cases/equiv_swapped.log
+	@echo "eco-equiv-bad: the proof failed as expected"
 
 # Edit, place and route globally, then route in detail and fill in a session of its own
 eco-layout: eco-match

@@ -32,7 +32,7 @@ proc db_name {name} {
 proc is_state {inst} {
     set master [$inst getMaster]
     return [expr {[$master isBlock] || [string match "*DFF*" [$master getName]]
-        || [string match "ICG*" [$master getName]]}]
+        || [string match "SDF*" [$master getName]] || [string match "ICG*" [$master getName]]}]
 }
 
 proc is_fill {inst} {
@@ -70,6 +70,14 @@ foreach inst [$block getInsts] {
     dict set start_status [$inst getName] [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
 }
+# Count the start's signal nets without wires, which the router takes in as unrouted
+set start_unrouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        incr start_unrouted
+    }
+}
+puts "eco: $start_unrouted signal nets of the start have no wire"
 global_route -start_incremental
 
 set changed_nets [dict create]
@@ -94,11 +102,17 @@ set new_insts {}
 set new_nets [dict create]
 set net_index 0
 foreach {name master_name pins} $eco_added {
+    set keep_name [expr {[string match "*DFF*" $master_name] || [string match "ICG*" $master_name]}]
+
+    # New flip-flops take the SDFH twin, as scan replacement gives the block's own
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> drive flavor]} {
+        set master_name "SDFHx${drive}_ASAP7_75t_${flavor}"
+    }
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
         error "eco: no master $master_name"
     }
-    if {[string match "*DFF*" $master_name] || [string match "ICG*" $master_name]} {
+    if {$keep_name} {
         set inst_name $name
     } else {
         set inst_name "eco_$name"
@@ -460,7 +474,7 @@ proc clock_leaves {net} {
                 if {$out ne "NULL" && [$out getNet] ne "NULL"} {
                     lappend queue [$out getNet]
                 }
-            } elseif {[string match "*DFF*" $master_name]} {
+            } elseif {[string match "*DFF*" $master_name] || [string match "SDF*" $master_name]} {
                 set has_register 1
             }
         }
@@ -541,15 +555,115 @@ foreach {inst pin clock_source} $clock_pins {
 }
 close $clock_report
 
+# Splice the new flip-flops into the chains
+# A new flip-flop on a start leaf goes in ahead of the nearest start flip-flop of that
+# leaf. The flip-flops of a new clock gate are chained among themselves by nearest
+# neighbour and go in as one segment ahead of the start flip-flop nearest to the first
+# of them, so that only the links at the two ends cross between clock branches. Each
+# splice is made at the start flip-flop's SI pin, because the start's scan links can
+# run through hold buffers. The link back into the start chain gets a buffer, so that no
+# new net has a start load that the resizer would have to hold.
+set scan_buffer_index 0
+proc splice_before {start first last} {
+    global block db new_insts scan_buffer_index
+    set start_in [$start findITerm SI]
+    set link [$start_in getNet]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "eco_scan_buffer_[incr scan_buffer_index]"]
+    set buffer_net [odb::dbNet_create $block "eco_scan_net_$scan_buffer_index"]
+    [$buffer findITerm A] connect [[$last findITerm QN] getNet]
+    [$buffer findITerm Y] connect $buffer_net
+    lassign [$start getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend new_insts $buffer
+    $start_in disconnect
+    $start_in connect $buffer_net
+    [$first findITerm SI] connect $link
+    net_changed $link
+    net_changed $buffer_net
+}
+
+set scan_groups [dict create]
+foreach inst $new_insts {
+    if {[string match "SDFH*" [[$inst getMaster] getName]]} {
+        dict lappend scan_groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+}
+set start_scan {}
+foreach inst [$block getInsts] {
+    if {[string match "SDFH*" [[$inst getMaster] getName]] && [lsearch -exact $new_insts $inst] < 0
+        && [[$inst findITerm SI] getNet] ne "NULL"} {
+        lappend start_scan $inst
+    }
+}
+proc nearest_of {insts x y} {
+    set best NULL
+    set best_distance 1e18
+    foreach inst $insts {
+        lassign [centre $inst] ix iy
+        set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {$distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+set scan_report [open $report_dir/eco_scan.txt w]
+set spliced 0
+dict for {clock_name members} $scan_groups {
+    set clock_net [$block findNet $clock_name]
+    set leaf_flops {}
+    foreach iterm [$clock_net getITerms] {
+        set inst [$iterm getInst]
+        if {[lsearch -exact $start_scan $inst] >= 0} {
+            lappend leaf_flops $inst
+        }
+    }
+    if {[llength $leaf_flops]} {
+        foreach inst $members {
+            lassign [centre $inst] x y
+            set start [nearest_of $leaf_flops $x $y]
+            [$inst findITerm SE] connect [[$start findITerm SE] getNet]
+            splice_before $start $inst $inst
+            puts $scan_report "[$inst getName] ahead of [$start getName] on $clock_name"
+            incr spliced
+        }
+        continue
+    }
+    lassign [centre [lindex $members 0]] x y
+    set start [nearest_of $start_scan $x $y]
+    set order {}
+    set left $members
+    lassign [centre $start] x y
+    while {[llength $left]} {
+        set next [nearest_of $left $x $y]
+        set left [lsearch -all -inline -not -exact $left $next]
+        lappend order $next
+        lassign [centre $next] x y
+    }
+    for {set index 1} {$index < [llength $order]} {incr index} {
+        set previous_out [[[lindex $order [expr {$index - 1}]] findITerm QN] getNet]
+        [[lindex $order $index] findITerm SI] connect $previous_out
+    }
+    foreach inst $order {
+        [$inst findITerm SE] connect [[$start findITerm SE] getNet]
+    }
+    splice_before $start [lindex $order 0] [lindex $order end]
+    incr spliced [llength $order]
+    puts $scan_report "[llength $order] flip-flops of $clock_name ahead of [$start getName]"
+}
+close $scan_report
+puts "eco: spliced $spliced new flip-flops into the scan chains, listed in $report_dir/eco_scan.txt"
+
 # Tie every supply pin of the new cells
 global_connect
 
-# Repair slew and capacitance on the new nets, with every start cell and net held as it is.
-# repair_timing is left out: with the frozen nets held it stops on ODB-0372 when it
-# rebuffers a frozen net into a new cell.
+# Repair the new logic with every start cell held as it is
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+report_tns
 set before_repair [dict create]
 foreach inst [$block getInsts] {
     dict set before_repair $inst 1
@@ -557,18 +671,77 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 1
     }
 }
-set frozen_nets {}
-foreach net [$block getNets] {
-    if {![string match "eco_*" [$net getName]]} {
-        $net setDoNotTouch 1
-        lappend frozen_nets $net
-    }
+
+# Hold every start net that still has a start load, and give each such net that also
+# has new loads a BUFx4f of its own for them. The resizer then never buffers a held net:
+# repair_design stops on RSZ-3006 at a held load, and repair_timing on ODB-0372 at a held
+# net. A start net left with new loads only (an old next-state net) stays free.
+# Clock nets are held as they are, since the new flip-flops hang on their leaves.
+set held_nets {}
+set mixed_taps 0
+set new_names [dict create]
+foreach inst $new_insts {
+    dict set new_names [$inst getName] 1
 }
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [string match "eco_*" [$net getName]]} {
+        continue
+    }
+    set new_loads {}
+    set start_loads [llength [$net getBTerms]]
+    set clock 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            set clock 1
+        }
+        if {[dict exists $new_names [[$iterm getInst] getName]]} {
+            lappend new_loads $iterm
+        } else {
+            incr start_loads
+        }
+    }
+    if {$start_loads == 0} {
+        continue
+    }
+    lappend held_nets $net
+    if {$clock || [llength $new_loads] == 0} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_R] "eco_tap_[incr tap_index]"]
+    set tap_net [odb::dbNet_create $block "eco_tap_net_$tap_index"]
+    set xs {}
+    set ys {}
+    foreach iterm $new_loads {
+        lassign [centre [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+        $iterm disconnect
+        $iterm connect $tap_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $tap_net
+    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $buffer setPlacementStatus PLACED
+    net_changed $net
+    incr mixed_taps
+}
+foreach net $held_nets {
+    $net setDoNotTouch 1
+}
+puts "eco: [llength $held_nets] start nets held, $mixed_taps of them given a buffer for their new loads"
+global_connect
+estimate_parasitics -placement
+
 repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -skip_last_gasp -verbose
+repair_timing -hold -verbose
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
 }
-foreach net $frozen_nets {
+foreach net $held_nets {
     $net setDoNotTouch 0
 }
 
@@ -581,6 +754,11 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: repair added [llength $repair_insts] cells"
+foreach inst $repair_insts {
+    foreach iterm [$inst getITerms] {
+        net_changed [$iterm getNet]
+    }
+}
 
 # Place the added cells again with the repair's, since resized cells can overlap
 foreach inst $new_insts {
@@ -593,6 +771,18 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_worst_slack -max
 report_worst_slack -min
+report_tns
+
+# Report the worst path into each group of new or moved register pins
+foreach pattern {*mismatch_mask* *response_value* *response_header* *ctl_in_ready* *byte_mask* *compare_stream*} {
+    set pins [get_pins -quiet -hierarchical "$pattern/D"]
+    if {[llength $pins]} {
+        puts "eco: worst paths to $pattern"
+        report_checks -path_delay max -to $pins -format end -group_path_count 1
+        report_checks -path_delay max -to $pins -fields {fanout cap slew} -digits 1
+        report_checks -path_delay min -to $pins -format end -group_path_count 1
+    }
+}
 
 # List the added cells with their places, and the fill cells cleared for them
 set listing [open $report_dir/eco_added.txt w]
@@ -606,29 +796,58 @@ set listing [open $report_dir/eco_fill_cleared.txt w]
 puts $listing [join $cleared_names "\n"]
 close $listing
 
-# Take off the wires of every net whose pins changed, then route them
-set destroyed 0
-foreach net_name [dict keys $changed_nets] {
-    set net [$block findNet $net_name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
+# Count the nets that the incremental route has to route
+# The router takes the wires off every net that it was told has changed, and gives their
+# tracks back as it does. A wire taken off here instead would leave its tracks blocked,
+# so the changed nets are left with their wires.
+set unrouted 0
+set unrouted_unchanged {}
+set changed_routed 0
+foreach inst $new_insts {
+    dict set new_names [$inst getName] 1
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    set changed [dict exists $changed_nets [$net getName]]
+    foreach inst_iterm [$net getITerms] {
+        if {[dict exists $new_names [[$inst_iterm getInst] getName]]} {
+            set changed 1
+            break
+        }
+    }
+    if {[$net getWire] ne "NULL"} {
+        incr changed_routed $changed
+        continue
+    }
+    incr unrouted
+    if {!$changed} {
+        lappend unrouted_unchanged [$net getName]
     }
 }
-foreach inst $new_insts {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr destroyed
+puts "eco: $changed_routed changed nets still carry their start wires, $unrouted signal nets have no wire,\
+    [llength $unrouted_unchanged] of them not changed by the ECO"
+foreach name [lrange $unrouted_unchanged 0 9] {
+    puts "  unchanged and unrouted: $name"
+}
+write_db $::env(ECO_RESULTS)/eco_placed.odb
+set route_start [clock seconds]
+global_route -end_incremental -verbose -congestion_report_file $report_dir/eco_congestion.rpt
+puts "eco: incremental global route took [expr {[clock seconds] - $route_start}] s"
+
+# Check that the router took the start wires off every changed net
+set stale 0
+foreach name [dict keys $changed_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        incr stale
+        if {$stale <= 10} {
+            puts "  changed but not routed again: $name"
         }
     }
 }
-puts "eco: [dict size $changed_nets] nets changed, $destroyed wires taken off"
-write_db $::env(ECO_RESULTS)/eco_placed.odb
-set route_start [clock seconds]
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-puts "eco: incremental global route took [expr {[clock seconds] - $route_start}] s"
+puts "eco: $stale changed nets kept their start wires through the incremental route"
 
 # Give the start cells their own placement status again
 foreach inst [$block getInsts] {

@@ -23,6 +23,7 @@ r14   clock tree, repaired  4          -6.9        -0.06      -11.7       n/a   
 r15   global route          4          -30.1       -0.08      +8.6        0          n/a    n/a                     r13_closure
 r16   routed, full2         4          -17.3       -0.11      -43.8       0          0      39,747, 54.3%           r13_closure
 e01   ECO placement on r12  4          -930.3      n/a        -136.5      n/a        n/a    n/a                     e01_bytelane_eco
+e02b  ECO route, r16        4          -16.1       -0.08      +0.0        0          n/a    n/a                     e02_bytelane_eco
 ====  ====================  =========  ==========  =========  ==========  =========  =====  ======================  ================
 
 Run r05 comes from commit 0919756 of the RTL with the flow of commit b88adf0.
@@ -32,6 +33,8 @@ Run r06 was the first clock tree run, at the planning outline. Its miss of 395 p
 Run r12 is the route of r09's tree (commit 5bd6fa4), and its slack and DRC figures are those of the whole sign-off run ``full1`` (DRC markers beyond a stock block's, in 157 of 782 windows). ``runs/signoff.csv`` holds that run's recorded figures, written by ``signoff run --record``.
 
 Run e01 is the byte-lane mask ECO placed on r12's routed database, from the patch at freeze, with slack on placement parasitics before the incremental route.
+
+Run e02b is the byte-lane mask ECO on r16's routed database through the incremental global route, with slack on placement parasitics after repair. Its WNS is a start endpoint, and the new logic's worst is -5.9 ps at ``response_value``.
 
 The gate-level reset run of ``full1`` failed through the testbench's drive of the reset and scan inputs, not the netlist (record full1_gatesim_reset).
 

@@ -1,0 +1,3 @@
+strash
+dch
+amap

@@ -4,7 +4,7 @@ Portofino-PEX is the host side of an NVDIMM-P exerciser for one DIMM slot of a m
 
 ![Routed block, run r16](runs/routed.png)
 
-The block is **not signed off**. The latest whole sign-off run (`full2`, on the routed run r16 of commit bc81b08, with the RTL fixed after freeze) passed 23 checks, among them gatesim, drc, lvs, ir, goals and the port-register skew, and missed setup by 17 ps, hold by 44 ps in shift mode, the electrical slew limit on one buffer tree and the clock slew limit at one pin. Each miss stands in `signoff/pending` with its figure and cause. The timing ECO stage (`make eco-repair`) that repairs these on the routed database exists but has not yet run on r16. The byte-lane mask ECO passes its bench, but its physical stage has only reached placement (run e01), so nothing of the ECO is signed off, and release 1.0 is not yet made.
+The block is **not signed off**. The latest whole sign-off run (`full2`, on the routed run r16 of commit bc81b08, with the RTL fixed after freeze) passed 23 checks, among them gatesim, drc, lvs, ir, goals and the port-register skew, and missed setup by 17 ps, hold by 44 ps in shift mode, the electrical slew limit on one buffer tree and the clock slew limit at one pin. Each miss stands in `signoff/pending` with its figure and cause. The timing ECO stage (`make eco-repair`) that repairs these on the routed database exists but has not yet run on r16. The byte-lane mask ECO passes its bench, and its physical stage has reached the incremental global route on r16 (run e02b, 1,178 cells added, the read-back path 5.9 ps short at placement), so nothing of the ECO is signed off, and release 1.0 is not yet made.
 
 | Target (block implementation specification) | Frozen block, measured | Run (commit) |
 |---|---|---|
@@ -31,7 +31,9 @@ The size estimate of about 50,000 cells is corrected, not met: at four streams, 
 
 The RTL was frozen at commit 0919756, and the outline is fixed at 331 x 222 um (see the plan, sections Floorplan and RTL freeze). Four changes were made after freeze, each with its reason in the plan's section RTL freeze.
 
-What is still open: the four sign-off misses above and the review finding DR-11 (three shadow macro clock pins of slice 3 arrive up to 32 ps early), which the clock report fails on; a full run of the timing ECO stage; the byte-lane ECO's routing and sign-off; the hand-off views of the routed r16 block (`make handoff` was built and checked on run r12); and release 1.0. Known weaknesses: mutants 21 and 23 of the ID tracker survive because the interface document allows up to 256 cycles for a timeout record and the tracker's scan takes about 75; the drain's `send_idle` term does not look at `drain_closing`, so a device that sends a READY in every cycle could hold the drain open (found by reading, not yet tested); and a detailed route of the whole block needs about 45 GB.
+What is still open: the four sign-off misses above and the review finding DR-11 (three shadow macro clock pins of slice 3 arrive up to 32 ps early), which the clock report fails on; a full run of the timing ECO stage; the byte-lane ECO's routing and sign-off; the hand-off views of the routed r16 block (`make handoff` was built and checked on run r12); and release 1.0. A device that sends a READY in every cycle holds the drain open for as long as it keeps sending, which `make drain-flood` fails on. There the drain time ends at edge 503 and the data of the drain's last SEND is due at edge 509, so the drain must end by edge 587 (64 SEND spacings and `send_latency` after the drain time). Status `draining` still reads set at edge 784 and clears at edge 796, only after the last READY at edge 790. The cause is the tracker's `send_idle` term, which counts every READY taken in the drain, also one that the closed drain discards. The RTL is frozen, so the case stands as a listed miss outside the sign-off bench.
+
+Known weaknesses: mutants 21 and 23 of the ID tracker survive, and each only moves the timeout scan. Mutant 21 repeats the tracker read of a CLEAR_ID, which releases the ID and line again before anything can take them and holds the scan for two more cycles. Mutant 23 records a timeout that found the record register full one scan pass later, at most 149 cycles after `ready_max` in the bench's timeouts run (72 in the design). The interface document lets the scan decide anywhere in the 256 cycles after `ready_max`, so no test written from it tells either mutant from the design at the bench's loads. Mutant 95 changes no output, which `make mutant-proof` proves. A detailed route of the whole block needs about 45 GB.
 
 ## Using it
 
@@ -39,12 +41,14 @@ You need the tools of this machine kind: `signoff` (the project's sign-off comma
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by CI: design, bench, coverage and mutant checks, the flow through global placement with its gates, `signoff --early` on the floorplan, the floorplan check and its failing cases, and the four-state reset check |
+| `make ci` | The test command, run by CI: design, bench, coverage and mutant checks, the flow through global placement with its gates, `signoff --early` on the floorplan, the floorplan check and its failing cases, the four-state reset check and the proof for mutant 95 |
 | `make bench` | `signoff run --only lock,design,bench` on the RTL |
 | `make place` | Synthesis, floorplan and placement in `build/flow` |
 | `make model` | The Murphi models of the protocol and the check pipeline (outside CI) |
 | `make signoff` | Everything from a clean checkout to GDS and the boundary DEF, then `signoff run` and the project's own checks |
 | `make drain-end` | The model case M-1 alone (it also runs in the bench's reset run) |
+| `make drain-flood` | The drain under a READY in every cycle, which must end by its bound (fails on the frozen RTL) |
+| `make mutant-proof` | The induction proof that mutant 95 changes no output, and its reversed invariant, which must fail |
 | `make eco-repair` | The timing ECO stage on the routed database, written as the flow's eco variant |
 | `make unit-size` | Cells and flip-flops per unit from a synthesis that keeps the unit boundaries |
 | `make eco-bench` | The byte-lane mask ECO: applies `eco/bytelane.patch` to a copy in `build/eco/src`, then runs lock, design, bench, coverage and mutants on it with `signoff/portofino_pex_eco.toml` |
@@ -52,6 +56,7 @@ You need the tools of this machine kind: `signoff` (the project's sign-off comma
 | `make eco-edit`, `make eco-patch` | A copy of the patched sources to edit in `build/eco/edit`, and the patch regenerated from it |
 | `make handoff` | The hand-off views (GDS, LEF abstract, boundary DEF, netlist, SPEF, slow and fast Liberty, resolved SDC per mode) in `build/handoff/NAME`, checked and listed |
 | `make eco-final` | The physical ECO on the routed block named by `ECO_START`: cone match, placement, clock leaves, incremental routing, fill, the flow's final report, GDS and the boundary comparison, in `build/eco/flow` (`make eco-layout` stops before the detailed route) |
+| `make eco-equiv`, `make eco-equiv-bad` | The proof that the ECO's plan, applied to the start netlist, equals the patched synthesis at every input it moves or adds, and a swapped plan that the proof must fail |
 | `make eco-boundary-bad` | A boundary DEF with one pin moved, which the boundary comparison must fail |
 
 `build/` is a link to a folder under `/var/cache` on the development machines and an ordinary folder elsewhere.
