@@ -208,7 +208,7 @@ The last violations of the routed block are fixed by ECO on its database, by ``m
 #. The clock driver of each shadow macro is sized so that the macro's clock pin comes nearest the flip-flop mean (DR-11), wherever the pin is more than 15 ps from it at the slow corner (late) or the fast corner (early). Sizing keeps the extracted wires valid, which an inserted buffer would not. The driver must keep the macro pin's slew 10 ps under the 60 ps limit.
 #. ``repair_design`` repairs slew and capacitance with the flow's 15% margins, and ``repair_timing`` repairs setup in the functional mode to a margin of 10 ps, because the rerouted nets can come out longer than their estimate, then hold in both modes.
 #. Endpoints that hold repair leaves short get a hold buffer on their pin. The scan inputs' first SI pins are held to 20 ps of hold in the functional mode, where the flow times them with ``scan_en`` free. Shift holds ``scan_en`` high, and OpenSTA then passes no clock through the clock gates to the first flip-flop of 14 of the 16 chains, which sign-off does time. The functional constraints used to cut the scan inputs' hold in the flow as well, so no stage repaired it (run full2, -43.8 ps from ``scan_in[5]``). They now keep it whenever the flow leaves ``scan_en`` free.
-#. A clock buffer or gate that drives a pin within 5 ps of the clock slew limit gets the next drive strength.
+#. A clock buffer or gate that drives a register clock pin over the 60 ps clock slew limit at the slow corner gets the next drive strength. Sign-off holds the limit at TT, which the stage does not time, and the slow corner is the more pessimistic.
 #. Only new and resized cells are legalized, the rows are filled again, and every net whose pins changed or moved is routed again, globally in the same session and in detail in a session of its own, because the parasitics of four scenes and the detailed route together needed 45 GB.
 
 Late change

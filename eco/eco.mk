@@ -59,7 +59,8 @@ eco-cells:
 # Physical ECO on the frozen routed block, in $(ECO_FLOW)
 ECO_START ?= $(SIGNED_RESULTS)/6_final.odb
 ECO_START_SDC ?= $(dir $(ECO_START))6_final.sdc
-ECO_START_SYNTH ?= $(dir $(ECO_START))1_2_yosys.v
+# The timing ECO keeps the synthesized netlist, so the start netlist is the flow's own.
+ECO_START_SYNTH ?= $(FLOW_RESULTS)/1_2_yosys.v
 ECO_START_BOUNDARY ?= $(dir $(ECO_START))portofino_pex_boundary.def
 ECO_RESULTS = $(abspath $(ECO_FLOW))/results/asap7/portofino_pex/base
 ECO_REPORTS = $(abspath $(ECO_FLOW))/reports/asap7/portofino_pex/base

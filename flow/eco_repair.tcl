@@ -280,35 +280,27 @@ mend_hold shift 0.0
 mend_hold func 0.0
 report_eco_figures "eco after hold mend"
 
-# Upsize the clock cells that drive pins near the clock slew limit
-# repair_design leaves clock nets alone. A pin within 5 ps of the sign-off limit gets
+# Upsize the clock cells that drive pins over the clock slew limit
+# repair_design leaves clock nets alone. Sign-off holds clock pins to the limit at TT,
+# which this session does not time, so each pin over the limit at the slow corner gets
 # the next drive strength of the buffer or gate that drives its net, up to three rounds.
-set clock_limit [expr {$::env(ECO_CLOCK_SLEW_LIMIT) - 5.0}]
-set_max_transition -clock_path $clock_limit [all_clocks]
+set clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    lappend clock_pins [get_full_name $pin]
+}
 set upsized 0
 for {set round 1} {$round <= 3} {incr round} {
     set drivers [dict create]
-    foreach scene $scenes {
-        utl::redirectStringBegin
-        report_check_types -max_slew -violators -scenes $scene
-        set text [utl::redirectStringEnd]
-        foreach line [split $text \n] {
-            if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\(VIOLATED\)} $line -> name limit slew]} {
-                continue
-            }
-            if {abs($limit - $clock_limit) > 0.05 || ![regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name]} {
-                continue
-            }
-            set inst [$block findInst $inst_name]
-            if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL"} {
-                continue
-            }
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
-                continue
-            }
-            dict set drivers [[$driver getInst] getName] [format "%s %.1f ps" $name $slew]
+    foreach name $clock_pins {
+        set slew [get_property [get_pins $name] slew_max]
+        if {$slew <= $::env(ECO_CLOCK_SLEW_LIMIT) || ![regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name]} {
+            continue
         }
+        set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+        if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+            continue
+        }
+        dict set drivers [[$driver getInst] getName] [format "%s %.1f ps" $name $slew]
     }
     if {[dict size $drivers] == 0} {
         break

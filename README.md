@@ -45,11 +45,11 @@ You need the tools of this machine kind: `signoff` (the project's sign-off comma
 | `make bench` | `signoff run --only lock,design,bench` on the RTL |
 | `make place` | Synthesis, floorplan and placement in `build/flow` |
 | `make model` | The Murphi models of the protocol and the check pipeline (outside CI) |
-| `make signoff` | Everything from a clean checkout to GDS and the boundary DEF, then `signoff run` and the project's own checks |
+| `make signoff` | Everything from a clean checkout to GDS, the timing ECO and the boundary DEF, then `signoff run` and the project's own checks |
 | `make drain-end` | The model case M-1 alone (it also runs in the bench's reset run) |
 | `make drain-flood` | The drain under a READY in every cycle, which must end by its bound (fails on the frozen RTL) |
 | `make mutant-proof` | The induction proof that mutant 95 changes no output, and its reversed invariant, which must fail |
-| `make eco-repair` | The timing ECO stage on the routed database, written as the flow's eco variant |
+| `make eco-repair` | The timing ECO stage on the routed block (shadow macro clock sizing, repair, hold mends and the route of the edited nets in a session of its own), written as the flow's eco variant, whose database is the one signed off |
 | `make unit-size` | Cells and flip-flops per unit from a synthesis that keeps the unit boundaries |
 | `make eco-bench` | The byte-lane mask ECO: applies `eco/bytelane.patch` to a copy in `build/eco/src`, then runs lock, design, bench, coverage and mutants on it with `signoff/portofino_pex_eco.toml` |
 | `make eco-synth` | Synthesis of the patched copy in `build/eco/flow` |
