@@ -22,6 +22,7 @@ r13   clock tree, repaired  4          -107.6      -16.71     -16.3       n/a   
 r14   clock tree, repaired  4          -6.9        -0.06      -11.7       n/a        n/a    n/a                     r13_closure
 r15   global route          4          -30.1       -0.08      +8.6        0          n/a    n/a                     r13_closure
 r16   routed, full2         4          -17.3       -0.11      -43.8       0          0      39,747, 54.3%           r13_closure
+r17   timing ECO on r16     4          +10.1       0.00       +9.9        n/a        n/a    n/a                     r17_timing_eco
 e01   ECO placement on r12  4          -930.3      n/a        -136.5      n/a        n/a    n/a                     e01_bytelane_eco
 e02b  ECO route, r16        4          -16.1       -0.08      +0.0        0          n/a    n/a                     e02_bytelane_eco
 ====  ====================  =========  ==========  =========  ==========  =========  =====  ======================  ================
@@ -31,6 +32,8 @@ Run r05 comes from commit 0919756 of the RTL with the flow of commit b88adf0.
 Run r06 was the first clock tree run, at the planning outline. Its miss of 395 ps, and r08's of 255 ps at the frozen outline, came from the clock gates' own tree (record r08_clock_tree). Runs r07 to r09 come from the frozen RTL (commit 0919756) at the outline fixed at freeze. Slack of r08 is before repair. Slack of r09 and r11 is after repair, and their hold column is the fast corner's. Run r10 is the global route of r09 without repair.
 
 Run r12 is the route of r09's tree (commit 5bd6fa4), and its slack and DRC figures are those of the whole sign-off run ``full1`` (DRC markers beyond a stock block's, in 157 of 782 windows). ``runs/signoff.csv`` holds that run's recorded figures, written by ``signoff run --record``.
+
+Run r17 is the timing ECO stage on r16's routed database, with slack on r16's extracted parasitics after the edits and before the route of the edited nets, from the RTL of commit bc81b08 and the flow of commit 48edbaa. Its detailed route did not end within the session that ran it, so it has no sign-off figures.
 
 Run e01 is the byte-lane mask ECO placed on r12's routed database, from the patch at freeze, with slack on placement parasitics before the incremental route.
 

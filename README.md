@@ -4,7 +4,11 @@ Portofino-PEX is the host side of an NVDIMM-P exerciser for one DIMM slot of a m
 
 ![Routed block, run r16](runs/routed.png)
 
-The block is **not signed off**. The latest whole sign-off run (`full2`, on the routed run r16 of commit bc81b08, with the RTL fixed after freeze) passed 23 checks, among them gatesim, drc, lvs, ir, goals and the port-register skew, and missed setup by 17 ps, hold by 44 ps in shift mode, the electrical slew limit on one buffer tree and the clock slew limit at one pin. Each miss stands in `signoff/pending` with its figure and cause. The timing ECO stage (`make eco-repair`) that repairs these on the routed database exists but has not yet run on r16. The byte-lane mask ECO passes its bench, and its physical stage has reached the incremental global route on r16 (run e02b, 1,178 cells added, the read-back path 5.9 ps short at placement), so nothing of the ECO is signed off, and release 1.0 is not yet made.
+The block is **not signed off**. The last whole sign-off run (`full2`, on the routed run r16 of commit bc81b08, with the RTL fixed after freeze) passed 23 checks, among them gatesim, drc, lvs, ir, goals and the port-register skew, and missed setup by 17 ps, hold by 44 ps at the scan inputs, the electrical slew limit on one buffer tree and the clock slew limit at one pin. Each miss stands in `signoff/pending` with its figure and cause.
+
+The timing ECO stage (`make eco-repair`, plan section Timing ECO on the routed block) repairs these on r16's database, and its result is the database that `make signoff` now signs off. Its run r17 (commit 48edbaa) read, before the route of its 965 edited nets, setup +10.1 ps at SS, hold +11.1 ps at SS and +9.9 ps at FF and no slew violation, and it brought the three early shadow macro clocks of slice 3 within 19 ps of the flip-flop mean. Finding the scan-input miss took a fix in the constraints: the flow's functional mode had cut hold from `scan_in`, and shift mode cannot time the gated first flip-flop of 14 of the 16 chains, so no stage had ever repaired it (record r17_timing_eco). Its detailed route needs 39 to 44 GB and works over the whole die in every pass. The first attempt stopped after 1 h 15 min on a pin without an access point (DRT-1231), the stage retried as written, and the route did not end within this working session, so r17 has no sign-off run yet.
+
+A device that sends a READY in every cycle holds the drain open, which `make drain-flood` fails on (listed in `signoff/pending`, RTL fix known but not applied to the frozen block). The byte-lane mask ECO passes its bench and its equivalence proof, and its physical stage reaches a clean incremental global route on r16 (run e02b, 1,178 cells added against the goal of 1,300, the mask read-back 5.9 ps short at placement). It has not been routed in detail or signed off, and release 1.0 is not made, because a clean `make signoff` now holds three whole-block detailed routes of one to two hours each.
 
 | Target (block implementation specification) | Frozen block, measured | Run (commit) |
 |---|---|---|
@@ -31,7 +35,7 @@ The size estimate of about 50,000 cells is corrected, not met: at four streams, 
 
 The RTL was frozen at commit 0919756, and the outline is fixed at 331 x 222 um (see the plan, sections Floorplan and RTL freeze). Four changes were made after freeze, each with its reason in the plan's section RTL freeze.
 
-What is still open: the four sign-off misses above and the review finding DR-11 (three shadow macro clock pins of slice 3 arrive up to 32 ps early), which the clock report fails on; a full run of the timing ECO stage; the byte-lane ECO's routing and sign-off; the hand-off views of the routed r16 block (`make handoff` was built and checked on run r12); and release 1.0. A device that sends a READY in every cycle holds the drain open for as long as it keeps sending, which `make drain-flood` fails on. There the drain time ends at edge 503 and the data of the drain's last SEND is due at edge 509, so the drain must end by edge 587 (64 SEND spacings and `send_latency` after the drain time). Status `draining` still reads set at edge 784 and clears at edge 796, only after the last READY at edge 790. The cause is the tracker's `send_idle` term, which counts every READY taken in the drain, also one that the closed drain discards. The RTL is frozen, so the case stands as a listed miss outside the sign-off bench.
+What is still open: the four sign-off misses above until the timing ECO's database is signed off; the review finding DR-11, on which the clock report fails (on run full2, three shadow macro clock pins of slice 3 up to 32 ps early at SS and slice 0's bank 2 21.2 ps late at FF, which no driver size improves); the drain flood case; the byte-lane ECO's detailed route, hand-off and sign-off; and release 1.0. The hand-off views were built and checked on r16 (`make handoff`), not yet on the signed database. In the drain flood case the drain time ends at edge 503 and the data of the drain's last SEND is due at edge 509, so the drain must end by edge 587 (64 SEND spacings and `send_latency` after the drain time). Status `draining` still reads set at edge 784 and clears at edge 796, only after the last READY at edge 790. The cause is the tracker's `send_idle` term, which counts every READY taken in the drain, also one that the closed drain discards. The RTL is frozen, so the case stands as a listed miss outside the sign-off bench.
 
 Known weaknesses: mutants 21 and 23 of the ID tracker survive, and each only moves the timeout scan. Mutant 21 repeats the tracker read of a CLEAR_ID, which releases the ID and line again before anything can take them and holds the scan for two more cycles. Mutant 23 records a timeout that found the record register full one scan pass later, at most 149 cycles after `ready_max` in the bench's timeouts run (72 in the design). The interface document lets the scan decide anywhere in the 256 cycles after `ready_max`, so no test written from it tells either mutant from the design at the bench's loads. Mutant 95 changes no output, which `make mutant-proof` proves. A detailed route of the whole block needs about 45 GB.
 
