@@ -33,15 +33,29 @@ for {set attempt 1} {1} {incr attempt} {
     set blocked [dict create]
     foreach line [lsearch -all -inline $lines {*DRT-1231*}] {
         foreach word [regexp -all -inline {[^\s,;:()]+} $line] {
-            set net [$block findNet $word]
-            if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
-                set inst [$block findInst $inst_name]
-                if {$inst ne "NULL" && [set iterm [$inst findITerm $pin_name]] ne "NULL"} {
-                    set net [$iterm getNet]
-                }
+            if {![regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
+                continue
             }
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set blocked [$net getName] $net
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            # Free the pins around the failing one too, because run r17 stopped on the
+            # next flip-flop of the same row after its first retry.
+            set box [$inst getBBox]
+            set reach [expr {int($::env(ECO_ROUTE_FREE_UM) * [$block getDbUnitsPerMicron])}]
+            foreach other [$block getInsts] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach ||
+                    [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
+                    continue
+                }
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+                        dict set blocked [$net getName] $net
+                    }
+                }
             }
         }
     }

@@ -169,8 +169,12 @@ $(REPAIR_RESULTS)/6_0_eco_global_route.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_R
 	ECO_MACRO_BAND=$(ECO_MACRO_BAND) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	    $(REPAIR_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair
 
+# A pin that loses its access point stops the route (DRT-1231). The retry unroutes the
+# signal nets of every cell within this distance of it.
+ECO_ROUTE_FREE_UM = 5
+
 $(REPAIR_RESULTS)/6_1_fill.odb: $(REPAIR_RESULTS)/6_0_eco_global_route.odb $(FLOW_PROJECT)/flow/eco_repair_route.tcl
-	$(REPAIR_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_repair_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
+	ECO_ROUTE_FREE_UM=$(ECO_ROUTE_FREE_UM) $(REPAIR_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_repair_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
 
 $(REPAIR_RESULTS)/6_final.odb: $(REPAIR_RESULTS)/6_1_fill.odb
 	$(REPAIR_ORFS) do-6_report

@@ -33,7 +33,7 @@ Run r06 was the first clock tree run, at the planning outline. Its miss of 395 p
 
 Run r12 is the route of r09's tree (commit 5bd6fa4), and its slack and DRC figures are those of the whole sign-off run ``full1`` (DRC markers beyond a stock block's, in 157 of 782 windows). ``runs/signoff.csv`` holds that run's recorded figures, written by ``signoff run --record``.
 
-Run r17 is the timing ECO stage on r16's routed database, with slack on r16's extracted parasitics after the edits and before the route of the edited nets, from the RTL of commit bc81b08 and the flow of commit 48edbaa. Its detailed route did not end within the session that ran it, so it has no sign-off figures.
+Run r17 is the timing ECO stage on r16's routed database, with slack on r16's extracted parasitics after the edits and before the route of the edited nets, from the RTL of commit bc81b08 and the flow of commit 48edbaa. Its detailed route stopped twice on DRT-1231 and was not finished, so it has no sign-off figures.
 
 Run e01 is the byte-lane mask ECO placed on r12's routed database, from the patch at freeze, with slack on placement parasitics before the incremental route.
 

@@ -6,7 +6,7 @@ Portofino-PEX is the host side of an NVDIMM-P exerciser for one DIMM slot of a m
 
 The block is **not signed off**. The last whole sign-off run (`full2`, on the routed run r16 of commit bc81b08, with the RTL fixed after freeze) passed 23 checks, among them gatesim, drc, lvs, ir, goals and the port-register skew, and missed setup by 17 ps, hold by 44 ps at the scan inputs, the electrical slew limit on one buffer tree and the clock slew limit at one pin. Each miss stands in `signoff/pending` with its figure and cause.
 
-The timing ECO stage (`make eco-repair`, plan section Timing ECO on the routed block) repairs these on r16's database, and its result is the database that `make signoff` now signs off. Its run r17 (commit 48edbaa) read, before the route of its 965 edited nets, setup +10.1 ps at SS, hold +11.1 ps at SS and +9.9 ps at FF and no slew violation, and it brought the three early shadow macro clocks of slice 3 within 19 ps of the flip-flop mean. Finding the scan-input miss took a fix in the constraints: the flow's functional mode had cut hold from `scan_in`, and shift mode cannot time the gated first flip-flop of 14 of the 16 chains, so no stage had ever repaired it (record r17_timing_eco). Its detailed route needs 39 to 44 GB and works over the whole die in every pass. The first attempt stopped after 1 h 15 min on a pin without an access point (DRT-1231), the stage retried as written, and the route did not end within this working session, so r17 has no sign-off run yet.
+The timing ECO stage (`make eco-repair`, plan section Timing ECO on the routed block) repairs these on r16's database, and its result is the database that `make signoff` now signs off. Its run r17 (commit 48edbaa) read, before the route of its 965 edited nets, setup +10.1 ps at SS, hold +11.1 ps at SS and +9.9 ps at FF and no slew violation, and it brought the three early shadow macro clocks of slice 3 within 19 ps of the flip-flop mean. Finding the scan-input miss took a fix in the constraints: the flow's functional mode had cut hold from `scan_in`, and shift mode cannot time the gated first flip-flop of 14 of the 16 chains, so no stage had ever repaired it (record r17_timing_eco). Its detailed route needs 39 to 44 GB and works over the whole die in every pass. It stopped twice on pins without an access point (DRT-1231) on untouched flip-flops of one chain, after 1 h 15 min and again 1 h later, and was then stopped, so r17 has no sign-off run yet. The retry now frees every net around a failing pin.
 
 A device that sends a READY in every cycle holds the drain open, which `make drain-flood` fails on (listed in `signoff/pending`, RTL fix known but not applied to the frozen block). The byte-lane mask ECO passes its bench and its equivalence proof, and its physical stage reaches a clean incremental global route on r16 (run e02b, 1,178 cells added against the goal of 1,300, the mask read-back 5.9 ps short at placement). It has not been routed in detail or signed off, and release 1.0 is not made, because a clean `make signoff` now holds three whole-block detailed routes of one to two hours each.
 
