@@ -53,7 +53,7 @@ The detailed route runs in a session of its own, because in the repair session, 
 
 The stage took that net's wires off and started the route again, which kept the first attempt's wires and began with 976 violations. The second attempt stopped the same way 1 h later, in its third pass with 1,952 violations, on the next flip-flop of the same chain (``shadow4_data[118]``, whose SI is driven by ``shadow4_data[113]``). Neither flip-flop, nor any cell within 0.6 um of them, was touched by the ECO, so the route was stopped there, and run r17 has no routed database and no sign-off run. Every figure above is an estimate on r16's parasitics.
 
-The router works over the whole die in every pass, not only around the edited nets, which is why each pass took 20 to 30 minutes. Of r16's 179,345 fill and decap cells, 178,135 came back at the same place, so the thousand that moved, and the 451 new cells, are what the existing wires collide with. The retry now frees the signal nets of every cell within 5 um of a failing pin, not only the failing net (commit after r17).
+The router works over the whole die in every pass, not only around the edited nets, which is why each pass took 20 to 30 minutes. Of r16's 179,345 fill and decap cells, 178,135 came back at the same place, so the thousand that moved, and the 451 new cells, are what the existing wires collide with. The retry now frees the signal nets of every cell within 5 um of a failing pin, not only the failing net (commit ff2f83f).
 
 Not run
 -------
