@@ -284,37 +284,32 @@ report_eco_figures "eco after hold mend"
 # repair_design leaves clock nets alone. Sign-off holds clock pins to the limit at TT,
 # which this session does not time, so each pin over the limit at the slow corner gets
 # the next drive strength of the buffer or gate that drives its net, up to three rounds.
-set clock_pins {}
-foreach pin [all_registers -clock_pins] {
-    lappend clock_pins [get_full_name $pin]
-}
 set upsized 0
 for {set round 1} {$round <= 3} {incr round} {
     set drivers [dict create]
-    foreach name $clock_pins {
-        set slew [get_property [get_pins $name] slew_max]
-        if {$slew <= $::env(ECO_CLOCK_SLEW_LIMIT) || ![regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name]} {
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew <= $::env(ECO_CLOCK_SLEW_LIMIT)} {
             continue
         }
-        set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-        if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
-            continue
+        foreach driver_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+            set cell [get_cells -of_objects $driver_pin]
+            dict set drivers [get_full_name $cell] [list $cell [format "%s %.1f ps" [get_full_name $pin] $slew]]
         }
-        dict set drivers [[$driver getInst] getName] [format "%s %.1f ps" $name $slew]
     }
     if {[dict size $drivers] == 0} {
         break
     }
-    dict for {name why} $drivers {
-        set inst [$block findInst $name]
-        set master [[$inst getMaster] getName]
+    dict for {name entry} $drivers {
+        lassign $entry cell why
+        set master [get_property $cell ref_name]
         set bigger [next_drive $master]
         if {$bigger eq ""} {
             puts "ECO clock slew: $name ($master) has no larger size, at $why"
             continue
         }
         puts "ECO clock slew: $name $master -> $bigger, at $why"
-        replace_cell $name $bigger
+        replace_cell $cell $bigger
         incr upsized
     }
 }

@@ -58,6 +58,10 @@ The router works over the whole die in every pass, not only around the edited ne
 Not run
 -------
 
-* The clock slew step found no pin in this run, although r16 has one clock pin at 61.2 ps at TT. It looked for violators of a clock-path limit in the check report, which listed none. It now reads each register clock pin's slew at the slow corner (commit 5c7f34c) and has not yet run in that form.
+* The clock slew step found no pin in this run, although r16 has one clock pin at 61.2 ps at TT. It looked for violators of a clock-path limit in the check report, which listed none. It now reads each register clock pin's slew at the slow corner. A repair session of the rewritten stage on r16 (no route) found two pins over 60 ps at SS and upsized their leaf buffers from BUFx12f to BUFx24, which leaves the pin that fails at TT at 62.2 ps at SS (66.9 before). Its other figures equal r17's, apart from hold at FF (+6.8 ps)::
+
+     ECO clock slew: clkbuf_leaf_split_19 BUFx12f_ASAP7_75t_L -> BUFx16f_ASAP7_75t_L, at g_slice[0].u_slice.g_entry[2].entry_data[85]$_DFF_P_/CLK 66.9 ps
+     ECO clock slew: clkbuf_leaf_split_19 (BUFx24_ASAP7_75t_L) has no larger size, at g_slice[0].u_slice.g_entry[2].entry_data[85]$_DFF_P_/CLK 62.2 ps
+
 * Slice 0's bank 2 stays 21.2 ps late at FF. The next step is to tap its clock driver one level higher in the tree.
 * The sign-off run on the ECO's database, the own checks on it, its boundary DEF and its hand-off views.
