@@ -67,15 +67,20 @@ ECO_REPORTS = $(abspath $(ECO_FLOW))/reports/asap7/portofino_pex/base
 ECO_SYNTH ?= $(ECO_RESULTS)/1_2_yosys.v
 ECO_MATCH = $(abspath $(ECO_BUILD))/match
 ECO_THREADS ?= 4
-ECO_ROUTE_MEMORY_GB ?= 25
+# The detailed route passes over the whole die (about 45 GB at 8 threads), so it runs
+# alone on the machine, at the flow's thread count
+ECO_ROUTE_THREADS ?= 8
+ECO_ROUTE_MEMORY_GB ?= 40
+ECO_ROUTE_FRESH ?= 1
 
 # OpenMP takes every core unless told, whatever -threads says
-ECO_ORFS = OMP_NUM_THREADS=$(ECO_THREADS) $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
+ECO_ORFS_AT = OMP_NUM_THREADS=$(1) $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
 	WORK_HOME=$(abspath $(ECO_FLOW)) \
-	NUM_CORES=$(ECO_THREADS) \
+	NUM_CORES=$(1) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	MAKE_TRACKS=$(PROJECT)/flow/tracks.tcl
+ECO_ORFS = $(call ECO_ORFS_AT,$(ECO_THREADS))
 
 ECO_LAYOUT_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT)/eco/eco_layout.tcl \
 	ECO_START_DB=$(abspath $(ECO_START)) ECO_START_SDC=$(abspath $(ECO_START_SDC)) \
@@ -125,9 +130,9 @@ eco-layout: eco-match
 	$(ECO_LAYOUT_RUN) RUN_LOG_NAME_STEM=eco_layout
 
 eco-route:
-	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT)/eco/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	$(call ECO_ORFS_AT,$(ECO_ROUTE_THREADS)) run RUN_SCRIPT=$(PROJECT)/eco/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
 	    ECO_START_SDC=$(abspath $(ECO_START_SDC)) ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
-	    ECO_THREADS=$(ECO_THREADS) ECO_ROUTE_MEMORY_GB=$(ECO_ROUTE_MEMORY_GB)
+	    ECO_THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_MEMORY_GB=$(ECO_ROUTE_MEMORY_GB) ECO_ROUTE_FRESH=$(ECO_ROUTE_FRESH)
 
 eco-final: eco-layout
 	$(MAKE) --no-print-directory eco-route

@@ -20,16 +20,34 @@ if {$available_gb < $::env(ECO_ROUTE_MEMORY_GB)} {
         $available_gb $::env(ECO_ROUTE_MEMORY_GB)]
 }
 
-# Route the changed nets on their incremental guides
+# Fill the cleared rows again ahead of the router, as the flow does, so that the router
+# sees the decap cells' M1
+filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)
+check_placement
+
+# With ECO_ROUTE_FRESH at 1, every signal net is routed from its guide. The router takes
+# the kept wires in as its first solution and still passes over the whole die in each of
+# its first iterations (about 35 minutes each in the timing ECO's run r17), and that run
+# stopped twice on DRT-1231 at untouched pins whose kept wires it would not accept.
+if {$::env(ECO_ROUTE_FRESH)} {
+    set freed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr freed
+        }
+    }
+    puts "eco: $freed signal nets unrouted to route from their guides"
+}
+
+# Route on the incremental global route's guides
 read_guides $::env(ECO_RESULTS)/eco_global_route.guide
 set route_start [clock seconds]
 detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1
 puts "eco: detailed route took [expr {[clock seconds] - $route_start}] s"
 check_antennas -report_file $report_dir/eco_antennas.log
 
-# Fill the cleared rows again and tie the supplies
-filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)
+# Tie the supplies
 global_connect
-check_placement
 write_db $::env(ECO_RESULTS)/6_1_fill.odb
 file copy -force $::env(ECO_START_SDC) $::env(ECO_RESULTS)/6_1_fill.sdc

@@ -8,6 +8,23 @@ log_cmd read_db $::env(RESULTS_DIR)/6_0_eco_global_route.odb
 set block [ord::get_db_block]
 log_cmd read_guides $::env(RESULTS_DIR)/6_0_eco_global_route.guide
 
+# Route every signal net afresh along the global route's guides
+# In run r17 the route that kept the untouched nets' wires stopped twice in its third
+# pass on DRT-1231 at the scan inputs of untouched flip-flops, whose kept wires end on
+# access points of the frozen route's pin access. A whole-block route from the guides
+# costs no more than those passes (each was a whole-die pass of about 35 minutes), and
+# the frozen route, from the same guides, finished with no violation.
+if {$::env(ECO_ROUTE_FRESH)} {
+    set freed 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr freed
+        }
+    }
+    puts "ECO detailed route: $freed signal nets unrouted to route from their guides"
+}
+
 # Route in detail
 # DRT-1231 (a pin without an access point) can stop an ECO route on nets that were
 # not edited. Their wires are destroyed too and the route is run again.

@@ -172,9 +172,12 @@ $(REPAIR_RESULTS)/6_0_eco_global_route.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_R
 # A pin that loses its access point stops the route (DRT-1231). The retry unroutes the
 # signal nets of every cell within this distance of it.
 ECO_ROUTE_FREE_UM = 5
+# 1 routes every signal net from its guide (see flow/eco_repair_route.tcl); 0 keeps the
+# wires of the nets that the repair did not touch.
+ECO_ROUTE_FRESH = 1
 
 $(REPAIR_RESULTS)/6_1_fill.odb: $(REPAIR_RESULTS)/6_0_eco_global_route.odb $(FLOW_PROJECT)/flow/eco_repair_route.tcl
-	ECO_ROUTE_FREE_UM=$(ECO_ROUTE_FREE_UM) $(REPAIR_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_repair_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
+	ECO_ROUTE_FREE_UM=$(ECO_ROUTE_FREE_UM) ECO_ROUTE_FRESH=$(ECO_ROUTE_FRESH) $(REPAIR_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_repair_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
 
 $(REPAIR_RESULTS)/6_final.odb: $(REPAIR_RESULTS)/6_1_fill.odb
 	$(REPAIR_ORFS) do-6_report
