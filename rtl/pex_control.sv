@@ -607,10 +607,8 @@ module pex_control
   // Move on from ST_HEADER or ST_DATA when a beat is taken
   always_comb begin
     state_next = state_stay;
-    if (in_waiting && in_fire && state == ST_HEADER) begin
-      state_next = ST_DECODE;
-    end else if (in_waiting && in_fire) begin
-      state_next = ST_WRITE;
+    if (in_waiting && in_fire) begin
+      state_next = state_t'((state == ST_HEADER) ? ST_DECODE : ST_WRITE);
     end
   end
 
