@@ -4,9 +4,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set eco_start [clock seconds]
-log_cmd read_db $::env(RESULTS_DIR)/6_0_eco_global_route.odb
+# The repair round writes 6_0_eco_global_route, the mend round 6_0_mend_global_route
+set stem $::env(ECO_ROUTE_STEM)
+log_cmd read_db $::env(RESULTS_DIR)/$stem.odb
 set block [ord::get_db_block]
-log_cmd read_guides $::env(RESULTS_DIR)/6_0_eco_global_route.guide
+log_cmd read_guides $::env(RESULTS_DIR)/$stem.guide
 
 # Route every signal net afresh along the global route's guides
 # In run r17 the route that kept the untouched nets' wires stopped twice in its third
@@ -102,5 +104,5 @@ if {![design_is_routed]} {
 # Connect supplies and write the repaired database
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/6_0_eco_global_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/$stem.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 puts [format "ECO route finished in %.1f min" [expr {([clock seconds] - $eco_start) / 60.0}]]

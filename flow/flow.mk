@@ -134,13 +134,17 @@ final-picture: eco-repair
 
 .PHONY: eco-repair
 
-# The timing ECO on the routed block gives the signed database.
+# The timing ECO on the routed block, its repair round (variant eco) and its mend round
+# (variant mend), gives the signed database.
 REPAIR_RESULTS = $(FLOW_WORK)/results/asap7/portofino_pex/eco
 REPAIR_REPORTS = $(FLOW_WORK)/reports/asap7/portofino_pex/eco
-SIGNED_RESULTS = $(REPAIR_RESULTS)
-SIGNED_REPORTS = $(REPAIR_REPORTS)
+MEND_RESULTS = $(FLOW_WORK)/results/asap7/portofino_pex/mend
+MEND_REPORTS = $(FLOW_WORK)/reports/asap7/portofino_pex/mend
+SIGNED_RESULTS = $(MEND_RESULTS)
+SIGNED_REPORTS = $(MEND_REPORTS)
 # The ECO runs alone on the machine, with its thread count pinned so that it repeats.
 REPAIR_ORFS = $(ORFS) FLOW_VARIANT=eco NUM_CORES=8
+MEND_ORFS = $(ORFS) FLOW_VARIANT=mend NUM_CORES=8
 # The sign-off command's clock slew limit at ASAP7, and the hold buffer that the flow uses.
 ECO_CLOCK_SLEW_LIMIT = 60
 ECO_HOLD_CELL = HB4xp67_ASAP7_75t_R
@@ -160,8 +164,8 @@ $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef &: flow-always
 # them in detail in a session of its own, as the eco variant's filled database. The
 # flow's final report and GDS steps then run on it.
 $(REPAIR_RESULTS)/6_0_eco_global_route.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef \
-    $(FLOW_PROJECT)/flow/eco_repair.tcl $(FLOW_PROJECT)/constraints/portofino_pex_func.sdc \
-    $(FLOW_PROJECT)/constraints/portofino_pex_shift.sdc
+    $(FLOW_PROJECT)/flow/eco_repair.tcl $(FLOW_PROJECT)/flow/eco_session.tcl \
+    $(FLOW_PROJECT)/constraints/portofino_pex_func.sdc $(FLOW_PROJECT)/constraints/portofino_pex_shift.sdc
 	ECO_SOURCE_DB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	ECO_SHIFT_SDC_FILE=$(FLOW_PROJECT)/constraints/portofino_pex_shift.sdc \
 	ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) ECO_HOLD_CELL=$(ECO_HOLD_CELL) \
@@ -177,7 +181,8 @@ ECO_ROUTE_FREE_UM = 5
 ECO_ROUTE_FRESH = 1
 
 $(REPAIR_RESULTS)/6_1_fill.odb: $(REPAIR_RESULTS)/6_0_eco_global_route.odb $(FLOW_PROJECT)/flow/eco_repair_route.tcl
-	ECO_ROUTE_FREE_UM=$(ECO_ROUTE_FREE_UM) ECO_ROUTE_FRESH=$(ECO_ROUTE_FRESH) $(REPAIR_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_repair_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
+	ECO_ROUTE_FREE_UM=$(ECO_ROUTE_FREE_UM) ECO_ROUTE_FRESH=$(ECO_ROUTE_FRESH) ECO_ROUTE_STEM=6_0_eco_global_route \
+	    $(REPAIR_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_repair_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
 
 $(REPAIR_RESULTS)/6_final.odb: $(REPAIR_RESULTS)/6_1_fill.odb
 	$(REPAIR_ORFS) do-6_report
@@ -186,4 +191,35 @@ $(REPAIR_RESULTS)/6_final.odb: $(REPAIR_RESULTS)/6_1_fill.odb
 $(REPAIR_RESULTS)/6_final.gds: $(REPAIR_RESULTS)/6_final.odb
 	$(REPAIR_ORFS) do-gds
 
-eco-repair: $(REPAIR_RESULTS)/6_final.gds
+# The mend round sizes on the repaired block's own extraction (flow/eco_mend.tcl) and
+# routes the few nets that it changes with the other wires kept.
+ECO_MEND_SLEW_LIMIT = 320
+# Loads are sized to within this share (percent) below the electrical slew limit.
+ECO_MEND_SLEW_MARGIN = 20
+ECO_MEND_ROUTE_FRESH = 0
+# The rerouted nets of round one moved hold by up to 3 ps at FF.
+ECO_MEND_HOLD_MARGIN = 5
+
+$(MEND_RESULTS)/6_0_mend_global_route.odb: $(REPAIR_RESULTS)/6_final.odb \
+    $(FLOW_PROJECT)/flow/eco_mend.tcl $(FLOW_PROJECT)/flow/eco_session.tcl \
+    $(FLOW_PROJECT)/constraints/portofino_pex_func.sdc $(FLOW_PROJECT)/constraints/portofino_pex_shift.sdc
+	ECO_SOURCE_DB=$(REPAIR_RESULTS)/6_final.odb ECO_SPEF=$(REPAIR_RESULTS)/6_final.spef \
+	ECO_SHIFT_SDC_FILE=$(FLOW_PROJECT)/constraints/portofino_pex_shift.sdc \
+	ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_SCAN_IN_HOLD_MARGIN=$(ECO_SCAN_IN_HOLD_MARGIN) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_MEND_SLEW_LIMIT=$(ECO_MEND_SLEW_LIMIT) \
+	ECO_MEND_SLEW_MARGIN=$(ECO_MEND_SLEW_MARGIN) ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) \
+	ECO_MACRO_BAND=$(ECO_MACRO_BAND) ECO_MEND_HOLD_MARGIN=$(ECO_MEND_HOLD_MARGIN) \
+	    $(MEND_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_mend.tcl RUN_LOG_NAME_STEM=6_0_mend
+
+$(MEND_RESULTS)/6_1_fill.odb: $(MEND_RESULTS)/6_0_mend_global_route.odb $(FLOW_PROJECT)/flow/eco_repair_route.tcl
+	ECO_ROUTE_FREE_UM=$(ECO_ROUTE_FREE_UM) ECO_ROUTE_FRESH=$(ECO_MEND_ROUTE_FRESH) ECO_ROUTE_STEM=6_0_mend_global_route \
+	    $(MEND_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_repair_route.tcl RUN_LOG_NAME_STEM=6_0_mend_route
+
+$(MEND_RESULTS)/6_final.odb: $(MEND_RESULTS)/6_1_fill.odb
+	$(MEND_ORFS) do-6_report
+	cp $(MEND_RESULTS)/6_1_fill.sdc $(MEND_RESULTS)/6_final.sdc
+
+$(MEND_RESULTS)/6_final.gds: $(MEND_RESULTS)/6_final.odb
+	$(MEND_ORFS) do-gds
+
+eco-repair: $(MEND_RESULTS)/6_final.gds

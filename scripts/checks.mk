@@ -3,7 +3,7 @@
 CHECKS_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 CHECKS_WORK = $(CHECKS_PROJECT)/build/checks
 CHECKS_RESULTS = $(CHECKS_PROJECT)/build/flow/results/asap7/portofino_pex/base
-CHECKS_REPAIRED = $(CHECKS_PROJECT)/build/flow/results/asap7/portofino_pex/eco
+CHECKS_REPAIRED = $(CHECKS_PROJECT)/build/flow/results/asap7/portofino_pex/mend
 CHECKS_CASES = $(CHECKS_PROJECT)/tests/cases
 FLOW_HOME ?= /opt/orfs/flow
 CHECKS_THREADS ?= 4

@@ -1,0 +1,180 @@
+# Timing ECO, mend round on the repaired and routed block
+#
+# The repair round edits the block on its extracted parasitics, and a buffer that it
+# inserts splits a net into two that have none until they are routed (EST-0027). In
+# run r18 its repair_design, in a session that had not set the flow's dont-use list,
+# put HB1xp67 delay cells on ten long nets as repeaters. Routed, they drove 21 fF with
+# a 500 ps slew and cost the paths through them up to 123 ps. This round reads the
+# routed database with its own extraction and the dont-use list, and mostly sizes
+# cells, so that their wires keep their extracted parasitics:
+#   1. every driver of a pin over the slew or capacitance limit is sized up (run r18
+#      had five clock buffer inputs of one gated branch at 330 ps at FF), a delay
+#      cell to the buffer of its threshold voltage, until its loads are within the
+#      limit less ECO_MEND_SLEW_MARGIN percent,
+#   2. a shadow macro clock pin still outside the DR-11 band has its feed buffer sized,
+#   3. repair_timing meets setup to ECO_SETUP_MARGIN by sizes and threshold voltages,
+#      and a clock gate whose enable still misses is given its best size,
+#   4. hold slack under ECO_MEND_HOLD_MARGIN gets a hold buffer on the load pin, as in
+#      the repair round.
+
+source [file join [file dirname [info script]] eco_session.tcl]
+set_dont_use $::env(DONT_USE_CELLS)
+set ::eco_serial 0
+
+report_eco_figures "mend before"
+lassign [snapshot $block] cells_before nets_before
+log_cmd remove_fillers
+log_cmd global_route -start_incremental
+
+# Drivers of the pins over the slew or capacitance limit in any scene
+proc limit_drivers {} {
+    set drivers [dict create]
+    foreach scene $::scenes {
+        foreach check {-max_slew -max_capacitance} {
+            utl::redirectStringBegin
+            report_check_types $check -violators -scenes $scene
+            set text [utl::redirectStringEnd]
+            foreach line [split $text \n] {
+                if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> name limit value slack]} {
+                    continue
+                }
+                set pin [get_pins -quiet $name]
+                if {$pin eq ""} {
+                    continue
+                }
+                foreach driver_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+                    dict set drivers [get_full_name [get_cells -of_objects $driver_pin]] "$name $check $value"
+                }
+            }
+        }
+    }
+    return $drivers
+}
+
+# The worst ratio of slew to its limit over a cell's output net, in every scene
+proc net_slew_ratio { cell limit } {
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]] {
+        set worst [expr {max($worst, [get_property $pin slew_max] / $limit)}]
+    }
+    return $worst
+}
+
+# The sizes to try for a driver: a delay cell's first is the buffer of its Vt
+proc mend_sizes { master } {
+    if {[regexp {^HB[0-9]xp67(_ASAP7_75t_\w+)$} $master -> suffix]} {
+        return [drive_ladder BUFx2$suffix]
+    }
+    set ladder [drive_ladder $master]
+    return [lrange $ladder [expr {[lsearch -exact $ladder $master] + 1}] end]
+}
+
+set slew_limit $::env(ECO_MEND_SLEW_LIMIT)
+set target [expr {1.0 - $::env(ECO_MEND_SLEW_MARGIN) / 100.0}]
+set sized 0
+dict for {name why} [limit_drivers] {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    set sizes [mend_sizes $master]
+    if {[llength $sizes] == 0} {
+        puts "ECO mend slew: $name ($master) is no buffer, left to the report ($why)"
+        continue
+    }
+    foreach size $sizes {
+        replace_cell $cell $size
+        set ratio [net_slew_ratio $cell $slew_limit]
+        if {$ratio <= $target} {
+            break
+        }
+    }
+    puts [format "ECO mend slew: %s %s -> %s, worst load at %.0f%% of the limit (%s)" \
+        $name $master $size [expr {100.0 * $ratio}] $why]
+    incr sized
+}
+puts "ECO mend slew: $sized drivers resized"
+report_eco_figures "mend after slew"
+
+# DR-11: size the feed buffer of a shadow macro's clock driver
+# Each shadow macro's clock driver has a feed buffer of its own from the tree. The
+# repair round sized the drivers, and no driver size brought slice 0's bank 2 within
+# the band (run r17), so the feed is sized here, every size tried, and the one that
+# leaves the pin nearest the flip-flop mean within the slew limit is kept.
+set means [flop_clock_means]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+        continue
+    }
+    set name [$inst getName]
+    set pin [get_pins "$name/clk"]
+    lassign [macro_clock_offset $pin $means] late early slew
+    set best_offset [expr {max(abs($late), abs($early))}]
+    if {$best_offset <= $::env(ECO_MACRO_BAND)} {
+        continue
+    }
+    set driver [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    set feed_net [[$driver findITerm A] getNet]
+    if {[llength [$feed_net getITerms]] != 2} {
+        puts "ECO mend macro clock: [$feed_net getName] has other loads, left as it is"
+        continue
+    }
+    set feed [[$feed_net getFirstOutput] getInst]
+    set original [[$feed getMaster] getName]
+    set best $original
+    foreach size [drive_ladder $original] {
+        replace_cell [$feed getName] $size
+        lassign [macro_clock_offset $pin $means] late early slew
+        set offset [expr {max(abs($late), abs($early))}]
+        if {$slew <= $::env(ECO_CLOCK_SLEW_LIMIT) - 10.0 && $offset < $best_offset} {
+            set best $size
+            set best_offset $offset
+        }
+    }
+    replace_cell [$feed getName] $best
+    lassign [macro_clock_offset $pin $means] late early slew
+    puts [format "ECO mend macro clock: %s feed %s %s -> %s, now %+.1f ps late at SS, %+.1f ps early at FF, %.1f ps slew" \
+        $name [$feed getName] $original $best $late $early $slew]
+}
+
+# Meet setup by sizing alone, which keeps every wire's parasitics
+# With buffering allowed, repair_timing stopped on RSZ-0074 (a net whose global route
+# reached one of its three pins), so only sizes and threshold voltages change here.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -skip_pin_swap -skip_last_gasp
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+
+# Size the clock gates whose enable still misses setup
+# The slice skid gates' enables come from phy_wr_ready through a long wire, and the
+# gate sits high in the tree, so its clock comes about 210 ps before the port's
+# reference register. Sizing cannot reach a clock gate, which the dont-use list holds,
+# so each size of such a gate is tried and the one with the best enable slack is kept.
+foreach pin [get_pins -quiet -hierarchical */ENA] {
+    set slack [get_property $pin slack_max]
+    if {$slack >= 0.0} {
+        continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set original [get_property $cell ref_name]
+    set best $original
+    set best_slack $slack
+    foreach size [drive_ladder $original] {
+        replace_cell $cell $size
+        set slack [get_property $pin slack_max]
+        if {$slack > $best_slack} {
+            set best $size
+            set best_slack $slack
+        }
+    }
+    replace_cell $cell $best
+    puts [format "ECO mend gate: %s %s -> %s, enable slack %.1f ps" [get_full_name $cell] $original $best $best_slack]
+}
+report_eco_figures "mend after setup"
+
+# Hold buffers where a mode is short, on the load pin
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use $::env(ECO_HOLD_CELL)
+mend_hold func $::env(ECO_SCAN_IN_HOLD_MARGIN) -from [get_ports scan_in*]
+mend_hold shift $::env(ECO_MEND_HOLD_MARGIN)
+mend_hold func $::env(ECO_MEND_HOLD_MARGIN)
+report_eco_figures "mend after hold"
+
+eco_finish $cells_before $nets_before 6_0_mend_global_route
