@@ -203,13 +203,15 @@ Scan uses SDFH cells (QN only, so chains invert), 16 chains stitched by location
 Timing ECO on the routed block
 ------------------------------
 
-The last violations of the routed block are fixed by ECO on its database, by ``make eco-repair``, as the flow's ``eco`` variant. The signed database is the result (``build/flow/results/asap7/portofino_pex/eco``), and sign-off, the own checks, the boundary DEF and the hand-off read it. The stage reads the routed database with its extracted parasitics at every corner of both modes. The parasitics are read ahead of the constraints, so that the port budgets take their reference register from the extracted clock arrivals, as sign-off does. The stage then makes these edits in order:
+The last violations of the routed block are fixed by ECO on its database, by ``make eco-repair``, in two rounds: the repair round (the flow's ``eco`` variant) and the mend round on the repair round's routed database (variant ``mend``). The signed database is the mend round's (``build/flow/results/asap7/portofino_pex/mend``), and sign-off, the own checks, the boundary DEF and the hand-off read it. The stage reads the routed database with its extracted parasitics at every corner of both modes. The parasitics are read ahead of the constraints, so that the port budgets take their reference register from the extracted clock arrivals, as sign-off does. The stage then makes these edits in order:
 
 #. The clock driver of each shadow macro is sized so that the macro's clock pin comes nearest the flip-flop mean (DR-11), wherever the pin is more than 15 ps from it at the slow corner (late) or the fast corner (early). Sizing keeps the extracted wires valid, which an inserted buffer would not. The driver must keep the macro pin's slew 10 ps under the 60 ps limit.
 #. ``repair_design`` repairs slew and capacitance with the flow's 15% margins, and ``repair_timing`` repairs setup in the functional mode to a margin of 10 ps, because the rerouted nets can come out longer than their estimate, then hold in both modes.
 #. Endpoints that hold repair leaves short get a hold buffer on their pin. The scan inputs' first SI pins are held to 20 ps of hold in the functional mode, where the flow times them with ``scan_en`` free. Shift holds ``scan_en`` high, and OpenSTA then passes no clock through the clock gates to the first flip-flop of 14 of the 16 chains, which sign-off does time. The functional constraints used to cut the scan inputs' hold in the flow as well, so no stage repaired it (run full2, -43.8 ps from ``scan_in[5]``). They now keep it whenever the flow leaves ``scan_en`` free.
 #. A clock buffer or gate that drives a register clock pin over the 60 ps clock slew limit at the slow corner gets the next drive strength. Sign-off holds the limit at TT, which the stage does not time, and the slow corner is the more pessimistic.
-#. Only new and resized cells are legalized, the rows are filled again, and every net whose pins changed or moved is routed again, globally in the same session and in detail in a session of its own, because the parasitics of four scenes and the detailed route together needed 45 GB.
+#. Only new and resized cells are legalized, the rows are filled again, and every net whose pins changed or moved is routed again, globally in the same session and in detail in a session of its own, because the parasitics of four scenes and the detailed route together needed 45 GB. The detailed route takes every signal wire off and routes the block from the global route's guides: a route that kept the untouched wires passed over the whole die just as slowly and stopped on pins without an access point (runs r17 and r19).
+
+The repair round's new nets have no parasitics until they are routed, so its repeaters and hold buffers are judged on estimates. The mend round reads the routed repair with its own extraction and the flow's dont-use list, and changes cells in place wherever it can, so that their wires keep their parasitics: it sizes every driver over the slew or capacitance limit until its loads are 20% under it, sizes the feed buffer of any shadow macro clock still outside the DR-11 band, repairs setup to 10 ps by sizes and threshold voltages, tries every size of a clock gate whose enable still misses, and gives hold slack under 5 ps a hold buffer. It then routes like the repair round. Run r18 showed why: the repair session had not set the dont-use list, and ten HB1xp67 repeaters cost 123 ps once routed (record r18_timing_eco_route).
 
 Late change
 -----------

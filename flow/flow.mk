@@ -192,11 +192,12 @@ $(REPAIR_RESULTS)/6_final.gds: $(REPAIR_RESULTS)/6_final.odb
 	$(REPAIR_ORFS) do-gds
 
 # The mend round sizes on the repaired block's own extraction (flow/eco_mend.tcl) and
-# routes the few nets that it changes with the other wires kept.
+# routes from its guides: with the other wires kept, its route of 45 nets stopped on
+# DRT-1231 (run r19), as every route that kept the frozen route's wires has.
 ECO_MEND_SLEW_LIMIT = 320
 # Loads are sized to within this share (percent) below the electrical slew limit.
 ECO_MEND_SLEW_MARGIN = 20
-ECO_MEND_ROUTE_FRESH = 0
+ECO_MEND_ROUTE_FRESH = 1
 # The rerouted nets of round one moved hold by up to 3 ps at FF.
 ECO_MEND_HOLD_MARGIN = 5
 
