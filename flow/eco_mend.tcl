@@ -12,8 +12,10 @@
 #      cell to the buffer of its threshold voltage, until its loads are within the
 #      limit less ECO_MEND_SLEW_MARGIN percent,
 #   2. a shadow macro clock pin still outside the DR-11 band has its feed buffer sized,
+#   2a. a pin that no feed size brings within the band has its feed taken out,
 #   3. repair_timing meets setup to ECO_SETUP_MARGIN by sizes and threshold voltages,
-#      and a clock gate whose enable still misses is given its best size,
+#      a clock gate whose enable still misses is given its best size, and then up to
+#      two delay buffers (ECO_GATE_DELAY_CELL) on its clock pin,
 #   4. hold slack under ECO_MEND_HOLD_MARGIN gets a hold buffer on the load pin, as in
 #      the repair round.
 
@@ -99,6 +101,40 @@ report_eco_figures "mend after slew"
 # repair round sized the drivers, and no driver size brought slice 0's bank 2 within
 # the band (run r17), so the feed is sized here, every size tried, and the one that
 # leaves the pin nearest the flip-flop mean within the slew limit is kept.
+# A feed that no size brings within the band is taken out, so that the macro's clock
+# driver takes the feed's input net and the pin comes earlier by the feed's delay. A
+# pin that joins a net in this session has no parasitics until routed, so the new
+# offsets are predicted from the feed's delay at each corner, and the bypass is made
+# only if the prediction is nearer the mean. Moving the feed to
+# another tree net near it was tried in run r20's first sessions: its driver's input
+# left the pin 45 ps early, and no other net within 30 um came nearer the mean.
+proc bypass_feed { name pin driver feed offset means } {
+    lassign [macro_clock_offset $pin $means] late early slew
+    set feed_in [get_pins [$feed getName]/A]
+    set feed_out [get_pins [$feed getName]/Y]
+    set late_delay [expr {[get_property $feed_out arrival_max_rise] - [get_property $feed_in arrival_max_rise]}]
+    set early_delay [expr {[get_property $feed_out arrival_min_rise] - [get_property $feed_in arrival_min_rise]}]
+    set late_new [expr {$late - $late_delay}]
+    set early_new [expr {$early - $early_delay}]
+    set predicted [expr {max(abs($late_new), abs($early_new))}]
+    if {$predicted >= $offset} {
+        puts [format "ECO mend macro clock: %s feed %s kept, without it %+.1f ps late at SS, %+.1f ps early at FF" \
+            $name [$feed getName] $late_new $early_new]
+        return
+    }
+    set feed_net [[$feed findITerm A] getNet]
+    set driver_in [$driver findITerm A]
+    set old_net [$driver_in getNet]
+    $driver_in disconnect
+    [$feed findITerm A] disconnect
+    [$feed findITerm Y] disconnect
+    $driver_in connect $feed_net
+    puts [format "ECO mend macro clock: %s feed %s taken out (%.1f ps at SS, %.1f ps at FF), predicted %+.1f ps late at SS, %+.1f ps early at FF" \
+        $name [$feed getName] $late_delay $early_delay $late_new $early_new]
+    odb::dbInst_destroy $feed
+    odb::dbNet_destroy $old_net
+}
+
 set means [flop_clock_means]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
@@ -133,6 +169,9 @@ foreach inst [$block getInsts] {
     lassign [macro_clock_offset $pin $means] late early slew
     puts [format "ECO mend macro clock: %s feed %s %s -> %s, now %+.1f ps late at SS, %+.1f ps early at FF, %.1f ps slew" \
         $name [$feed getName] $original $best $late $early $slew]
+    if {$best_offset > $::env(ECO_MACRO_BAND)} {
+        bypass_feed $name $pin $driver $feed $best_offset $means
+    }
 }
 
 # Meet setup by sizing alone, which keeps every wire's parasitics
@@ -166,6 +205,59 @@ foreach pin [get_pins -quiet -hierarchical */ENA] {
     }
     replace_cell $cell $best
     puts [format "ECO mend gate: %s %s -> %s, enable slack %.1f ps" [get_full_name $cell] $original $best $best_slack]
+}
+
+# Delay the clock of a clock gate whose enable still misses setup
+# No size closed the slice 3 skid gate's enable from phy_wr_ready (run r19, -12.1 ps):
+# the gate takes its clock about 210 ps before the port's reference register, and its
+# enable needs 66 ps of setup. A buffer on the gate's clock pin moves the gate and its
+# branch later by the buffer's delay, which the enable gains and the branch's launches
+# lose. It is kept only if the enable gains and no scene's worst setup or hold slack
+# falls below the lower of its value before and the round's margin; a second buffer is
+# tried while the enable still misses.
+proc scene_worst {} {
+    set worst {}
+    foreach scene $::scenes {
+        lappend worst [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]
+    }
+    return $worst
+}
+proc gate_clock_delay { pin } {
+    set gate [get_full_name [get_cells -of_objects $pin]]
+    set clock_iterm [sta::sta_to_db_pin [get_pins $gate/CLK]]
+    for {set count 1} {$count <= 2} {incr count} {
+        set slack [get_property $pin slack_max]
+        if {$slack >= 0.0} {
+            return
+        }
+        set before [scene_worst]
+        incr ::eco_serial
+        insert_buffer -buffer_cell $::env(ECO_GATE_DELAY_CELL) -load_pins [list [get_pins $gate/CLK]] \
+            -buffer_name eco_gate_delay_$::eco_serial -net_name eco_gate_delay_net_$::eco_serial
+        set buffer [[[$clock_iterm getNet] getFirstOutput] getInst]
+        set after [scene_worst]
+        set gained [get_property $pin slack_max]
+        set keep [expr {$gained > $slack}]
+        foreach {setup_before hold_before} $before {setup_after hold_after} $after {
+            if {$setup_after < min($setup_before, $::env(ECO_SETUP_MARGIN)) - 0.05
+                || $hold_after < min($hold_before, $::env(ECO_MEND_HOLD_MARGIN)) - 0.05} {
+                set keep 0
+            }
+        }
+        if {!$keep} {
+            undo_buffer $buffer $clock_iterm
+            puts [format "ECO mend gate clock: %s delay buffer %d not kept (enable %.1f ps, worst per scene %s)" \
+                $gate $count $gained [lmap value $after {format %.1f $value}]]
+            return
+        }
+        puts [format "ECO mend gate clock: %s delay buffer %s on its clock, enable slack %.1f -> %.1f ps" \
+            $gate [$buffer getName] $slack $gained]
+    }
+}
+foreach pin [get_pins -quiet -hierarchical */ENA] {
+    if {[get_property $pin slack_max] < 0.0} {
+        gate_clock_delay $pin
+    }
 }
 report_eco_figures "mend after setup"
 

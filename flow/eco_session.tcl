@@ -105,8 +105,20 @@ proc snapshot { block } {
 }
 
 
+# Take a buffer out that insert_buffer put in front of one load pin
+proc undo_buffer { buffer load_iterm } {
+    set in_net [[$buffer findITerm A] getNet]
+    set out_net [$load_iterm getNet]
+    $load_iterm disconnect
+    [$buffer findITerm A] disconnect
+    $load_iterm connect $in_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out_net
+}
+
 # Give each hold miss left in a mode a hold buffer on its load pin, while its setup
 # slack allows the buffer's delay
+set ::hold_refused [dict create]
 proc mend_hold { mode margin args } {
     use_mode $mode
     set mended 0
@@ -137,9 +149,26 @@ proc mend_hold { mode margin args } {
                 puts [format "ECO hold mend: %s left, setup slack %.1f ps" $name $setup_slack]
                 continue
             }
+            if {[dict exists $::hold_refused $name]} {
+                continue
+            }
             incr ::eco_serial
             insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [list $pin] \
                 -buffer_name eco_hold_$::eco_serial -net_name eco_hold_net_$::eco_serial
+            # A hold buffer costs about 110 ps at SS, more than the guard above: a
+            # buffer that leaves the pin's setup slack under the setup margin goes
+            # again (run r20's first session lost 22 ps of setup to three of them)
+            use_mode func
+            set setup_after [get_property $pin slack_max]
+            use_mode $mode
+            if {$setup_after < $::env(ECO_SETUP_MARGIN)} {
+                set load_iterm [sta::sta_to_db_pin $pin]
+                set buffer [[[$load_iterm getNet] getFirstOutput] getInst]
+                undo_buffer $buffer $load_iterm
+                dict set ::hold_refused $name 1
+                puts [format "ECO hold mend: %s buffer taken out again, setup slack %.1f ps with it" $name $setup_after]
+                continue
+            }
             incr mended
         }
     }

@@ -200,6 +200,8 @@ ECO_MEND_SLEW_MARGIN = 20
 ECO_MEND_ROUTE_FRESH = 1
 # The rerouted nets of round one moved hold by up to 3 ps at FF.
 ECO_MEND_HOLD_MARGIN = 5
+# A delay buffer on a clock gate's clock pin, at the tree's threshold voltage
+ECO_GATE_DELAY_CELL = BUFx2_ASAP7_75t_L
 
 $(MEND_RESULTS)/6_0_mend_global_route.odb: $(REPAIR_RESULTS)/6_final.odb \
     $(FLOW_PROJECT)/flow/eco_mend.tcl $(FLOW_PROJECT)/flow/eco_session.tcl \
@@ -210,6 +212,7 @@ $(MEND_RESULTS)/6_0_mend_global_route.odb: $(REPAIR_RESULTS)/6_final.odb \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_MEND_SLEW_LIMIT=$(ECO_MEND_SLEW_LIMIT) \
 	ECO_MEND_SLEW_MARGIN=$(ECO_MEND_SLEW_MARGIN) ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) \
 	ECO_MACRO_BAND=$(ECO_MACRO_BAND) ECO_MEND_HOLD_MARGIN=$(ECO_MEND_HOLD_MARGIN) \
+	ECO_GATE_DELAY_CELL=$(ECO_GATE_DELAY_CELL) \
 	    $(MEND_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_mend.tcl RUN_LOG_NAME_STEM=6_0_mend
 
 $(MEND_RESULTS)/6_1_fill.odb: $(MEND_RESULTS)/6_0_mend_global_route.odb $(FLOW_PROJECT)/flow/eco_repair_route.tcl
