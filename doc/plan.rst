@@ -211,7 +211,7 @@ The last violations of the routed block are fixed by ECO on its database, by ``m
 #. A clock buffer or gate that drives a register clock pin over the 60 ps clock slew limit at the slow corner gets the next drive strength. Sign-off holds the limit at TT, which the stage does not time, and the slow corner is the more pessimistic.
 #. Only new and resized cells are legalized, the rows are filled again, and every net whose pins changed or moved is routed again, globally in the same session and in detail in a session of its own, because the parasitics of four scenes and the detailed route together needed 45 GB. The detailed route takes every signal wire off and routes the block from the global route's guides: a route that kept the untouched wires passed over the whole die just as slowly and stopped on pins without an access point (runs r17 and r19).
 
-The repair round's new nets have no parasitics until they are routed, so its repeaters and hold buffers are judged on estimates. The mend round reads the routed repair with its own extraction and the flow's dont-use list, and changes cells in place wherever it can, so that their wires keep their parasitics: it sizes every driver over the slew or capacitance limit until its loads are 20% under it, sizes the feed buffer of any shadow macro clock still outside the DR-11 band, repairs setup to 10 ps by sizes and threshold voltages, tries every size of a clock gate whose enable still misses, and gives hold slack under 5 ps a hold buffer. It then routes like the repair round. Run r18 showed why: the repair session had not set the dont-use list, and ten HB1xp67 repeaters cost 123 ps once routed (record r18_timing_eco_route).
+The repair round's new nets have no parasitics until they are routed, so its repeaters and hold buffers are judged on estimates. The mend round reads the routed repair with its own extraction and the flow's dont-use list, and changes cells in place wherever it can, so that their wires keep their parasitics: it sizes every driver over the slew or capacitance limit until its loads are 20% under it, sizes the feed buffer of any shadow macro clock still outside the DR-11 band, takes the feed out where no size serves and the offset predicted from the feed's delay is smaller, repairs setup to 10 ps by sizes and threshold voltages, tries every size of a clock gate whose enable still misses and then up to two BUFx2 on its clock pin (kept only where no scene's worst setup or hold slack falls), and gives hold slack under 5 ps a hold buffer, which it takes out again where the pin's setup slack falls under 10 ps. It then routes like the repair round. Run r18 showed why: the repair session had not set the dont-use list, and ten HB1xp67 repeaters cost 123 ps once routed (record r18_timing_eco_route).
 
 Late change
 -----------

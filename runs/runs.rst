@@ -25,8 +25,10 @@ r16   routed, full2         4          -17.3       -0.11      -43.8       0     
 r17   timing ECO on r16     4          +10.1       0.00       +9.9        n/a        n/a    n/a                     r17_timing_eco
 r18   timing ECO, routed   4          -123.2     -0.49      +6.3        n/a        0      n/a                     r18_timing_eco_route
 r19   ECO mend on r18      4          -12.1      -0.01      +5.7        n/a        n/a    n/a                     r18_timing_eco_route
+r20   ECO mend, routed     4          -12.3      -0.05      -7.1        n/a        0      n/a                     r20_mend_route
 e01   ECO placement on r12  4          -930.3      n/a        -136.5      n/a        n/a    n/a                     e01_bytelane_eco
 e02b  ECO route, r16        4          -16.1       -0.08      +0.0        0          n/a    n/a                     e02_bytelane_eco
+e03   ECO placement, r20    4          -81.7       n/a        n/a         n/a        n/a    n/a                     r20_mend_route
 ====  ====================  =========  ==========  =========  ==========  =========  =====  ======================  ================
 
 Run r05 comes from commit 0919756 of the RTL with the flow of commit b88adf0.
@@ -45,4 +47,4 @@ The gate-level reset run of ``full1`` failed through the testbench's drive of th
 
 Run r13 is the clock stage's fixes tried on r11's placement. Runs r14 to r16 are the block built again from synthesis with the RTL and flow of commit bc81b08, and r16's figures are those of the whole sign-off run ``full2``. Its hold column is the worst of either mode and every corner (shift mode at SS, from the ``scan_in[5]`` port). ``runs/signoff.csv`` now holds the figures of ``full2``.
 
-Run r18 is the timing ECO's repair round routed from its guides and signed off as a whole (figures of its sign-off run), from commit a53590f. Run r19 is the mend round on r18's routed database, with slack on r18's parasitics after its edits and before its route, which was stopped; from commit 4d712a7. ``runs/signoff.csv`` now holds the figures of r18's sign-off run.
+Run r18 is the timing ECO's repair round routed from its guides and signed off as a whole (figures of its sign-off run), from commit a53590f. Run r19 is the mend round on r18's routed database, with slack on r18's parasitics after its edits and before its route, which was stopped; from commit 4d712a7. ``runs/signoff.csv`` now holds the figures of r18's sign-off run. Run r20 is the mend round of commit fcf4851 on r18's routed database, routed from its guides and signed off as a whole (figures of its sign-off run). ``runs/signoff.csv`` now holds the figures of r20's sign-off run. Run e03 is the byte-lane mask ECO on r20's routed database, stopped in its hold repair (RSZ-3009); its WNS is on placement parasitics after setup repair, at a start endpoint (a scan input).

@@ -2,21 +2,21 @@
 
 Portofino-PEX is the host side of an NVDIMM-P exerciser for one DIMM slot of a memory validation instrument. Its traffic streams issue randomized XREAD, XWRITE and PWRITE commands to the PHY adapter, and every returned line is ECC-checked and compared against a shadow store of what was written, at one line each way every two cycles. It is a flat ASAP7 block at 1.125 GHz with 20 SRAM macros, built with OpenROAD-flow-scripts and the team's own Tcl hooks.
 
-![Routed block, run r18](runs/routed.png)
+![Routed block, run r20](runs/routed.png)
 
-The block is **not signed off**. The last whole sign-off run is that of run r18, the timing ECO's repair round on r16 routed afresh from its guides (0 router violations in 120 minutes). It passed 24 checks, among them hold at every corner in both modes, clock slew, port-register skew, drc, lvs, gatesim, equiv, ir and goals, and failed setup (-123.2 ps on 8 endpoints), electrical slew and capacitance, and rtl. The setup and slew misses come from ten HB1xp67 delay cells that the repair session's `repair_design` used as repeaters, because that session had not set the flow's dont-use list. The rtl miss came from a rewrite of the control link's state step after r16, now undone with a cast that passes rtl on the same database (record r18_timing_eco_route). Each open miss stands in `signoff/pending` with its figure and cause.
+The block is **not signed off**. The last whole sign-off run is that of run r20, the timing ECO's mend round on r18's routed database, routed afresh from its guides (0 router violations in 151 minutes). It passed 26 checks, among them clocks (clock slew and port-register skew), rtl, drc, lvs, gatesim, equiv, ir and goals. It failed slack: setup -12.3 ps on 9 endpoints at SS and hold -7.1 ps on 13 shadow macro inputs at FF in both modes. Electrical is open on its listed row: 327.2 ps at FF on 4 clock buffer inputs of one gated branch, against 320. The mend session had read +7.4 ps of setup and +5.7 ps of hold on r18's wires. A route from the guides changes every wire, and here it moved these slacks by about 20 ps (record r20_mend_route). Each open miss stands in `signoff/pending` with its figure and cause.
 
-The mend round (`flow/eco_mend.tcl`, run r19) sizes those cells on r18's own extraction and reads setup -12.1 ps (the slice 3 skid gate's enable from `phy_wr_ready`) and no data slew violation, before its route. That route kept the other wires and stopped on a pin without an access point (DRT-1231), as every route that keeps the frozen route's wires has, and was stopped at the end of the session, so `make signoff` now names a database (variant `mend`) that has not been built yet.
+The mend round (`flow/eco_mend.tcl`) closed r18's misses at their causes. The ten HB1xp67 repeaters are sized to BUFx2. A delay buffer on the slice 3 skid gate's clock pin meets its enable from `phy_wr_ready`. The feed of slice 0's bank 2 clock is taken out, and that bank is now within the DR-11 band. The clock report on r20 still fails DR-11 at other shadow macros (worst slice 0's bank 0, +27.7 ps at FF), and one flip-flop clock pin reads 61.9 ps at SS.
 
-A device that sends a READY in every cycle holds the drain open, which `make drain-flood` fails on (listed in `signoff/pending`, RTL fix known but not applied to the frozen block). The byte-lane mask ECO passes its bench and its equivalence proof, and its physical stage reaches a clean incremental global route on r16 (run e02b, 1,178 cells added against the goal of 1,300, the mask read-back 5.9 ps short at placement). It has not been routed in detail or signed off, and release 1.0 is not made.
+A device that sends a READY in every cycle holds the drain open, which `make drain-flood` fails on (listed in `signoff/pending`, RTL fix known but not applied to the frozen block). The byte-lane mask ECO passes its bench and its equivalence proof, and its physical stage reaches a clean incremental global route on r16 (run e02b, 1,178 cells added against the goal of 1,300, the mask read-back 5.9 ps short at placement). On r20's database its hold repair stops on RSZ-3009 (run e03, not yet diagnosed). It has not been routed in detail or signed off, and release 1.0 is not made.
 
 | Target (block implementation specification) | Frozen block, measured | Run (commit) |
 |---|---|---|
-| Core clock 1.125 GHz at SS, 0.63 V, 100 C | worst setup slack -123.2 ps, 8 of 41,081 endpoints (estimate: typical-only SRAM views); -12.1 ps after the mend round, before its route | r18 sign-off (a53590f), r19 (4d712a7) |
-| Hold at every corner, both modes | +6.3 ps (passes) | r18 sign-off (a53590f) |
-| Clock slew at most 60 ps | passes at every corner (58.6 ps at TT, worst pin) | r18 sign-off, clock report (a53590f) |
-| Port-register skew at most 44 ps | 27.5 ps at SS, 23.2 ps at TT | r18 sign-off, clock report (a53590f) |
-| Electrical slew at most 320 ps | 512 ps on 16 pins at SS (the HB1xp67 repeaters), 330 ps on 5 clock buffer inputs at FF | r18 sign-off (a53590f) |
+| Core clock 1.125 GHz at SS, 0.63 V, 100 C | worst setup slack -12.3 ps, 9 of 41,081 endpoints (estimate: typical-only SRAM views) | r20 sign-off (fcf4851) |
+| Hold at every corner, both modes | -7.1 ps at FF on 13 shadow macro inputs, both modes | r20 sign-off (fcf4851) |
+| Clock slew at most 60 ps | passes in sign-off; the clock report reads 61.9 ps at one flip-flop pin at SS | r20 sign-off, clock report (fcf4851) |
+| Port-register skew at most 44 ps | 27.9 ps at SS, 23.5 ps at TT | r20 sign-off, clock report (fcf4851) |
+| Electrical slew at most 320 ps | 327.2 ps at FF on 4 clock buffer inputs; no data pin over | r20 sign-off (fcf4851) |
 | One return checked every two cycles | 2.000 cycles | full2 bench (bc81b08) |
 | One write issued every two cycles | 2.000 cycles | full2 bench (bc81b08) |
 | Pass/fail flag within 7 cycles | 6 cycles | full2 bench (bc81b08) |
@@ -24,20 +24,20 @@ A device that sends a READY in every cycle holds the drain open, which `make dra
 | Starting utilization 52% | 52.4% at the floorplan, 54.3% routed | r16 (bc81b08) |
 | Every third M7 track empty | 1,724 tracks blocked, no shape on them | r16 (bc81b08) |
 | SLVT at most 32% of cells | 3.4% | r16 (bc81b08) |
-| Static IR drop at most 3% per rail | passes (ir) | r18 sign-off (a53590f) |
+| Static IR drop at most 3% per rail | passes (ir) | r20 sign-off (fcf4851) |
 | About 50,000 cells | 89,303 cells synthesized (the plan's corrected estimate, section Size), 99,973 logic cells routed | full2, r16 (bc81b08) |
 | Coverage at least 90% of lines and branches | 99.6% and 99.2% | full2 (bc81b08) |
 | Mutants caught: 26 of 30, 14 of 20 in control | 28 of 30 (93%), 19 of 20 (95%) | full2 (bc81b08) |
-| DRC with no class of error beyond a stock block's | no marker beyond a stock block's | r18 sign-off (a53590f) |
-| LVS, gate-level simulation, equivalence | passed; rtl failed through the post-r16 rewrite, passes with the cast (signoff --only rtl) | r18 sign-off (a53590f), 6f4fe79 |
+| DRC with no class of error beyond a stock block's | no marker beyond a stock block's | r20 sign-off (fcf4851) |
+| LVS, gate-level simulation, equivalence, rtl | passed | r20 sign-off (fcf4851) |
 
 The size estimate of about 50,000 cells is corrected, not met: at four streams, the fewest allowed, synthesis gives 89,303 cells, and the plan (section Size) shows where they go unit by unit.
 
 The RTL was frozen at commit 0919756, and the outline is fixed at 331 x 222 um (see the plan, sections Floorplan and RTL freeze). Four changes were made after freeze, each with its reason in the plan's section RTL freeze.
 
-What is still open: setup, electrical slew and DR-11 at slice 0's bank 2 (20.8 ps late at TT, 21.5 at FF), each in `signoff/pending`; the mend round's route and sign-off; the drain flood case; the byte-lane ECO's detailed route, hand-off and sign-off; and release 1.0. The hand-off views were built and checked on r16 (`make handoff`), not yet on a signed database. In the drain flood case the drain time ends at edge 503 and the data of the drain's last SEND is due at edge 509, so the drain must end by edge 587 (64 SEND spacings and `send_latency` after the drain time). Status `draining` still reads set at edge 784 and clears at edge 796, only after the last READY at edge 790. The cause is the tracker's `send_idle` term, which counts every READY taken in the drain, also one that the closed drain discards. The RTL is frozen, so the case stands as a listed miss outside the sign-off bench.
+What is still open: setup and hold (run r20), electrical slew at four FF clock pins, and DR-11 and one clock pin's slew in the clock report, each in `signoff/pending`; the drain flood case; the byte-lane ECO's hold repair on r20, its detailed route and its sign-off; and release 1.0. The hand-off views of r20 were built and checked (`make handoff`, run r20), but r20 is not signed off. In the drain flood case the drain time ends at edge 503 and the data of the drain's last SEND is due at edge 509, so the drain must end by edge 587 (64 SEND spacings and `send_latency` after the drain time). Status `draining` still reads set at edge 784 and clears at edge 796, only after the last READY at edge 790. The cause is the tracker's `send_idle` term, which counts every READY taken in the drain, also one that the closed drain discards. The RTL is frozen, so the case stands as a listed miss outside the sign-off bench.
 
-Known weaknesses: mutants 21 and 23 of the ID tracker survive, and each only moves the timeout scan. Mutant 21 repeats the tracker read of a CLEAR_ID, which releases the ID and line again before anything can take them and holds the scan for two more cycles. Mutant 23 records a timeout that found the record register full one scan pass later, at most 149 cycles after `ready_max` in the bench's timeouts run (72 in the design). The interface document lets the scan decide anywhere in the 256 cycles after `ready_max`, so no test written from it tells either mutant from the design at the bench's loads. Mutant 95 changes no output, which `make mutant-proof` proves. A detailed route of the whole block needs about 45 GB and two hours, and a route that keeps the frozen route's wires is no faster and stops on pins without an access point (DRT-1231).
+Known weaknesses: mutants 21 and 23 of the ID tracker survive, and each only moves the timeout scan. Mutant 21 repeats the tracker read of a CLEAR_ID, which releases the ID and line again before anything can take them and holds the scan for two more cycles. Mutant 23 records a timeout that found the record register full one scan pass later, at most 149 cycles after `ready_max` in the bench's timeouts run (72 in the design). The interface document lets the scan decide anywhere in the 256 cycles after `ready_max`, so no test written from it tells either mutant from the design at the bench's loads. Mutant 95 changes no output, which `make mutant-proof` proves. A detailed route of the whole block needs about 45 GB and two hours, and a route that keeps the frozen route's wires is no faster and stops on pins without an access point (DRT-1231). A route from the guides alone moved setup and hold by about 20 ps against the mend session's estimate (run r20), so an ECO round's margins must cover that. In an ECO session, a pin that joins a net, or rejoins it after a buffer is taken out, has no parasitics until routed, so its estimate has no wire: the mend round's DR-11 feed trials and its hold step's refused buffers read early for that reason.
 
 ## Using it
 
