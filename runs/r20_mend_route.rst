@@ -84,7 +84,7 @@ A mend session on r20's own extraction, with 25 ps of setup and 15 ps of hold ma
 Byte-lane ECO on r20 (run e03)
 ------------------------------
 
-``make eco-layout`` on r20's database created 799 cells, reconnected 132 pins, removed 32 frozen cells and spliced 263 new flip-flops into the chains (815 cells placed, 3.5 um from their targets on average), and then stopped in its hold repair: ``repair_timing -hold`` failed with RSZ-3009 (insert_buffer failed on ``eco_rectify_607_/Y``, after RSZ-3015 "no loads specified"). On r16 the same stage passed (run e02b). It is not yet diagnosed.
+``make eco-layout`` on r20's database created 799 cells, reconnected 132 pins, removed 32 frozen cells and spliced 263 new flip-flops into the chains (815 cells placed, 3.5 um from their targets on average), and then stopped in its hold repair: ``repair_timing -hold`` failed with RSZ-3009 (insert_buffer failed on ``eco_rectify_607_/Y``, after RSZ-3015 "no loads specified"). On r16 the same stage passed (run e02b). It is not yet diagnosed. A likely cause, from reading the stage and not tested: the stage holds every net that has a start cell's load, also one that a new rectify cell drives, and holds every start cell, so that a hold miss at such a net's load leaves the resizer no load it may buffer.
 
 Next
 ----
