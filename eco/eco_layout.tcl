@@ -737,7 +737,40 @@ estimate_parasitics -placement
 
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -skip_last_gasp -verbose
+
+# Free the start cells that load a net driven by a new cell
+# Such a net is free, but the resizer takes no held cell as a load, so a hold miss at
+# a start flip-flop behind a new cell left it nothing to buffer: run e03 stopped on
+# RSZ-3009 (insert_buffer with no loads) at eco_rectify_607_/Y. Hold repair only puts
+# buffers on the free net, and each freed cell keeps its place and master.
+set freed 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net isSpecial] || [$net isDoNotTouch] || $driver eq "NULL"
+        || ![dict exists $new_names [[$driver getInst] getName]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            incr freed
+        }
+    }
+}
+puts "eco: $freed start cells behind new cells freed for hold repair"
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before $inst [[$inst getMaster] getName]
+}
 repair_timing -hold -verbose
+foreach inst [$block getInsts] {
+    if {[dict exists $masters_before $inst]
+        && [dict get $masters_before $inst] ne [[$inst getMaster] getName]
+        && [lsearch -exact $new_insts $inst] < 0} {
+        error "eco: hold repair changed the master of start cell [$inst getName]"
+    }
+}
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
 }

@@ -94,8 +94,98 @@ foreach leaf $long_leaves {
     }
 }
 
-detailed_placement
 puts "Long clock leaves: [llength $long_leaves] split by $split_count new buffers"
+
+# Split the parents that the leaf split spread out
+# Each split leaf's new buffers hang on its parent net, so the parent comes to span the
+# whole gated branch. At the clock stage of run r21 (before this step) one parent in
+# slice 0's g_entry[3] branch reached 28 loads over 62 x 105 um from a driver at its
+# east edge, and its loads' inputs read 420 ps of slew at the slow corner against the
+# 320 ps limit; run r20 had signed off 327 ps on such a net in the g_entry[2] branch.
+# A parent whose loads spread further than twice leaf_span gets one buffer for each
+# tile of that size, for every one of its loads, so that all its registers stay one
+# level apart from the same root, and its driver moves to the new buffers' median.
+# A parent that feeds a shadow macro's clock is left whole, since the balance below
+# places the macro taps.
+set parent_span [expr {2 * $leaf_span}]
+set parents [dict create]
+foreach leaf $long_leaves {
+    set parent [[[[lindex $leaf 0] getFirstOutput] getInst] findITerm A]
+    dict set parents [[$parent getNet] getName] [$parent getNet]
+}
+set parent_count 0
+set parent_buffers 0
+dict for {name parent} $parents {
+    set driver [$parent getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set loads {}
+    set feeds_macro 0
+    foreach iterm [$parent getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[string match clkbuf_macro_feed_* [[$iterm getInst] getName]]} {
+            set feeds_macro 1
+        }
+        set box [[$iterm getInst] getBBox]
+        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] \
+            [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {$feeds_macro || [llength $loads] < 2} {
+        continue
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set columns [expr {max(1, int(ceil(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($parent_span))))}]
+    set rows [expr {max(1, int(ceil(([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($parent_span))))}]
+    if {$columns * $rows < 2} {
+        continue
+    }
+    set master [[$driver getInst] getMaster]
+    set by_x [lsort -integer -index 1 $loads]
+    set column_size [expr {int(ceil([llength $by_x] / double($columns)))}]
+    set tile_xs {}
+    set tile_ys {}
+    for {set column 0} {$column < $columns} {incr column} {
+        set slice [lsort -integer -index 2 [lrange $by_x [expr {$column * $column_size}] [expr {($column + 1) * $column_size - 1}]]]
+        set row_size [expr {max(1, int(ceil([llength $slice] / double($rows))))}]
+        for {set row 0} {$row < $rows} {incr row} {
+            set group [lrange $slice [expr {$row * $row_size}] [expr {($row + 1) * $row_size - 1}]]
+            if {![llength $group]} {
+                continue
+            }
+            set group_xs [lsort -integer [lmap load $group {lindex $load 1}]]
+            set group_ys [lsort -integer [lmap load $group {lindex $load 2}]]
+            set middle [expr {[llength $group] / 2}]
+            set tile_buffer [odb::dbInst_create $block $master "clkbuf_parent_split_$parent_buffers"]
+            set tile_net [odb::dbNet_create $block "clknet_parent_split_$parent_buffers"]
+            $tile_net setSigType CLOCK
+            foreach load $group {
+                set iterm [lindex $load 0]
+                $iterm disconnect
+                $iterm connect $tile_net
+            }
+            [$tile_buffer findITerm A] connect $parent
+            [$tile_buffer findITerm Y] connect $tile_net
+            $tile_buffer setLocation [lindex $group_xs $middle] [lindex $group_ys $middle]
+            $tile_buffer setPlacementStatus PLACED
+            lappend tile_xs [lindex $group_xs $middle]
+            lappend tile_ys [lindex $group_ys $middle]
+            incr parent_buffers
+        }
+    }
+    set tile_xs [lsort -integer $tile_xs]
+    set tile_ys [lsort -integer $tile_ys]
+    set middle [expr {[llength $tile_xs] / 2}]
+    [$driver getInst] setLocation [lindex $tile_xs $middle] [lindex $tile_ys $middle]
+    [$driver getInst] setPlacementStatus PLACED
+    incr parent_count
+}
+puts "Spread clock parents: $parent_count of [dict size $parents] split by $parent_buffers new buffers"
+
+detailed_placement
 
 # Read the constraints with the built tree
 # Every change below is decided from this one timing update, because timing read in

@@ -63,6 +63,13 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 # within a few ps of sign-off, so 10 ps of margin covers it. A larger margin puts a
 # hold buffer on most of the 14,000 scan paths from QN to SI.
 export HOLD_SLACK_MARGIN = 10
+# Setup is repaired to 15 ps past zero. In run r16 the detailed route left 17.3 ps of
+# setup misses after a repair on the global routes to zero, and in runs r18 and r20 a
+# route moved slack by about 20 ps against the estimate it was repaired on.
+export SETUP_SLACK_MARGIN = 15
+
+# A delay buffer for a clock gate's clock pin, at the tree's threshold voltage
+export GATE_DELAY_CELL = BUFx2_ASAP7_75t_L
 
 # clock tree
 # The repair that the flow runs after the tree is replaced by cts_repair.tcl, which
@@ -77,9 +84,13 @@ export TREE_SDC_FILE = $(SDC_FILE)
 # Repair runs again on the global routes. Run r10 had skipped it, because hold repair on
 # the unbalanced r09 tree had not converged after 25 minutes, and so repair_design never
 # ran after the tree (slews up to 487 ps on scan_mode and scan_en in run full1).
-# The slew and capacitance margins leave room for the routed wires.
-export SKIP_INCREMENTAL_REPAIR = 0
-export SLEW_MARGIN = 15
+# The slew and capacitance margins leave room for the routed wires. In sign-off run
+# full2 the routed wires of one buffer tree gave 391 ps against the 320 ps limit after a
+# repair with a 15% slew margin, 22% over, so the slew margin is 25%.
+# The repair on the global routes runs in post_global_route.tcl, after the constraints
+# are read again, so the flow's own is skipped.
+export SKIP_INCREMENTAL_REPAIR = 1
+export SLEW_MARGIN = 25
 export CAP_MARGIN = 15
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route.tcl

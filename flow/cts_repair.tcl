@@ -72,6 +72,69 @@ report_corner_slack "cts after design repair"
 # is more than the resizer's default allowance of buffers.
 set count_before [llength [$block getInsts]]
 repair_timing_helper -max_buffer_percent 40
+
+# Delay each clock gate whose enable comes from a port and misses setup
+# The slice skid gates take their enable from phy_wr_ready in the same cycle, so no
+# move of a launching register can help them. In sign-off run full2 they missed by
+# 16.2 ps, and in run r19 sizes, threshold voltages, gate sizes and buffering all failed
+# to close them. A buffer on the gate's clock pin moves the gate's clock, and with it
+# the enable's required time, later. This runs after the repair, on the enables that it
+# left short: run r21 had delayed the gates ahead of the repair, on misses that the
+# repair then closed, and so moved each slice's main gate by two buffers. A buffer is
+# kept only if the enable gains, no corner's worst setup slack falls, and no corner's
+# worst hold slack falls more than 20 ps, about one buffer's delay, below zero or its
+# value before. The hold repair on the global routes restores the hold margin. A guard
+# at zero had refused four of the six buffers (second try of run r21).
+proc corner_worst {} {
+    set worst {}
+    foreach corner $::env(CORNERS) {
+        lappend worst [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]
+    }
+    return $worst
+}
+set gate_delay_count 0
+foreach pin [get_pins -quiet -hierarchical */ENA] {
+    set gate [get_full_name [get_cells -of_objects $pin]]
+    for {set count 1} {$count <= 2} {incr count} {
+        set slack [get_property $pin slack_max]
+        set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
+        if {$slack >= 0.0 || $path eq ""
+            || ![llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]} {
+            break
+        }
+        set before [corner_worst]
+        set clock_iterm [sta::sta_to_db_pin [get_pins $gate/CLK]]
+        insert_buffer -buffer_cell $::env(GATE_DELAY_CELL) -load_pins [list [get_pins $gate/CLK]] \
+            -buffer_name clkbuf_enable_delay_$gate_delay_count \
+            -net_name clknet_enable_delay_$gate_delay_count
+        set buffer [[[$clock_iterm getNet] getFirstOutput] getInst]
+        estimate_parasitics -placement
+        set gained [get_property $pin slack_max]
+        set keep [expr {$gained > $slack}]
+        foreach {setup_before hold_before} $before {setup_after hold_after} [corner_worst] {
+            if {$setup_after < $setup_before - 0.05 || $hold_after < min($hold_before, 0.0) - 20.0} {
+                set keep 0
+            }
+        }
+        if {!$keep} {
+            set in_net [[$buffer findITerm A] getNet]
+            set out_net [$clock_iterm getNet]
+            $clock_iterm disconnect
+            [$buffer findITerm A] disconnect
+            $clock_iterm connect $in_net
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $out_net
+            estimate_parasitics -placement
+            puts [format "Gate clock delay: %s buffer %d not kept (enable %.1f ps)" $gate $count $gained]
+            break
+        }
+        incr gate_delay_count
+        puts [format "Gate clock delay: %s buffer %s, enable slack %.1f -> %.1f ps" \
+            $gate [$buffer getName] $slack $gained]
+    }
+}
+puts "Gate clock delay buffers: $gate_delay_count"
+
 detailed_placement
 check_placement -verbose
 global_connect
