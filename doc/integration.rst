@@ -3,7 +3,7 @@ Portofino-PEX integration notes
 
 Portofino-PEX is a hard block of 331 x 222 um in ASAP7, on one clock at 1.125 GHz. It connects to the PHY adapter on its south edge, to the instrument's control subsystem on its north edge and to the tester's scan ports on its west edge, and it takes its supply from straps on M9. These notes give what you need to place it, feed it, clock it and time it in the chip. The ports and their protocols are in the interface document, and the plan gives the reasons behind the floorplan and the clock tree.
 
-The figures here come from run r12 (the first routed block, commit 5bd6fa4 of the flow) and its sign-off run ``full1``, unless a line names another run. The views of the current block come from run r16 (commit bc81b08, with the RTL changes listed in the plan, section RTL freeze) and its sign-off run ``full2``: ``make handoff`` built and checked all nine of them on it (insertion delay 364 to 509 ps at SS, ``phy_rd_data[0]`` setup -249.5 ps and ``phy_cmd_valid`` clock-to-output 708 ps at SS). Run r16 drains two cycles longer for the same ``drain_cycles`` than r12, and its static IR drop is 1.63% on VDD and 1.36% on VSS. The block to be signed off is the timing ECO's database built on r16: its repair round, routed as run r18, then its mend round (``make eco-repair``, variant ``mend``), which ``make handoff`` reads by default. It keeps r16's outline, pins, macros and clock tree topology, adds about 450 buffers and resizes about 50 cells (among them shadow macro clock drivers and their feed buffers), so its views will differ from r16's in slack and insertion delay only. The mend round's database is built as run r20, which is not signed off (setup -12.3 ps and hold -7.1 ps, record r20_mend_route); ``make handoff`` built and checked all nine views on it (insertion delay 363.9 to 507.2 ps at SS and 235.2 to 350.4 ps at FF, ``phy_rd_data[0]`` setup -248.8 ps and ``phy_cmd_valid`` clock-to-output 717.3 ps at SS at 4 fF), each corner's Liberty written in a session of its own.
+The figures here come from run r12 (the first routed block, commit 5bd6fa4 of the flow) and its sign-off run ``full1``, unless a line names another run. The views of the current block come from run r23, the frozen block built again from synthesis and routed by the flow alone (flow of commit 66ff226, record r21_rebuild), which is the database that ``make signoff`` and ``make handoff`` now read. It is not signed off (sign-off run ``full3``: setup -6.2 ps at SS, hold -16.2 ps at FF at shadow macro write data, clock slew 75.3 ps at TT at two pins). ``make handoff`` built and checked all nine views on it (insertion delay 380.1 to 513.4 ps at SS and 233.8 to 339.9 ps at FF, ``phy_rd_data[0]`` setup -265.7 ps and ``phy_cmd_valid`` clock-to-output 773.3 ps at SS at 4 fF), each corner's Liberty written in a session of its own. Earlier builds: run r16 and its sign-off run ``full2`` (insertion delay 364 to 509 ps at SS, ``phy_cmd_valid`` 708 ps), and the timing ECO's mend round on it, run r20 (insertion delay 363.9 to 507.2 ps at SS, ``phy_cmd_valid`` 717.3 ps), whose databases were not kept.
 
 Views
 -----

@@ -198,12 +198,16 @@ About 19,200 flip-flops (flat synthesis, commit bd4746b) and 20 macro clock pins
 
 The tree builder gives the 259 clock gates a tree of their own and balances their branches only coarsely, so the flow balances them after the tree is built. Each gate's output drives a BUFx12f placed beside it, because an ICGx1 cannot drive the wire to its branch. A gate whose registers arrive early gets a chain of clock buffers in front of its clock pin, about 16 ps each, and a late gate is moved up its own tree. Each macro's feeder is moved to the tree level that clocks the macro nearest the ungated registers' mean. Every such decision is taken from one timing reading in a session of its own, with the constraints read before the parasitics are estimated, and the repair follows in another session.
 
+A leaf whose registers spread over more than 24 um is split into tiles with one buffer each, hung on the leaf's parent net. A parent that this spreads over more than 48 um is split in turn, with a buffer per tile for every one of its loads, so that all registers of the branch stay the same number of levels from its gate (run r21: one parent in slice 0's ``g_entry[3]`` branch had reached 28 loads over 62 x 105 um and 420 ps of slew at SS). After the repair of the clock stage, a clock gate whose enable comes from a port and still misses setup gets up to two BUFx2 on its clock pin, which moves the enable's required time later. A buffer is kept only if the enable gains and no corner's worst setup slack falls, nor its worst hold slack by more than 20 ps; the slice skid gates' enables from ``phy_wr_ready`` are the case (five buffers in run r21).
+
+The port budgets count from a register at the registers' mean clock arrival, which the constraints pick when they are read. The repair on the global routes therefore reads the constraints again on the global routes' parasitics, as sign-off reads them on the extraction (``flow/post_global_route.tcl``): in run r22 the register picked at the clock stage arrived 24.5 ps after the mean, and the control link inputs read -38.8 ps against -10.0 ps with the constraints read again. Setup is repaired to a 15 ps margin and slew to a 25% margin at both stages, because the detailed route moved slack by up to 20 ps and slew by up to 22% against the estimates (runs r16, r18 and r20).
+
 Scan uses SDFH cells (QN only, so chains invert), 16 chains stitched by location after placement, with the scan ports on the west edge. Within each chain's region the flip-flops of one clock gate (or of the ungated clock) are stitched one after another, and the chain moves to another gate's flip-flops only once they are used up. A link between two gated branches sees their skew in the built tree, which is where most of the scan-input hold misses of run full1 were. Clock gates are ICG cells whose test enable is ``scan_en``.
 
 Timing ECO on the routed block
 ------------------------------
 
-The last violations of the routed block are fixed by ECO on its database, by ``make eco-repair``, in two rounds: the repair round (the flow's ``eco`` variant) and the mend round on the repair round's routed database (variant ``mend``). The signed database is the mend round's (``build/flow/results/asap7/portofino_pex/mend``), and sign-off, the own checks, the boundary DEF and the hand-off read it. The stage reads the routed database with its extracted parasitics at every corner of both modes. The parasitics are read ahead of the constraints, so that the port budgets take their reference register from the extracted clock arrivals, as sign-off does. The stage then makes these edits in order:
+The last violations of the routed block are fixed by ECO on its database, by ``make eco-repair``, in two rounds: the repair round (the flow's ``eco`` variant) and the mend round on the repair round's routed database (variant ``mend``). The two rounds are stages on the flow's own routed database, which is the signed one (``build/flow/results/asap7/portofino_pex/base``) since run r23: r23 came from one detailed route and missed by less than r20, which needed three. Sign-off, the own checks, the boundary DEF and the hand-off read the signed database. The stage reads the routed database with its extracted parasitics at every corner of both modes. The parasitics are read ahead of the constraints, so that the port budgets take their reference register from the extracted clock arrivals, as sign-off does. The stage then makes these edits in order:
 
 #. The clock driver of each shadow macro is sized so that the macro's clock pin comes nearest the flip-flop mean (DR-11), wherever the pin is more than 15 ps from it at the slow corner (late) or the fast corner (early). Sizing keeps the extracted wires valid, which an inserted buffer would not. The driver must keep the macro pin's slew 10 ps under the 60 ps limit.
 #. ``repair_design`` repairs slew and capacitance with the flow's 15% margins, and ``repair_timing`` repairs setup in the functional mode to a margin of 10 ps, because the rerouted nets can come out longer than their estimate, then hold in both modes.

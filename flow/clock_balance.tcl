@@ -16,15 +16,10 @@ set dbu [$block getDefUnits]
 # Nets that also drive buffers, such as the macro feeders' nets, are left whole.
 # This runs ahead of the timing read below, so that the balance sees the new leaves.
 set leaf_span [expr {24 * $dbu}]
-set long_leaves {}
-foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
-        || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        continue
-    }
+
+# Return each input pin of a net with its cell's centre, as {iterm x y}
+proc net_loads { net } {
     set loads {}
-    set buffers 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
             continue
@@ -32,7 +27,21 @@ foreach net [$block getNets] {
         set box [[$iterm getInst] getBBox]
         lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] \
             [expr {([$box yMin] + [$box yMax]) / 2}]]
-        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    }
+    return $loads
+}
+
+set long_leaves {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
+        || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set loads [net_loads $net]
+    set buffers 0
+    foreach load $loads {
+        if {[string match BUF* [[[[lindex $load 0] getInst] getMaster] getName]]} {
             incr buffers
         }
     }
@@ -120,18 +129,12 @@ dict for {name parent} $parents {
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
         continue
     }
-    set loads {}
+    set loads [net_loads $parent]
     set feeds_macro 0
-    foreach iterm [$parent getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        if {[string match clkbuf_macro_feed_* [[$iterm getInst] getName]]} {
+    foreach load $loads {
+        if {[string match clkbuf_macro_feed_* [[[lindex $load 0] getInst] getName]]} {
             set feeds_macro 1
         }
-        set box [[$iterm getInst] getBBox]
-        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] \
-            [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
     if {$feeds_macro || [llength $loads] < 2} {
         continue

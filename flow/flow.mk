@@ -6,6 +6,10 @@ FLOW_WORK ?= $(FLOW_PROJECT)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/portofino_pex/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/portofino_pex/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/portofino_pex/base
+# The flow's own routed database is the one signed off (run r23): the timing ECO's
+# rounds (below) are stages on it, run when it misses.
+SIGNED_RESULTS = $(FLOW_RESULTS)
+SIGNED_REPORTS = $(FLOW_REPORTS)
 
 # The platform overwrites DONT_USE_CELLS and MAKE_TRACKS, so both are given on the
 # command line. DFFHQx4 has no scan twin, so synthesis must leave it out. The flow's
@@ -100,33 +104,41 @@ floorplan-check-bad:
 .PHONY: cts grt route final gds boundary-def final-picture
 
 # Build the tree in the flow's stage, balance it, then report and repair it, each in a
-# session of its own that reads the edited tree afresh.
-cts:
+# session of its own that reads the edited tree afresh. ORFS alone would make 4_cts.odb
+# a copy of the tree without balance or repair, so every target past the clock stage
+# comes through this rule.
+$(FLOW_RESULTS)/3_place.odb: flow-always
+	$(ORFS) $@
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_PROJECT)/flow/clock_balance.tcl \
+    $(FLOW_PROJECT)/flow/cts_repair.tcl $(FLOW_PROJECT)/flow/clock_tree.tcl
 	$(ORFS) $(FLOW_RESULTS)/4_1_cts.odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/clock_balance.tcl RUN_LOG_NAME_STEM=4_2_clock_balance
 	$(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_3_cts_repair
 
+cts: $(FLOW_RESULTS)/4_cts.odb
+
 # Route globally and stop, to judge congestion and slack before detailed routing.
-grt:
+grt: $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) grt
 
-route:
+route: $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) route
 
-final:
+final: $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) finish
 
 gds: final
 
 # Write the boundary for chip assembly from the signed database: die area, pins,
 # tracks and the reserved M7 tracks.
-boundary-def: eco-repair
+boundary-def: $(SIGNED_RESULTS)/6_final.odb
 	cd $(FLOW_PROJECT) && BOUNDARY_DB=$(SIGNED_RESULTS)/6_final.odb \
 	    BOUNDARY_DEF=$(SIGNED_RESULTS)/portofino_pex_boundary.def \
 	    $(OPENROAD_BATCH) scripts/boundary_def.tcl
 
 # Draw the signed design by unit.
-final-picture: eco-repair
+final-picture: $(SIGNED_RESULTS)/6_final.odb
 	PICTURE_DB=$(SIGNED_RESULTS)/6_final.odb PICTURE_BOXES=$(SIGNED_REPORTS)/6_final_boxes.txt \
 	    $(OPENROAD_BATCH) $(FLOW_PROJECT)/scripts/layout_picture.tcl
 	$(PYTHON_EXE) $(FLOW_PROJECT)/scripts/layout_picture.py \
@@ -140,8 +152,6 @@ REPAIR_RESULTS = $(FLOW_WORK)/results/asap7/portofino_pex/eco
 REPAIR_REPORTS = $(FLOW_WORK)/reports/asap7/portofino_pex/eco
 MEND_RESULTS = $(FLOW_WORK)/results/asap7/portofino_pex/mend
 MEND_REPORTS = $(FLOW_WORK)/reports/asap7/portofino_pex/mend
-SIGNED_RESULTS = $(MEND_RESULTS)
-SIGNED_REPORTS = $(MEND_REPORTS)
 # The ECO runs alone on the machine, with its thread count pinned so that it repeats.
 REPAIR_ORFS = $(ORFS) FLOW_VARIANT=eco NUM_CORES=8
 MEND_ORFS = $(ORFS) FLOW_VARIANT=mend NUM_CORES=8
@@ -157,7 +167,7 @@ ECO_SETUP_MARGIN = 10
 ECO_MACRO_BAND = 15
 
 # The finished database and its extraction come from one step, which ORFS judges.
-$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef &: flow-always
+$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef &: $(FLOW_RESULTS)/4_cts.odb flow-always
 	$(ORFS) finish
 
 # Repair timing on the finished database and route the edits globally, then route

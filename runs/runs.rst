@@ -26,9 +26,13 @@ r17   timing ECO on r16     4          +10.1       0.00       +9.9        n/a   
 r18   timing ECO, routed   4          -123.2     -0.49      +6.3        n/a        0      n/a                     r18_timing_eco_route
 r19   ECO mend on r18      4          -12.1      -0.01      +5.7        n/a        n/a    n/a                     r18_timing_eco_route
 r20   ECO mend, routed     4          -12.3      -0.05      -7.1        n/a        0      n/a                     r20_mend_route
+r21   clock tree, repaired  4          -28.3       -0.15      -10.3       n/a        n/a    n/a                     r21_rebuild
+r22   global route          4          -10.0       -0.01      +9.7        0          n/a    n/a                     r21_rebuild
+r23   routed, full3         4          -6.2        -0.02      -16.2       0          0      39,817, 54.4%           r21_rebuild
 e01   ECO placement on r12  4          -930.3      n/a        -136.5      n/a        n/a    n/a                     e01_bytelane_eco
 e02b  ECO route, r16        4          -16.1       -0.08      +0.0        0          n/a    n/a                     e02_bytelane_eco
 e03   ECO placement, r20    4          -81.7       n/a        n/a         n/a        n/a    n/a                     r20_mend_route
+e04   ECO placement, r23    4          -18.4       -0.09      -11.5       n/a        n/a    n/a                     r21_rebuild
 ====  ====================  =========  ==========  =========  ==========  =========  =====  ======================  ================
 
 Run r05 comes from commit 0919756 of the RTL with the flow of commit b88adf0.
@@ -48,3 +52,5 @@ The gate-level reset run of ``full1`` failed through the testbench's drive of th
 Run r13 is the clock stage's fixes tried on r11's placement. Runs r14 to r16 are the block built again from synthesis with the RTL and flow of commit bc81b08, and r16's figures are those of the whole sign-off run ``full2``. Its hold column is the worst of either mode and every corner (shift mode at SS, from the ``scan_in[5]`` port). ``runs/signoff.csv`` now holds the figures of ``full2``.
 
 Run r18 is the timing ECO's repair round routed from its guides and signed off as a whole (figures of its sign-off run), from commit a53590f. Run r19 is the mend round on r18's routed database, with slack on r18's parasitics after its edits and before its route, which was stopped; from commit 4d712a7. ``runs/signoff.csv`` now holds the figures of r18's sign-off run. Run r20 is the mend round of commit fcf4851 on r18's routed database, routed from its guides and signed off as a whole (figures of its sign-off run). ``runs/signoff.csv`` now holds the figures of r20's sign-off run. Run e03 is the byte-lane mask ECO on r20's routed database, stopped in its hold repair (RSZ-3009); its WNS is on placement parasitics after setup repair, at a start endpoint (a scan input).
+
+Runs r21 to r23 are the frozen block built again from synthesis, with the RTL of commit bc81b08 (and the conditional of commit 6f4fe79) and the flow of commit 66ff226, routed by the flow's own stages alone (no ECO round). Run r21 is the clock stage, r22 the global route with the constraints read again, and r23's figures are those of the whole sign-off run ``full3``; its hold column is the worst of all corners and modes. Run e04 is the byte-lane mask ECO on r23's routed database through the incremental global route, with slack on placement parasitics after repair.

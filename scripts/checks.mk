@@ -3,7 +3,7 @@
 CHECKS_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 CHECKS_WORK = $(CHECKS_PROJECT)/build/checks
 CHECKS_RESULTS = $(CHECKS_PROJECT)/build/flow/results/asap7/portofino_pex/base
-CHECKS_REPAIRED = $(CHECKS_PROJECT)/build/flow/results/asap7/portofino_pex/mend
+CHECKS_REPAIRED = $(SIGNED_RESULTS)
 CHECKS_CASES = $(CHECKS_PROJECT)/tests/cases
 FLOW_HOME ?= /opt/orfs/flow
 CHECKS_THREADS ?= 4
@@ -14,7 +14,7 @@ CHECKS_ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
 	NUM_CORES=$(CHECKS_THREADS)
 CHECKS_LOGS = $(CHECKS_WORK)/orfs/logs/asap7/portofino_pex/base
 
-# Return the first of the named databases that exists, the timing-repaired block's
+# Return the first of the named databases that exists, the signed block's
 # ahead of the flow's own, or else the last one
 latest_database = $(firstword $(wildcard $(addprefix $(CHECKS_REPAIRED)/,$(1)) $(addprefix $(CHECKS_RESULTS)/,$(1))) \
 	$(CHECKS_RESULTS)/$(lastword $(1)))

@@ -6,7 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # Source layout, by default the frozen block's signed database (the routed run after
 # its timing ECO) and its sign-off parasitics
 HANDOFF_NAME ?= base
-HANDOFF_RESULTS ?= $(HANDOFF_PROJECT)/build/flow/results/asap7/portofino_pex/mend
+HANDOFF_RESULTS ?= $(SIGNED_RESULTS)
 HANDOFF_DB ?= $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(HANDOFF_RESULTS)/6_final.gds
 HANDOFF_NETLIST ?= $(HANDOFF_RESULTS)/6_final.v
