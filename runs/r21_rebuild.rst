@@ -150,12 +150,12 @@ The mend round (``flow/eco_mend.tcl``) was run on r23's database and extraction 
    ECO cells: 51 added, 17 resized, 2 removed, 68 new, resized or moved
    ECO nets: 147 unrouted for rerouting
 
-It sized four shadow macro clock feeds and took out two (slice 0's bank 0 and slice 3's bank 0), and its figures for those pins are estimates without the rejoined pins' wires. After its incremental global route the session read hold at -84.0 ps at FF (total -46.5 ns), which looks like an estimate fault of the session after the route of the 147 nets, not a real miss. It was not diagnosed. The session does not time TT, so r23's three TT hold misses are outside it.
+It sized four shadow macro clock feeds and took out two (slice 0's bank 0 and slice 3's bank 0), and its figures for those pins are estimates without the rejoined pins' wires. After its incremental global route the session read hold at -84.0 ps at FF (total -46.5 ns), which is not a reading of the extraction: ``eco_finish`` in ``flow/eco_session.tcl`` runs ``estimate_parasitics -global_routing`` after the incremental route, and that replaces every net's extracted parasitics with global route estimates, not only the 147 edited nets'. This cause was found by reading the script and was not tried. The session does not time TT, so r23's three TT hold misses are outside it.
 
 Next
 ----
 
-#. Find why the mend session's hold reading falls to -84 ps after its incremental global route, then route its edits keeping the untouched wires, with the DRT-1231 nets freed, and sign the result off.
+#. Read the mend session's figures after its incremental global route on the extraction with only the edited nets estimated, then route its edits keeping the untouched wires, with the DRT-1231 nets freed, and sign the result off.
 #. Add the typical corner to the flow's hold repair, or give the control link inputs' hold a margin that covers TT.
 #. Bring the shadow macro clocks to the flip-flop mean at the clock stage on more than the tree levels, for example by sizing the feed buffers there.
 #. Route the byte-lane ECO on the signed database and sign it off.
