@@ -42,7 +42,7 @@ reset-xcheck:
 # checks. Every step runs, and the target fails if any one failed.
 SIGNOFF_CHECKS = floorplan-check reset-xcheck scan-flush cell-mix clock-report m7-reserved drain-end drain-flood
 
-signoff: boundary-def final-picture
+signoff: $(SIGNED_RESULTS)/6_final.gds boundary-def final-picture
 	status=0; \
 	signoff run $(CONFIG) -j 8 --record || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \

@@ -1,9 +1,9 @@
-# Timing ECO, mend round on the repaired and routed block
+# Timing ECO, mend round on the flow's routed block
 #
-# The repair round edits the block on its extracted parasitics, and a buffer that it
+# An edit on a routed block is timed on its extracted parasitics, and a buffer that it
 # inserts splits a net into two that have none until they are routed (EST-0027). In
-# run r18 its repair_design, in a session that had not set the flow's dont-use list,
-# put HB1xp67 delay cells on ten long nets as repeaters. Routed, they drove 21 fF with
+# run r18 the former repair round's repair_design, in a session that had not set the
+# flow's dont-use list, put HB1xp67 delay cells on ten long nets as repeaters. Routed, they drove 21 fF with
 # a 500 ps slew and cost the paths through them up to 123 ps. This round reads the
 # routed database with its own extraction and the dont-use list, and mostly sizes
 # cells, so that their wires keep their extracted parasitics:
@@ -11,13 +11,16 @@
 #      had five clock buffer inputs of one gated branch at 330 ps at FF), a delay
 #      cell to the buffer of its threshold voltage, until its loads are within the
 #      limit less ECO_MEND_SLEW_MARGIN percent,
+#   1a. a register clock pin near the clock slew limit that a far leaf drives joins the
+#      nearest leaf of its branch,
 #   2. a shadow macro clock pin still outside the DR-11 band has its feed buffer sized,
-#   2a. a pin that no feed size brings within the band has its feed taken out,
+#   2a. a pin that no feed size brings within the band has its feed taken out, where
+#      ECO_MEND_FEED_BYPASS is 1,
 #   3. repair_timing meets setup to ECO_SETUP_MARGIN by sizes and threshold voltages,
 #      a clock gate whose enable still misses is given its best size, and then up to
 #      two delay buffers (ECO_GATE_DELAY_CELL) on its clock pin,
-#   4. hold slack under ECO_MEND_HOLD_MARGIN gets a hold buffer on the load pin, as in
-#      the repair round.
+#   4. hold slack under ECO_MEND_HOLD_MARGIN gets a hold buffer on the load pin, in every
+#      scene of its mode, TT included.
 
 source [file join [file dirname [info script]] eco_session.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -96,12 +99,105 @@ dict for {name why} [limit_drivers] {
 puts "ECO mend slew: $sized drivers resized"
 report_eco_figures "mend after slew"
 
+# Move a register's clock pin that a far leaf drives to the nearest leaf of its branch
+# The clock stage's leaf split tiles a long leaf by load count, so a tile can hold a
+# register far from the others: in run r23 the split leaf clknet_leaf_split_166 drove
+# one register of slice 0's g_entry[1] branch 88 um from its buffer (14 fF of wire),
+# which read 78.9 ps of clock slew at SS and 75.3 ps at TT in sign-off, against the
+# 60 ps limit. The driver gives 17 ps at its output, so no size mends it. A register
+# clock pin whose slew is within ECO_CLOCK_SLEW_MARGIN of the limit joins the nearest
+# other leaf net that comes from the same root (the same clock gate's output, or the
+# clock port) through the same number of inverters, when that leaf's driver is at
+# most half as far away.
+proc clock_branch_root { net } {
+    set inversions 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [list [$net getName] $inversions]
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
+            return [list [$net getName] $inversions]
+        }
+        if {[string match *INV* $master]} {
+            incr inversions
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return [list "" $inversions]
+        }
+    }
+    return [list "" $inversions]
+}
+proc inst_centre { inst } {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set clock_slew_limit [expr {$::env(ECO_CLOCK_SLEW_LIMIT) - $::env(ECO_CLOCK_SLEW_MARGIN)}]
+set far_pins {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $clock_slew_limit} {
+        lappend far_pins $pin
+    }
+}
+if {[llength $far_pins]} {
+    # The leaves: buffer-driven clock nets that reach a register clock pin
+    set leaves {}
+    foreach pin [all_registers -clock_pins] {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+            dict set leaves [$net getName] $net
+        }
+    }
+    set leaf_roots [dict create]
+    dict for {name net} $leaves {
+        dict set leaf_roots $name [list $net [clock_branch_root $net] [inst_centre [[$net getFirstOutput] getInst]]]
+    }
+    foreach pin $far_pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        set slew [get_property $pin slew_max]
+        lassign [inst_centre [$iterm getInst]] x y
+        set root [clock_branch_root $net]
+        lassign [inst_centre [[$net getFirstOutput] getInst]] dx dy
+        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+        set best ""
+        set best_distance $distance
+        dict for {name entry} $leaf_roots {
+            lassign $entry other other_root centre
+            if {$other eq $net || $other_root ne $root} {
+                continue
+            }
+            lassign $centre ox oy
+            set other_distance [expr {abs($x - $ox) + abs($y - $oy)}]
+            if {$other_distance < $best_distance} {
+                set best $other
+                set best_distance $other_distance
+            }
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        if {$best eq "" || $best_distance > $distance / 2} {
+            puts [format "ECO mend clock slew: %s at %.1f ps, no leaf of its branch within half of its %.1f um" \
+                [get_full_name $pin] $slew [expr {double($distance) / $dbu}]]
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $best
+        puts [format "ECO mend clock slew: %s at %.1f ps moved from %s (%.1f um) to %s (%.1f um)" \
+            [get_full_name $pin] $slew [$net getName] [expr {double($distance) / $dbu}] \
+            [$best getName] [expr {double($best_distance) / $dbu}]]
+    }
+}
+
 # DR-11: size the feed buffer of a shadow macro's clock driver
 # Each shadow macro's clock driver has a feed buffer of its own from the tree. The
 # repair round sized the drivers, and no driver size brought slice 0's bank 2 within
 # the band (run r17), so the feed is sized here, every size tried, and the one that
 # leaves the pin nearest the flip-flop mean within the slew limit is kept.
-# A feed that no size brings within the band is taken out, so that the macro's clock
+# With ECO_MEND_FEED_BYPASS at 1, a feed that no size brings within the band is taken
+# out, so that the macro's clock
 # driver takes the feed's input net and the pin comes earlier by the feed's delay. A
 # pin that joins a net in this session has no parasitics until routed, so the new
 # offsets are predicted from the feed's delay at each corner, and the bypass is made
@@ -169,7 +265,7 @@ foreach inst [$block getInsts] {
     lassign [macro_clock_offset $pin $means] late early slew
     puts [format "ECO mend macro clock: %s feed %s %s -> %s, now %+.1f ps late at SS, %+.1f ps early at FF, %.1f ps slew" \
         $name [$feed getName] $original $best $late $early $slew]
-    if {$best_offset > $::env(ECO_MACRO_BAND)} {
+    if {$best_offset > $::env(ECO_MACRO_BAND) && $::env(ECO_MEND_FEED_BYPASS)} {
         bypass_feed $name $pin $driver $feed $best_offset $means
     }
 }

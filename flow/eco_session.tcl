@@ -1,6 +1,6 @@
 # ECO session: the routed database, its extracted parasitics and both modes' constraints
-# Sourced by the timing ECO's repair (flow/eco_repair.tcl) and its mend round
-# (flow/eco_mend.tcl). ECO_SOURCE_DB and ECO_SPEF name the database and its parasitics.
+# Sourced by the timing ECO's mend round (flow/eco_mend.tcl). ECO_SOURCE_DB and ECO_SPEF
+# name the database and its parasitics.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -289,14 +289,6 @@ proc drive_ladder { master } {
         }
     }
     return $sizes
-}
-proc next_drive { master } {
-    set ladder [drive_ladder $master]
-    set index [lsearch -exact $ladder $master]
-    if {$index < 0} {
-        return ""
-    }
-    return [lindex $ladder [expr {$index + 1}]]
 }
 
 # The flip-flops' mean clock arrival, latest and earliest, and a macro clock pin's

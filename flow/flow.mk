@@ -6,8 +6,9 @@ FLOW_WORK ?= $(FLOW_PROJECT)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/portofino_pex/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/portofino_pex/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/portofino_pex/base
-# The flow's own routed database is the one signed off (run r23): the timing ECO's
-# rounds (below) are stages on it, run when it misses.
+# The flow's own routed database is the one signed off (run r23). The timing ECO's
+# mend rounds (below) are stages on it: their held route leaves markers of corner
+# spacing and end-of-line rules (run r24), so none of them is signed yet.
 SIGNED_RESULTS = $(FLOW_RESULTS)
 SIGNED_REPORTS = $(FLOW_REPORTS)
 
@@ -146,15 +147,11 @@ final-picture: $(SIGNED_RESULTS)/6_final.odb
 
 .PHONY: eco-repair
 
-# The timing ECO on the routed block, its repair round (variant eco) and its mend round
-# (variant mend), gives the signed database.
-REPAIR_RESULTS = $(FLOW_WORK)/results/asap7/portofino_pex/eco
-REPAIR_REPORTS = $(FLOW_WORK)/reports/asap7/portofino_pex/eco
+# The timing ECO on the flow's routed block: its mend round (variant mend) gives the
+# signed database. The repair round that ran ahead of it up to run r20 (commit 91e302c)
+# was taken out once the flow's own stages closed within about 20 ps (run r23).
 MEND_RESULTS = $(FLOW_WORK)/results/asap7/portofino_pex/mend
-MEND_REPORTS = $(FLOW_WORK)/reports/asap7/portofino_pex/mend
-# The ECO runs alone on the machine, with its thread count pinned so that it repeats.
-REPAIR_ORFS = $(ORFS) FLOW_VARIANT=eco NUM_CORES=8
-MEND_ORFS = $(ORFS) FLOW_VARIANT=mend NUM_CORES=8
+MEND2_RESULTS = $(FLOW_WORK)/results/asap7/portofino_pex/mend2
 # The sign-off command's clock slew limit at ASAP7, and the hold buffer that the flow uses.
 ECO_CLOCK_SLEW_LIMIT = 60
 ECO_HOLD_CELL = HB4xp67_ASAP7_75t_R
@@ -162,78 +159,84 @@ ECO_SCAN_IN_HOLD_MARGIN = 20
 # Setup is repaired to a margin, because the rerouted nets can come out longer.
 ECO_SETUP_MARGIN = 10
 # DR-11 holds each shadow macro's clock pin within 20 ps of the flip-flop mean. A pin
-# more than 15 ps from it has its clock driver sized, which leaves room for the spread
-# between corners that this session does not time (TT).
+# more than 15 ps from it has its clock feed sized, which leaves room for the spread
+# between the corners.
 ECO_MACRO_BAND = 15
 
+# A pin without an access point stops the route that keeps every wire (DRT-1231): the
+# retry takes the wires off every net of the cells within this distance of it.
+ECO_ROUTE_FREE_UM = 5
+
 # The finished database and its extraction come from one step, which ORFS judges.
-$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef &: $(FLOW_RESULTS)/4_cts.odb flow-always
+$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.gds &: $(FLOW_RESULTS)/4_cts.odb flow-always
 	$(ORFS) finish
 
-# Repair timing on the finished database and route the edits globally, then route
-# them in detail in a session of its own, as the eco variant's filled database. The
-# flow's final report and GDS steps then run on it.
-$(REPAIR_RESULTS)/6_0_eco_global_route.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef \
-    $(FLOW_PROJECT)/flow/eco_repair.tcl $(FLOW_PROJECT)/flow/eco_session.tcl \
-    $(FLOW_PROJECT)/constraints/portofino_pex_func.sdc $(FLOW_PROJECT)/constraints/portofino_pex_shift.sdc
-	ECO_SOURCE_DB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef \
-	ECO_SHIFT_SDC_FILE=$(FLOW_PROJECT)/constraints/portofino_pex_shift.sdc \
-	ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) ECO_HOLD_CELL=$(ECO_HOLD_CELL) \
-	ECO_SCAN_IN_HOLD_MARGIN=$(ECO_SCAN_IN_HOLD_MARGIN) \
-	ECO_MACRO_BAND=$(ECO_MACRO_BAND) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	    $(REPAIR_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair
-
-# A pin that loses its access point stops the route (DRT-1231). The retry unroutes the
-# signal nets of every cell within this distance of it.
-ECO_ROUTE_FREE_UM = 5
-# 1 routes every signal net from its guide (see flow/eco_repair_route.tcl); 0 keeps the
-# wires of the nets that the repair did not touch.
-ECO_ROUTE_FRESH = 1
-
-$(REPAIR_RESULTS)/6_1_fill.odb: $(REPAIR_RESULTS)/6_0_eco_global_route.odb $(FLOW_PROJECT)/flow/eco_repair_route.tcl
-	ECO_ROUTE_FREE_UM=$(ECO_ROUTE_FREE_UM) ECO_ROUTE_FRESH=$(ECO_ROUTE_FRESH) ECO_ROUTE_STEM=6_0_eco_global_route \
-	    $(REPAIR_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_repair_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
-
-$(REPAIR_RESULTS)/6_final.odb: $(REPAIR_RESULTS)/6_1_fill.odb
-	$(REPAIR_ORFS) do-6_report
-	cp $(REPAIR_RESULTS)/6_1_fill.sdc $(REPAIR_RESULTS)/6_final.sdc
-
-$(REPAIR_RESULTS)/6_final.gds: $(REPAIR_RESULTS)/6_final.odb
-	$(REPAIR_ORFS) do-gds
-
-# The mend round sizes on the repaired block's own extraction (flow/eco_mend.tcl) and
-# routes from its guides: with the other wires kept, its route of 45 nets stopped on
-# DRT-1231 (run r19), as every route that kept the frozen route's wires has.
+# The mend round sizes on the flow's routed database and its own extraction
+# (flow/eco_mend.tcl), at SS, FF and TT, since sign-off holds hold and clock slew at TT
+# too (run full3 missed both there). It reads the flow's database, not the repair
+# round's, because the flow's own stages now close within about 20 ps (run r23).
 ECO_MEND_SLEW_LIMIT = 320
 # Loads are sized to within this share (percent) below the electrical slew limit.
 ECO_MEND_SLEW_MARGIN = 20
-ECO_MEND_ROUTE_FRESH = 1
-# The rerouted nets of round one moved hold by up to 3 ps at FF.
+# A register clock pin within this many ps of the clock slew limit joins a nearer leaf.
+ECO_CLOCK_SLEW_MARGIN = 10
+# The route holds every untouched wire, so only the edited nets move from the session's
+# reading.
 ECO_MEND_HOLD_MARGIN = 5
 # A delay buffer on a clock gate's clock pin, at the tree's threshold voltage
 ECO_GATE_DELAY_CELL = BUFx2_ASAP7_75t_L
+# Taking a macro's clock feed out joins its driver to a trunk net of the register tree.
+# In run r24's first route, slice 0's bank 0 so joined clknet_2_1_0_clk_port_buffered_regs
+# (33.8 fF, 83.6 ps of slew at SS), which made the net's other loads up to 35 ps later:
+# setup fell from +11.0 ps in the session to -13.7 ps and hold at FF to -20.8 ps.
+ECO_MEND_FEED_BYPASS = 0
+MEND_CORNERS = CORNERS='slow fast typ' TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
-$(MEND_RESULTS)/6_0_mend_global_route.odb: $(REPAIR_RESULTS)/6_final.odb \
+# One mend round: $(1) its variant, $(2) the results folder it starts from, $(3) its
+# hold margin in ps. Its route holds the untouched wires (flow/eco_held_route.py).
+define mend_round
+$(FLOW_WORK)/results/asap7/portofino_pex/$(1)/6_0_mend_global_route.odb: $(2)/6_final.odb $(2)/6_final.spef \
     $(FLOW_PROJECT)/flow/eco_mend.tcl $(FLOW_PROJECT)/flow/eco_session.tcl \
     $(FLOW_PROJECT)/constraints/portofino_pex_func.sdc $(FLOW_PROJECT)/constraints/portofino_pex_shift.sdc
-	ECO_SOURCE_DB=$(REPAIR_RESULTS)/6_final.odb ECO_SPEF=$(REPAIR_RESULTS)/6_final.spef \
+	ECO_SOURCE_DB=$(2)/6_final.odb ECO_SPEF=$(2)/6_final.spef \
 	ECO_SHIFT_SDC_FILE=$(FLOW_PROJECT)/constraints/portofino_pex_shift.sdc \
 	ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_SCAN_IN_HOLD_MARGIN=$(ECO_SCAN_IN_HOLD_MARGIN) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_MEND_SLEW_LIMIT=$(ECO_MEND_SLEW_LIMIT) \
 	ECO_MEND_SLEW_MARGIN=$(ECO_MEND_SLEW_MARGIN) ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) \
-	ECO_MACRO_BAND=$(ECO_MACRO_BAND) ECO_MEND_HOLD_MARGIN=$(ECO_MEND_HOLD_MARGIN) \
-	ECO_GATE_DELAY_CELL=$(ECO_GATE_DELAY_CELL) \
-	    $(MEND_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_mend.tcl RUN_LOG_NAME_STEM=6_0_mend
+	ECO_CLOCK_SLEW_MARGIN=$(ECO_CLOCK_SLEW_MARGIN) \
+	ECO_MACRO_BAND=$(ECO_MACRO_BAND) ECO_MEND_HOLD_MARGIN=$(3) \
+	ECO_GATE_DELAY_CELL=$(ECO_GATE_DELAY_CELL) ECO_MEND_FEED_BYPASS=$(ECO_MEND_FEED_BYPASS) \
+	    $(ORFS) FLOW_VARIANT=$(1) $$(MEND_CORNERS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_mend.tcl RUN_LOG_NAME_STEM=6_0_mend
 
-$(MEND_RESULTS)/6_1_fill.odb: $(MEND_RESULTS)/6_0_mend_global_route.odb $(FLOW_PROJECT)/flow/eco_repair_route.tcl
-	ECO_ROUTE_FREE_UM=$(ECO_ROUTE_FREE_UM) ECO_ROUTE_FRESH=$(ECO_MEND_ROUTE_FRESH) ECO_ROUTE_STEM=6_0_mend_global_route \
-	    $(MEND_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_repair_route.tcl RUN_LOG_NAME_STEM=6_0_mend_route
+$(FLOW_WORK)/results/asap7/portofino_pex/$(1)/6_1_held.odb: \
+    $(FLOW_WORK)/results/asap7/portofino_pex/$(1)/6_0_mend_global_route.odb $(FLOW_PROJECT)/flow/eco_held_route.py
+	mkdir -p $(FLOW_WORK)/logs/asap7/portofino_pex/$(1)
+	RESULTS_DIR=$(FLOW_WORK)/results/asap7/portofino_pex/$(1) \
+	REPORTS_DIR=$(FLOW_WORK)/reports/asap7/portofino_pex/$(1) \
+	LOG_DIR=$(FLOW_WORK)/logs/asap7/portofino_pex/$(1) NUM_CORES=8 ECO_ROUTE_OUT=6_1_held \
+	    openroad -python -no_splash $(FLOW_PROJECT)/flow/eco_held_route.py 6_0_mend_global_route \
+	    2>&1 | tee $(FLOW_WORK)/logs/asap7/portofino_pex/$(1)/6_0_mend_route.log; test $$$${PIPESTATUS[0]} -eq 0
 
-$(MEND_RESULTS)/6_final.odb: $(MEND_RESULTS)/6_1_fill.odb
-	$(MEND_ORFS) do-6_report
-	cp $(MEND_RESULTS)/6_1_fill.sdc $(MEND_RESULTS)/6_final.sdc
+$(FLOW_WORK)/results/asap7/portofino_pex/$(1)/6_1_fill.odb: \
+    $(FLOW_WORK)/results/asap7/portofino_pex/$(1)/6_1_held.odb $(FLOW_PROJECT)/flow/eco_clean_route.tcl
+	ECO_CLEAN_IN=6_1_held ECO_ROUTE_FREE_UM=$(ECO_ROUTE_FREE_UM) ECO_CLEAN_GUIDE=$(FLOW_WORK)/results/asap7/portofino_pex/$(1)/6_0_mend_global_route.guide \
+	    $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_clean_route.tcl RUN_LOG_NAME_STEM=6_0_mend_clean
 
-$(MEND_RESULTS)/6_final.gds: $(MEND_RESULTS)/6_final.odb
-	$(MEND_ORFS) do-gds
+$(FLOW_WORK)/results/asap7/portofino_pex/$(1)/6_final.odb $(FLOW_WORK)/results/asap7/portofino_pex/$(1)/6_final.spef &: \
+    $(FLOW_WORK)/results/asap7/portofino_pex/$(1)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(1) do-6_report
+	cp $(FLOW_WORK)/results/asap7/portofino_pex/$(1)/6_1_fill.sdc $(FLOW_WORK)/results/asap7/portofino_pex/$(1)/6_final.sdc
 
-eco-repair: $(MEND_RESULTS)/6_final.gds
+$(FLOW_WORK)/results/asap7/portofino_pex/$(1)/6_final.gds: $(FLOW_WORK)/results/asap7/portofino_pex/$(1)/6_final.odb
+	$(ORFS) FLOW_VARIANT=$(1) do-gds
+endef
+
+# Round one (run r24) on the flow's database, round two (run r25) on round one's. In
+# run r24, round one's 95 hold buffers and the nets that they split took hold at FF
+# from +5.1 ps in the session to -5.4 ps on 8 shadow macro pins once routed. Round two
+# mends those with few edits, so that its own route moves little. A margin of 10 ps
+# there gave 303 buffers and 616 nets to route (run r25's first session).
+$(eval $(call mend_round,mend,$(FLOW_RESULTS),$(ECO_MEND_HOLD_MARGIN)))
+$(eval $(call mend_round,mend2,$(MEND_RESULTS),$(ECO_MEND_HOLD_MARGIN)))
+
+eco-repair: $(MEND2_RESULTS)/6_final.gds

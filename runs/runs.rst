@@ -33,6 +33,8 @@ e01   ECO placement on r12  4          -930.3      n/a        -136.5      n/a   
 e02b  ECO route, r16        4          -16.1       -0.08      +0.0        0          n/a    n/a                     e02_bytelane_eco
 e03   ECO placement, r20    4          -81.7       n/a        n/a         n/a        n/a    n/a                     r20_mend_route
 e04   ECO placement, r23    4          -18.4       -0.09      -11.5       n/a        n/a    n/a                     r21_rebuild
+r24   ECO mend, held route  4          +3.3        0.00       -5.4        n/a        86     n/a                     r24_mend_held_route
+r25   ECO mend on r24       4          +11.4       0.00       +2.2        n/a        n/a    n/a                     r24_mend_held_route
 ====  ====================  =========  ==========  =========  ==========  =========  =====  ======================  ================
 
 Run r05 comes from commit 0919756 of the RTL with the flow of commit b88adf0.
@@ -54,3 +56,6 @@ Run r13 is the clock stage's fixes tried on r11's placement. Runs r14 to r16 are
 Run r18 is the timing ECO's repair round routed from its guides and signed off as a whole (figures of its sign-off run), from commit a53590f. Run r19 is the mend round on r18's routed database, with slack on r18's parasitics after its edits and before its route, which was stopped; from commit 4d712a7. ``runs/signoff.csv`` now holds the figures of r18's sign-off run. Run r20 is the mend round of commit fcf4851 on r18's routed database, routed from its guides and signed off as a whole (figures of its sign-off run). ``runs/signoff.csv`` now holds the figures of r20's sign-off run. Run e03 is the byte-lane mask ECO on r20's routed database, stopped in its hold repair (RSZ-3009); its WNS is on placement parasitics after setup repair, at a start endpoint (a scan input).
 
 Runs r21 to r23 are the frozen block built again from synthesis, with the RTL of commit bc81b08 (and the conditional of commit 6f4fe79) and the flow of commit 66ff226, routed by the flow's own stages alone (no ECO round). Run r21 is the clock stage, r22 the global route with the constraints read again, and r23's figures are those of the whole sign-off run ``full3``; its hold column is the worst of all corners and modes. Run e04 is the byte-lane mask ECO on r23's routed database through the incremental global route, with slack on placement parasitics after repair.
+
+Run r24 is the mend round on r23's routed database and extraction, timing TT as well, routed with every untouched wire held (``flow/eco_held_route.py``), from the flow of this landing's commit; its figures are those of the whole sign-off run ``full4`` (setup at SS, hold the worst of all corners and modes), and its DRC column counts the 59 routing and 27 drc markers that the held route left. ``runs/signoff.csv`` now holds the figures of ``full4``, although the signed database is still r23's. Run r25 is a second round on r24's database with a 10 ps hold margin, with slack from its session before any route; it was not routed.
+
