@@ -207,15 +207,18 @@ Scan uses SDFH cells (QN only, so chains invert), 16 chains stitched by location
 Timing ECO on the routed block
 ------------------------------
 
-The last violations of the routed block are fixed by ECO on its database, by ``make eco-repair``, in two rounds: the repair round (the flow's ``eco`` variant) and the mend round on the repair round's routed database (variant ``mend``). The two rounds are stages on the flow's own routed database, which is the signed one (``build/flow/results/asap7/portofino_pex/base``) since run r23: r23 came from one detailed route and missed by less than r20, which needed three. Sign-off, the own checks, the boundary DEF and the hand-off read the signed database. The stage reads the routed database with its extracted parasitics at every corner of both modes. The parasitics are read ahead of the constraints, so that the port budgets take their reference register from the extracted clock arrivals, as sign-off does. The stage then makes these edits in order:
+The last violations of the routed block are fixed by ECO on its database, by ``make eco-repair``, in mend rounds (variants ``mend`` and ``mend2``), each on the database before it. The rounds are stages on the flow's own routed database, which is the signed one (``build/flow/results/asap7/portofino_pex/base``) since run r23: r23 came from one detailed route and missed by less than r20, which needed three. Sign-off, the own checks, the boundary DEF and the hand-off read the signed database. The repair round that ran ahead of the mend round up to run r20 was taken out once the flow's own stages closed within about 20 ps.
 
-#. The clock driver of each shadow macro is sized so that the macro's clock pin comes nearest the flip-flop mean (DR-11), wherever the pin is more than 15 ps from it at the slow corner (late) or the fast corner (early). Sizing keeps the extracted wires valid, which an inserted buffer would not. The driver must keep the macro pin's slew 10 ps under the 60 ps limit.
-#. ``repair_design`` repairs slew and capacitance with the flow's 15% margins, and ``repair_timing`` repairs setup in the functional mode to a margin of 10 ps, because the rerouted nets can come out longer than their estimate, then hold in both modes.
-#. Endpoints that hold repair leaves short get a hold buffer on their pin. The scan inputs' first SI pins are held to 20 ps of hold in the functional mode, where the flow times them with ``scan_en`` free. Shift holds ``scan_en`` high, and OpenSTA then passes no clock through the clock gates to the first flip-flop of 14 of the 16 chains, which sign-off does time. The functional constraints used to cut the scan inputs' hold in the flow as well, so no stage repaired it (run full2, -43.8 ps from ``scan_in[5]``). They now keep it whenever the flow leaves ``scan_en`` free.
-#. A clock buffer or gate that drives a register clock pin over the 60 ps clock slew limit at the slow corner gets the next drive strength. Sign-off holds the limit at TT, which the stage does not time, and the slow corner is the more pessimistic.
-#. Only new and resized cells are legalized, the rows are filled again, and every net whose pins changed or moved is routed again, globally in the same session and in detail in a session of its own, because the parasitics of four scenes and the detailed route together needed 45 GB. The detailed route takes every signal wire off and routes the block from the global route's guides: a route that kept the untouched wires passed over the whole die just as slowly and stopped on pins without an access point (runs r17 and r19).
+A round reads the routed database with its extracted parasitics at SS, FF and TT in both modes, since sign-off holds hold and clock slew at TT too. The parasitics are read ahead of the constraints, so that the port budgets take their reference register from the extracted clock arrivals, as sign-off does. It reads the flow's dont-use list and changes cells in place wherever it can, so that their wires keep their parasitics:
 
-The repair round's new nets have no parasitics until they are routed, so its repeaters and hold buffers are judged on estimates. The mend round reads the routed repair with its own extraction and the flow's dont-use list, and changes cells in place wherever it can, so that their wires keep their parasitics: it sizes every driver over the slew or capacitance limit until its loads are 20% under it, sizes the feed buffer of any shadow macro clock still outside the DR-11 band, takes the feed out where no size serves and the offset predicted from the feed's delay is smaller, repairs setup to 10 ps by sizes and threshold voltages, tries every size of a clock gate whose enable still misses and then up to two BUFx2 on its clock pin (kept only where no scene's worst setup or hold slack falls), and gives hold slack under 5 ps a hold buffer, which it takes out again where the pin's setup slack falls under 10 ps. It then routes like the repair round. Run r18 showed why: the repair session had not set the dont-use list, and ten HB1xp67 repeaters cost 123 ps once routed (record r18_timing_eco_route).
+#. Every driver over the slew or capacitance limit is sized until its loads are 20% under it.
+#. A register clock pin within 10 ps of the 60 ps clock slew limit joins the nearest leaf net of its own branch (the same clock gate's output or the clock port, through the same number of inverters), where that leaf's driver is at most half as far away. The clock stage's leaf split tiles a leaf by load count and left registers up to 88 um from their buffer (run r23).
+#. The feed buffer of a shadow macro clock outside the DR-11 band is sized. Taking a feed out, which joins the macro's driver to a trunk net of the register tree, made that net's other loads up to 35 ps later once routed (run r24), so it is off.
+#. Setup is repaired to 10 ps by sizes and threshold voltages. A clock gate whose enable still misses tries every size and then up to two BUFx2 on its clock pin, kept only where no scene's worst setup or hold slack falls.
+#. Hold slack under 5 ps gets a hold buffer on the load pin, in each mode at every corner, taken out again where the pin's setup slack falls under 10 ps. The scan inputs' first SI pins are held to 20 ps of hold in the functional mode, where the flow times them with ``scan_en`` free.
+#. Only new and resized cells are legalized, the rows are filled again, and every net whose pins changed or moved is routed again, globally in the same session and in detail in a session of its own.
+
+The detailed route holds every untouched wire (``flow/eco_held_route.py``): the held nets become special nets with their shapes as special wires, the router routes only the unrouted nets among them, and the held wires are put back and compared shape by shape. It routed run r24's 260 nets in 10 minutes at 20 GB, against 2 to 2.5 hours at 45 GB for a route of the whole block from the guides, and it leaves every untouched net's extraction as it was. The router does not hold its new wires to the corner spacing and end-of-line rules against special wires, so r24 came out with 59 routing and 27 drc markers of those rules. ``flow/eco_clean_route.tcl`` routes the block with every wire kept to repair them; a route with every wire kept stopped on DRT-1231 at a pin whose kept wire ends where the new pin access has no point (runs r17 and r24), so it takes the wires off the nets around such a pin and routes again, at most three times. No round has yet been signed off clean.
 
 Late change
 -----------

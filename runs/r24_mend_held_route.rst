@@ -63,7 +63,17 @@ Round one with the nets to route spaced (not finished)
 
 The held route then gave the 260 nets to route a non-default rule of twice the layers' spacing at their width, as the clock tree's root nets have, so that the router keeps the new wires clear of the held ones by more than the corner and end-of-line rules ask. Its first pass read 4,030 violations (metal spacing and shorts on M2 and M3, at the pins that the held wires crowd), its second 2,444, at 7.5 and 11 minutes a pass. It was stopped there.
 
+A route of the whole block with every wire kept (probe)
+-------------------------------------------------------
+
+A plain ``detailed_route`` on r24's held-route database, with every net ordinary and its wire kept, read no violation in the first 20% of its first pass and stopped there, 18 minutes in at 39 GB, on DRT-1231 at the same pin, ``g_stream[1].u_stream.outstanding[248]/SE``. The cells and fill around that flip-flop are the same as in r23, and pin access reported no pin without an access point (``#stdCellPinNoAp = 0``), so the stop comes from the kept wire of the pin's net, which ends where the new pin access puts no point, as in run r17. ``flow/eco_clean_route.tcl`` now takes the wires off the nets of the cells within 5 um of such a pin and routes again, at most three times; it has not yet run to its end.
+
 Round two (r25, first session)
 ------------------------------
 
 A round on r24's database with a 10 ps hold margin added 303 hold buffers (56 in shift, 247 in func) and left 616 nets to route, with the session reading hold +2.2 ps at FF: the margin put a buffer on every pin under 10 ps, where r24 had 10 under 2 ps. The round's margin is now 5 ps, as in round one. It was not routed.
+
+Byte-lane ECO on r23 with the held route (run e06)
+--------------------------------------------------
+
+``make eco-final`` on r23's database made the same layout as run e04 (1,315 cells added, 32 removed; the goal is 1,300) and then routed it with the held route: 101,358 nets held, 1,624 to route. Its passes read 5,435, 2,934, 2,795 and 2,687 violations (shorts and end-of-line keep-out on M2 and M3 for the most part, 4.5, 6 and 3 minutes a pass at 21 to 24 GB), and it was stopped in the fourth. The byte-lane ECO's new cones lie among cells whose wires the held route cannot move, so the router has no room to repair them. It has not been routed in detail or signed off.

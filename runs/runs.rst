@@ -35,6 +35,7 @@ e03   ECO placement, r20    4          -81.7       n/a        n/a         n/a   
 e04   ECO placement, r23    4          -18.4       -0.09      -11.5       n/a        n/a    n/a                     r21_rebuild
 r24   ECO mend, held route  4          +3.3        0.00       -5.4        n/a        86     n/a                     r24_mend_held_route
 r25   ECO mend on r24       4          +11.4       0.00       +2.2        n/a        n/a    n/a                     r24_mend_held_route
+e06   ECO held route, r23   4          n/a         n/a        n/a         n/a        2,687  n/a                     r24_mend_held_route
 ====  ====================  =========  ==========  =========  ==========  =========  =====  ======================  ================
 
 Run r05 comes from commit 0919756 of the RTL with the flow of commit b88adf0.
@@ -57,5 +58,5 @@ Run r18 is the timing ECO's repair round routed from its guides and signed off a
 
 Runs r21 to r23 are the frozen block built again from synthesis, with the RTL of commit bc81b08 (and the conditional of commit 6f4fe79) and the flow of commit 66ff226, routed by the flow's own stages alone (no ECO round). Run r21 is the clock stage, r22 the global route with the constraints read again, and r23's figures are those of the whole sign-off run ``full3``; its hold column is the worst of all corners and modes. Run e04 is the byte-lane mask ECO on r23's routed database through the incremental global route, with slack on placement parasitics after repair.
 
-Run r24 is the mend round on r23's routed database and extraction, timing TT as well, routed with every untouched wire held (``flow/eco_held_route.py``), from the flow of this landing's commit; its figures are those of the whole sign-off run ``full4`` (setup at SS, hold the worst of all corners and modes), and its DRC column counts the 59 routing and 27 drc markers that the held route left. ``runs/signoff.csv`` now holds the figures of ``full4``, although the signed database is still r23's. Run r25 is a second round on r24's database with a 10 ps hold margin, with slack from its session before any route; it was not routed.
+Run r24 is the mend round on r23's routed database and extraction, timing TT as well, routed with every untouched wire held (``flow/eco_held_route.py``), from the flow of this landing's commit; its figures are those of the whole sign-off run ``full4`` (setup at SS, hold the worst of all corners and modes), and its DRC column counts the 59 routing and 27 drc markers that the held route left. ``runs/signoff.csv`` now holds the figures of ``full4``, although the signed database is still r23's. Run r25 is a second round on r24's database with a 10 ps hold margin, with slack from its session before any route; it was not routed. Run e06 is the byte-lane mask ECO's layout on r23's database (as e04) with the held route, stopped in its fourth pass; its DRC column is the router's own count of violations at that pass.
 
