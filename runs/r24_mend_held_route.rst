@@ -66,7 +66,13 @@ The held route then gave the 260 nets to route a non-default rule of twice the l
 A route of the whole block with every wire kept (probe)
 -------------------------------------------------------
 
-A plain ``detailed_route`` on r24's held-route database, with every net ordinary and its wire kept, read no violation in the first 20% of its first pass and stopped there, 18 minutes in at 39 GB, on DRT-1231 at the same pin, ``g_stream[1].u_stream.outstanding[248]/SE``. The cells and fill around that flip-flop are the same as in r23, and pin access reported no pin without an access point (``#stdCellPinNoAp = 0``), so the stop comes from the kept wire of the pin's net, which ends where the new pin access puts no point, as in run r17. ``flow/eco_clean_route.tcl`` now takes the wires off the nets of the cells within 5 um of such a pin and routes again, at most three times; it has not yet run to its end.
+A plain ``detailed_route`` on r24's held-route database, with every net ordinary and its wire kept, read no violation in the first 20% of its first pass and stopped there, 18 minutes in at 39 GB, on DRT-1231 at the same pin, ``g_stream[1].u_stream.outstanding[248]/SE``. The cells and fill around that flip-flop are the same as in r23, and pin access reported no pin without an access point (``#stdCellPinNoAp = 0``), so the stop comes from the kept wire of the pin's net, which ends where the new pin access puts no point, as in run r17. ``flow/eco_clean_route.tcl`` now takes the wires off the nets of the cells within 5 um of such a pin and routes again, at most three times. On r24 (run through the mend variant's rule by hand, since the held route's output was already there):
+
+* Attempt 1 stopped on the same pin in its first pass, 16 minutes in.
+* Attempt 2, with 636 nets unrouted around it, finished its first pass with 2,429 violations (25.8 minutes, 45.9 GB peak) and its second with 1,294 (1,158 of them M2 metal spacing, 4 corner spacing on M2 and M3), and then stopped in its third on DRT-1231 at ``g_slice[2].u_slice.shadow4_data[119]/SI``, a scan input of an untouched flip-flop, as run r17 did.
+* Attempt 3 would have unrouted 721 more nets. It was stopped by hand at 82 minutes, so that this landing comes between runs.
+
+Each attempt costs a whole-die pass or more at 40 to 46 GB, and each stop is at a new untouched pin, so this route does not close r24's markers within a session either. The router's own count shows corner spacing among ordinary nets, which confirms that its checks skip the special wires.
 
 Round two (r25, first session)
 ------------------------------

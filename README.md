@@ -8,7 +8,7 @@ The block is **not signed off**. The last whole sign-off run is `full3`, on run 
 
 r23 needs one detailed route where r20, the timing ECO's mend round, needed three, and it misses by less on setup and electrical slew, so the flow's own routed database is the signed one. The flow gained three fixes on the way, each at its cause: a clock net that the leaf split had spread over a whole gated branch is split in turn (420 ps of slew at the clock stage, the class of r20's electrical miss); a clock gate whose enable comes from a port gets up to two delay buffers on its clock pin after the repair (the slice skid gates); and the repair on the global routes reads the constraints again, because the port budgets' reference register had drifted 24.5 ps from the mean (-38.8 ps read against -10.0 ps). The clock report fails DR-11 at 3 of 16 shadow macros (worst slice 0's bank 0, +28.1 ps at FF), and its late macro clocks are what the FF hold misses come from.
 
-The timing ECO's mend round on r23 (run r24, `make eco-repair`) now times TT as well, moves a register clock pin that a far leaf drives to the nearest leaf of its branch, and routes with every untouched wire held, so that only the edited nets move from its reading (260 nets in 10 minutes at 20 GB, against two hours and 45 GB for a route from the guides). Its whole sign-off run `full4` passed setup, hold at TT and clock slew, and left hold at FF -5.4 ps on 8 shadow macro pins of slice 0's bank 1 (record r24_mend_held_route). The held route is not yet clean: the router did not hold its new wires to corner spacing and end-of-line rules against the held ones, and full4 failed routing (59 markers) and drc (27). A route of the whole block with every wire kept, which is to repair those, stopped on DRT-1231 at an untouched flip-flop's scan enable. So r24 is not signed, and its misses are listed against r23's in `signoff/pending`.
+The timing ECO's mend round on r23 (run r24, `make eco-repair`) now times TT as well, moves a register clock pin that a far leaf drives to the nearest leaf of its branch, and routes with every untouched wire held, so that only the edited nets move from its reading (260 nets in 10 minutes at 20 GB, against two hours and 45 GB for a route from the guides). Its whole sign-off run `full4` passed setup, hold at TT and clock slew, and left hold at FF -5.4 ps on 8 shadow macro pins of slice 0's bank 1 (record r24_mend_held_route). The held route is not yet clean: the router did not hold its new wires to corner spacing and end-of-line rules against the held ones, and full4 failed routing (59 markers) and drc (27). A route of the whole block with every wire kept, which is to repair those, stopped on DRT-1231 at an untouched flip-flop's scan enable, and again at another's scan input after 636 nets around the first were unrouted (82 minutes at up to 46 GB, stopped for this landing). So r24 is not signed, and its figures stand beside r23's in `signoff/pending`.
 
 A device that sends a READY in every cycle holds the drain open, which `make drain-flood` fails on (listed in `signoff/pending`, RTL fix known but not applied to the frozen block). The byte-lane mask ECO passes its bench and its equivalence proof. On r23's database (runs e04 and e06) its layout runs through hold repair and adds 1,315 cells against the goal of 1,300. The held route did not converge on its 1,624 nets (5,435, 2,934, 2,795 and 2,687 violations in its first four passes, stopped), so it has not been routed in detail or signed off, and release 1.0 is not made.
 
@@ -39,7 +39,7 @@ The RTL was frozen at commit 0919756, and the outline is fixed at 331 x 222 um (
 
 What is still open: setup, hold at FF and TT, clock slew at two pins and DR-11 (run r23), each in `signoff/pending`, where r24's figures stand beside r23's; a clean route for the mend round's edits; the drain flood case; the byte-lane ECO's cell goal (1,315 against 1,300), its detailed route and its sign-off; and release 1.0. The hand-off views of r23 were built and checked (`make handoff`, HANDOFF CHECK PASSED), but r23 is not signed off. In the drain flood case the drain time ends at edge 503 and the data of the drain's last SEND is due at edge 509, so the drain must end by edge 587 (64 SEND spacings and `send_latency` after the drain time). Status `draining` still reads set at edge 784 and clears at edge 796, only after the last READY at edge 790. The cause is the tracker's `send_idle` term, which counts every READY taken in the drain, also one that the closed drain discards. The RTL is frozen, so the case stands as a listed miss outside the sign-off bench.
 
-Known weaknesses: mutants 21 and 23 of the ID tracker survive, and each only moves the timeout scan. Mutant 21 repeats the tracker read of a CLEAR_ID, which releases the ID and line again before anything can take them and holds the scan for two more cycles. Mutant 23 records a timeout that found the record register full one scan pass later, at most 149 cycles after `ready_max` in the bench's timeouts run (72 in the design). The interface document lets the scan decide anywhere in the 256 cycles after `ready_max`, so no test written from it tells either mutant from the design at the bench's loads. Mutant 95 changes no output, which `make mutant-proof` proves. A detailed route of the whole block needs about 45 GB and two hours, and a route that keeps the frozen route's wires as ordinary wires is no faster and stops on pins without an access point (DRT-1231, runs r17 and r24). A route from the guides alone moved setup and hold by about 20 ps against the mend session's estimate (run r20). The held route keeps every other wire, but the router does not check its new wires against the held ones for corner spacing and end-of-line rules (run r24), and on the byte-lane ECO's 1,624 nets it did not converge. In r24 the hold buffers' split nets still moved 8 macro pins by about 10 ps once routed. In an ECO session, a pin that joins a net, or rejoins it after a buffer is taken out, has no parasitics until routed, so its estimate has no wire: the mend round's DR-11 feed trials and its hold step's refused buffers read early for that reason. The flow repairs hold at SS and FF only, so r23's three TT misses went unseen until sign-off; the mend round times TT. The shadow macros' clocks come late against their own launching registers (71 ps at FF at slice 0's bank 1), which the flow's hold repair did not cover with margin once routed. The clock stage's macro feed placement is quantized to tree levels, and no level put slice 3's pins within 20 ps even on placement estimates. The last landing's CI took 1,262 s against the 20-minute aim. A clean clone at commit aca22b9 with an empty HOME ran `.ci/run` in 794 s here, rc 0, on an otherwise idle machine; the floorplan's setup repair now has a 15 ps margin, which adds about 17 s.
+Known weaknesses: mutants 21 and 23 of the ID tracker survive, and each only moves the timeout scan. Mutant 21 repeats the tracker read of a CLEAR_ID, which releases the ID and line again before anything can take them and holds the scan for two more cycles. Mutant 23 records a timeout that found the record register full one scan pass later, at most 149 cycles after `ready_max` in the bench's timeouts run (72 in the design). The interface document lets the scan decide anywhere in the 256 cycles after `ready_max`, so no test written from it tells either mutant from the design at the bench's loads. Mutant 95 changes no output, which `make mutant-proof` proves. A detailed route of the whole block needs about 45 GB and two hours, and a route that keeps the frozen route's wires as ordinary wires is no faster and stops on pins without an access point (DRT-1231, runs r17 and r24). A route from the guides alone moved setup and hold by about 20 ps against the mend session's estimate (run r20). The held route keeps every other wire, but the router does not check its new wires against the held ones for corner spacing and end-of-line rules (run r24), and on the byte-lane ECO's 1,624 nets it did not converge. In r24 the hold buffers' split nets still moved 8 macro pins by about 10 ps once routed. In an ECO session, a pin that joins a net, or rejoins it after a buffer is taken out, has no parasitics until routed, so its estimate has no wire: the mend round's DR-11 feed trials and its hold step's refused buffers read early for that reason. The flow repairs hold at SS and FF only, so r23's three TT misses went unseen until sign-off; the mend round times TT. The shadow macros' clocks come late against their own launching registers (71 ps at FF at slice 0's bank 1), which the flow's hold repair did not cover with margin once routed. The clock stage's macro feed placement is quantized to tree levels, and no level put slice 3's pins within 20 ps even on placement estimates. The last landing's CI took 961 s. A clean clone at commit 4d681dc with an empty HOME ran `.ci/run` in 1,090 s here, rc 0, with a whole-block detailed route at 8 threads running beside it.
 
 ## Using it
 
