@@ -39,7 +39,7 @@ The RTL was frozen at commit 0919756, and the outline is fixed at 331 x 222 um (
 
 What is still open: setup, hold at FF and TT, clock slew at two pins and DR-11 (run r23), each in `signoff/pending`, where r24's figures stand beside r23's; a clean route for the mend round's edits; the drain flood case; the byte-lane ECO's cell goal (1,315 against 1,300), its detailed route and its sign-off; and release 1.0. The hand-off views of r23 were built and checked (`make handoff`, HANDOFF CHECK PASSED), but r23 is not signed off. In the drain flood case the drain time ends at edge 503 and the data of the drain's last SEND is due at edge 509, so the drain must end by edge 587 (64 SEND spacings and `send_latency` after the drain time). Status `draining` still reads set at edge 784 and clears at edge 796, only after the last READY at edge 790. The cause is the tracker's `send_idle` term, which counts every READY taken in the drain, also one that the closed drain discards. The RTL is frozen, so the case stands as a listed miss outside the sign-off bench.
 
-Known weaknesses: mutants 21 and 23 of the ID tracker survive, and each only moves the timeout scan. Mutant 21 repeats the tracker read of a CLEAR_ID, which releases the ID and line again before anything can take them and holds the scan for two more cycles. Mutant 23 records a timeout that found the record register full one scan pass later, at most 149 cycles after `ready_max` in the bench's timeouts run (72 in the design). The interface document lets the scan decide anywhere in the 256 cycles after `ready_max`, so no test written from it tells either mutant from the design at the bench's loads. Mutant 95 changes no output, which `make mutant-proof` proves. A detailed route of the whole block needs about 45 GB and two hours, and a route that keeps the frozen route's wires as ordinary wires is no faster and stops on pins without an access point (DRT-1231, runs r17 and r24). A route from the guides alone moved setup and hold by about 20 ps against the mend session's estimate (run r20). The held route keeps every other wire, but the router does not check its new wires against the held ones for corner spacing and end-of-line rules (run r24), and on the byte-lane ECO's 1,624 nets it did not converge. In r24 the hold buffers' split nets still moved 8 macro pins by about 10 ps once routed. In an ECO session, a pin that joins a net, or rejoins it after a buffer is taken out, has no parasitics until routed, so its estimate has no wire: the mend round's DR-11 feed trials and its hold step's refused buffers read early for that reason. The flow repairs hold at SS and FF only, so r23's three TT misses went unseen until sign-off; the mend round times TT. The shadow macros' clocks come late against their own launching registers (71 ps at FF at slice 0's bank 1), which the flow's hold repair did not cover with margin once routed. The clock stage's macro feed placement is quantized to tree levels, and no level put slice 3's pins within 20 ps even on placement estimates. The last landing's CI took 961 s. A clean clone at commit 4d681dc with an empty HOME ran `.ci/run` in 1,090 s here, rc 0, with a whole-block detailed route at 8 threads running beside it.
+Known weaknesses: mutants 21 and 23 of the ID tracker survive, and each only moves the timeout scan. Mutant 21 repeats the tracker read of a CLEAR_ID, which releases the ID and line again before anything can take them and holds the scan for two more cycles. Mutant 23 records a timeout that found the record register full one scan pass later, at most 149 cycles after `ready_max` in the bench's timeouts run (72 in the design). The interface document lets the scan decide anywhere in the 256 cycles after `ready_max`, so no test written from it tells either mutant from the design at the bench's loads. Mutant 95 changes no output, which `make mutant-proof` proves. A detailed route of the whole block needs about 45 GB and two hours, and a route that keeps the frozen route's wires as ordinary wires is no faster and stops on pins without an access point (DRT-1231, runs r17 and r24). A route from the guides alone moved setup and hold by about 20 ps against the mend session's estimate (run r20). The held route keeps every other wire, but the router does not check its new wires against the held ones for corner spacing and end-of-line rules (run r24), and on the byte-lane ECO's 1,624 nets it did not converge. In r24 the hold buffers' split nets still moved 8 macro pins by about 10 ps once routed. The held route's shape-by-shape comparison of the put-back wires was seen to fail only in its probe, before the wires were put back (all 101,600 differed), not in the committed script, and `flow/eco_clean_route.tcl` has not yet run to its end. `runs/signoff.csv` holds the figures of full4 (r24), not of the signed r23's full3. In an ECO session, a pin that joins a net, or rejoins it after a buffer is taken out, has no parasitics until routed, so its estimate has no wire: the mend round's DR-11 feed trials and its hold step's refused buffers read early for that reason. The flow repairs hold at SS and FF only, so r23's three TT misses went unseen until sign-off; the mend round times TT. The shadow macros' clocks come late against their own launching registers (71 ps at FF at slice 0's bank 1), which the flow's hold repair did not cover with margin once routed. The clock stage's macro feed placement is quantized to tree levels, and no level put slice 3's pins within 20 ps even on placement estimates. The last landing's CI took 961 s. A clean clone at commit 4d681dc with an empty HOME ran `.ci/run` in 1,090 s here, rc 0, with a whole-block detailed route at 8 threads running beside it.
 
 ## Using it
 
