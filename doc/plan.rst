@@ -218,7 +218,7 @@ A round reads the routed database with its extracted parasitics at SS, FF and TT
 #. Hold slack under 5 ps gets a hold buffer on the load pin, in each mode at every corner, taken out again where the pin's setup slack falls under 10 ps. The scan inputs' first SI pins are held to 20 ps of hold in the functional mode, where the flow times them with ``scan_en`` free.
 #. Only new and resized cells are legalized, the rows are filled again, and every net whose pins changed or moved is routed again, globally in the same session and in detail in a session of its own.
 
-The detailed route holds every untouched wire (``flow/eco_held_route.py``): the held nets become special nets with their shapes as special wires, the router routes only the unrouted nets among them, and the held wires are put back and compared shape by shape. It routed run r24's 260 nets in 10 minutes at 20 GB, against 2 to 2.5 hours at 45 GB for a route of the whole block from the guides, and it leaves every untouched net's extraction as it was. The router does not hold its new wires to the corner spacing and end-of-line rules against special wires, so r24 came out with 59 routing and 27 drc markers of those rules. ``flow/eco_clean_route.tcl`` routes the block with every wire kept to repair them; a route with every wire kept stopped on DRT-1231 at a pin whose kept wire ends where the new pin access has no point (runs r17 and r24), so it takes the wires off the nets around such a pin and routes again, at most three times. On r24 its second attempt stopped at another untouched pin in its third pass, 82 minutes in, so no round has yet been routed clean or signed off.
+Each round's detailed route is one of two. The first round routes every signal net again from its guide (``eco/eco_route.tcl``, about 2.5 hours at 45 GB, so it runs alone), which moved setup and hold by about 20 ps against the round's session in run r20. The second round holds every untouched wire (``flow/eco_held_route.py``), since it has few edits: the held nets become special nets with their shapes as special wires, the router routes only the unrouted nets among them, and the held wires are put back and compared shape by shape. It routed run r24's 260 nets in 10 minutes at 20 GB and leaves every untouched net's extraction as it was. The router does not hold its new wires to the corner spacing and end-of-line rules against special wires (59 routing and 27 drc markers in r24), so the held route checks each pass with the router's checker, every net ordinary again, and routes the nets at the markers again in the next pass. On r24's edits six passes left 59, 47, 39, 36, 27 and 24 markers (run r26): the passes shrink the count without reaching zero, and the route then fails. A route that kept the untouched wires as ordinary wires stopped on DRT-1231 at untouched pins (runs r17 and r24) and took 46 GB.
 
 Late change
 -----------

@@ -129,12 +129,13 @@ eco-equiv-bad:
 eco-layout: eco-match
 	$(ECO_LAYOUT_RUN) RUN_LOG_NAME_STEM=eco_layout
 
-# The route holds every wire that the ECO left (flow/eco_held_route.py) and routes the
-# unrouted nets among them, then routes the whole block with every wire kept
-# (flow/eco_clean_route.tcl) to repair the markers that the held route leaves against
-# the held wires; with ECO_ROUTE_HELD at 0 it routes in eco/eco_route.tcl,
-# where every net is routed again from its guide (about 2 hours, 45 GB).
-ECO_ROUTE_HELD ?= 1
+# The route routes every signal net from its guide (eco/eco_route.tcl, about 2.5 hours
+# at 45 GB). With ECO_ROUTE_HELD at 1 it holds every wire that the ECO left instead
+# (flow/eco_held_route.py), routes the unrouted nets among them and routes again, pass
+# by pass, the nets at every marker that its check finds; on the ECO's 1,624 nets the
+# router's own violations did not converge (run e06), and the passes do not reach zero
+# markers on fewer nets either (run r26).
+ECO_ROUTE_HELD ?= 0
 ECO_LOGS = $(abspath $(ECO_FLOW))/logs/asap7/portofino_pex/base
 eco-route:
 ifeq ($(ECO_ROUTE_HELD),1)
@@ -142,12 +143,10 @@ ifeq ($(ECO_ROUTE_HELD),1)
 	fill_cells="$$($(ECO_ORFS) -s print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')"; \
 	test -n "$$fill_cells" || { echo "eco-route: no FILL_CELLS from the flow"; exit 1; }; \
 	RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) LOG_DIR=$(ECO_LOGS) NUM_CORES=$(ECO_ROUTE_THREADS) \
-	ECO_ROUTE_SDC=$(abspath $(ECO_START_SDC)) ECO_FILL_PREFIX=ECO_FILL_ ECO_FILL_CELLS="$$fill_cells" ECO_ROUTE_OUT=6_1_held \
+	ECO_ROUTE_SDC=$(abspath $(ECO_START_SDC)) ECO_FILL_PREFIX=ECO_FILL_ ECO_FILL_CELLS="$$fill_cells" ECO_ROUTE_OUT=6_1_fill \
+	ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) \
 	    openroad -python -no_splash $(PROJECT)/flow/eco_held_route.py eco_global_route \
 	    2>&1 | tee $(ECO_LOGS)/eco_route.log; test $${PIPESTATUS[0]} -eq 0
-	$(call ECO_ORFS_AT,$(ECO_ROUTE_THREADS)) run RUN_SCRIPT=$(PROJECT)/flow/eco_clean_route.tcl \
-	    RUN_LOG_NAME_STEM=eco_clean_route ECO_CLEAN_IN=6_1_held ECO_ROUTE_FREE_UM=$(ECO_ROUTE_FREE_UM) \
-	    ECO_CLEAN_GUIDE=$(ECO_RESULTS)/eco_global_route.guide
 else
 	$(call ECO_ORFS_AT,$(ECO_ROUTE_THREADS)) run RUN_SCRIPT=$(PROJECT)/eco/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
 	    ECO_START_SDC=$(abspath $(ECO_START_SDC)) ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \

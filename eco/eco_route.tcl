@@ -1,9 +1,15 @@
-# Byte-lane mask ECO detailed route
+# ECO detailed route: the byte-lane mask ECO's, and the flow's mend round when it routes
+# from the guides. ECO_ROUTE_STEM names the global route's database and guides in
+# ECO_RESULTS (eco_global_route by default).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_RESULTS)/eco_global_route.odb
+set route_stem eco_global_route
+if {[info exists ::env(ECO_ROUTE_STEM)]} {
+    set route_stem $::env(ECO_ROUTE_STEM)
+}
+read_db $::env(ECO_RESULTS)/$route_stem.odb
 read_sdc $::env(ECO_START_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
@@ -41,7 +47,7 @@ if {$::env(ECO_ROUTE_FRESH)} {
 }
 
 # Route on the incremental global route's guides
-read_guides $::env(ECO_RESULTS)/eco_global_route.guide
+read_guides $::env(ECO_RESULTS)/$route_stem.guide
 set route_start [clock seconds]
 detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1
 puts "eco: detailed route took [expr {[clock seconds] - $route_start}] s"

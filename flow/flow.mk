@@ -145,7 +145,7 @@ final-picture: $(SIGNED_RESULTS)/6_final.odb
 	$(PYTHON_EXE) $(FLOW_PROJECT)/scripts/layout_picture.py \
 	    $(SIGNED_REPORTS)/6_final_boxes.txt $(SIGNED_REPORTS)/6_final.png
 
-.PHONY: eco-repair
+.PHONY: eco-repair held-route-bad
 
 # The timing ECO on the flow's routed block: its mend round (variant mend) gives the
 # signed database. The repair round that ran ahead of it up to run r20 (commit 91e302c)
@@ -163,9 +163,9 @@ ECO_SETUP_MARGIN = 10
 # between the corners.
 ECO_MACRO_BAND = 15
 
-# A pin without an access point stops the route that keeps every wire (DRT-1231): the
-# retry takes the wires off every net of the cells within this distance of it.
-ECO_ROUTE_FREE_UM = 5
+# The held route runs at most this many passes; each pass after the first routes again
+# the nets that the last one left at a marker, with the held nets that they meet.
+ECO_ROUTE_PASSES = 6
 
 # The finished database and its extraction come from one step, which ORFS judges.
 $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.gds &: $(FLOW_RESULTS)/4_cts.odb flow-always
@@ -193,7 +193,10 @@ ECO_MEND_FEED_BYPASS = 0
 MEND_CORNERS = CORNERS='slow fast typ' TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
 # One mend round: $(1) its variant, $(2) the results folder it starts from, $(3) its
-# hold margin in ps. Its route holds the untouched wires (flow/eco_held_route.py).
+# hold margin in ps, $(4) its detailed route. A held route (held) keeps every untouched
+# wire (flow/eco_held_route.py) and routes again the nets at every marker that its check
+# finds, pass by pass; a fresh route (fresh) routes every signal net from its guide
+# (eco/eco_route.tcl), about 2.5 hours at 45 GB.
 define mend_round
 $(FLOW_WORK)/results/asap7/portofino_pex/$(1)/6_0_mend_global_route.odb: $(2)/6_final.odb $(2)/6_final.spef \
     $(FLOW_PROJECT)/flow/eco_mend.tcl $(FLOW_PROJECT)/flow/eco_session.tcl \
@@ -208,19 +211,25 @@ $(FLOW_WORK)/results/asap7/portofino_pex/$(1)/6_0_mend_global_route.odb: $(2)/6_
 	ECO_GATE_DELAY_CELL=$(ECO_GATE_DELAY_CELL) ECO_MEND_FEED_BYPASS=$(ECO_MEND_FEED_BYPASS) \
 	    $(ORFS) FLOW_VARIANT=$(1) $$(MEND_CORNERS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_mend.tcl RUN_LOG_NAME_STEM=6_0_mend
 
-$(FLOW_WORK)/results/asap7/portofino_pex/$(1)/6_1_held.odb: \
+ifeq ($(4),held)
+$(FLOW_WORK)/results/asap7/portofino_pex/$(1)/6_1_fill.odb: \
     $(FLOW_WORK)/results/asap7/portofino_pex/$(1)/6_0_mend_global_route.odb $(FLOW_PROJECT)/flow/eco_held_route.py
-	mkdir -p $(FLOW_WORK)/logs/asap7/portofino_pex/$(1)
+	mkdir -p $(FLOW_WORK)/logs/asap7/portofino_pex/$(1) $(FLOW_WORK)/reports/asap7/portofino_pex/$(1)
 	RESULTS_DIR=$(FLOW_WORK)/results/asap7/portofino_pex/$(1) \
 	REPORTS_DIR=$(FLOW_WORK)/reports/asap7/portofino_pex/$(1) \
-	LOG_DIR=$(FLOW_WORK)/logs/asap7/portofino_pex/$(1) NUM_CORES=8 ECO_ROUTE_OUT=6_1_held \
+	LOG_DIR=$(FLOW_WORK)/logs/asap7/portofino_pex/$(1) NUM_CORES=8 ECO_ROUTE_OUT=6_1_fill \
+	ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) \
 	    openroad -python -no_splash $(FLOW_PROJECT)/flow/eco_held_route.py 6_0_mend_global_route \
 	    2>&1 | tee $(FLOW_WORK)/logs/asap7/portofino_pex/$(1)/6_0_mend_route.log; test $$$${PIPESTATUS[0]} -eq 0
-
+else
 $(FLOW_WORK)/results/asap7/portofino_pex/$(1)/6_1_fill.odb: \
-    $(FLOW_WORK)/results/asap7/portofino_pex/$(1)/6_1_held.odb $(FLOW_PROJECT)/flow/eco_clean_route.tcl
-	ECO_CLEAN_IN=6_1_held ECO_ROUTE_FREE_UM=$(ECO_ROUTE_FREE_UM) ECO_CLEAN_GUIDE=$(FLOW_WORK)/results/asap7/portofino_pex/$(1)/6_0_mend_global_route.guide \
-	    $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_clean_route.tcl RUN_LOG_NAME_STEM=6_0_mend_clean
+    $(FLOW_WORK)/results/asap7/portofino_pex/$(1)/6_0_mend_global_route.odb $(FLOW_PROJECT)/eco/eco_route.tcl
+	mkdir -p $(FLOW_WORK)/reports/asap7/portofino_pex/$(1)
+	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(FLOW_PROJECT)/eco/eco_route.tcl RUN_LOG_NAME_STEM=6_0_mend_route \
+	    ECO_ROUTE_STEM=6_0_mend_global_route ECO_RESULTS=$(FLOW_WORK)/results/asap7/portofino_pex/$(1) \
+	    ECO_START_SDC=$(FLOW_WORK)/results/asap7/portofino_pex/$(1)/6_0_mend_global_route.sdc \
+	    ECO_REPORTS=$(FLOW_WORK)/reports/asap7/portofino_pex/$(1) ECO_THREADS=8 ECO_ROUTE_MEMORY_GB=40 ECO_ROUTE_FRESH=1
+endif
 
 $(FLOW_WORK)/results/asap7/portofino_pex/$(1)/6_final.odb $(FLOW_WORK)/results/asap7/portofino_pex/$(1)/6_final.spef &: \
     $(FLOW_WORK)/results/asap7/portofino_pex/$(1)/6_1_fill.odb
@@ -235,8 +244,18 @@ endef
 # run r24, round one's 95 hold buffers and the nets that they split took hold at FF
 # from +5.1 ps in the session to -5.4 ps on 8 shadow macro pins once routed. Round two
 # mends those with few edits, so that its own route moves little. A margin of 10 ps
-# there gave 303 buffers and 616 nets to route (run r25's first session).
-$(eval $(call mend_round,mend,$(FLOW_RESULTS),$(ECO_MEND_HOLD_MARGIN)))
-$(eval $(call mend_round,mend2,$(MEND_RESULTS),$(ECO_MEND_HOLD_MARGIN)))
+# there gave 303 buffers and 616 nets to route (run r25's first session). Round one
+# routes from the guides (run r27): its held route with passes still left 36 markers
+# after four passes (run r26).
+$(eval $(call mend_round,mend,$(FLOW_RESULTS),$(ECO_MEND_HOLD_MARGIN),fresh))
+$(eval $(call mend_round,mend2,$(MEND_RESULTS),$(ECO_MEND_HOLD_MARGIN),held))
 
 eco-repair: $(MEND2_RESULTS)/6_final.gds
+
+# The held route's put-back comparison must name a wire put back from another net
+held-route-bad: $(SIGNED_RESULTS)/6_final.odb
+	mkdir -p $(FLOW_WORK)/cases/held_route
+	RESULTS_DIR=$(FLOW_WORK)/cases/held_route REPORTS_DIR=$(FLOW_WORK)/cases/held_route \
+	LOG_DIR=$(FLOW_WORK)/cases/held_route NUM_CORES=4 ECO_ROUTE_STEP=bad \
+	ECO_ROUTE_ARGS=$(SIGNED_RESULTS)/6_final.odb \
+	    openroad -python -no_splash $(FLOW_PROJECT)/flow/eco_held_route.py

@@ -1,0 +1,41 @@
+Mend round one routed again: held passes (run r26) and a route from the guides (run r27)
+=======================================================================================
+
+Both runs route the edits of run r24's mend session (``flow/eco_mend.tcl`` on run r23's routed database, 109 cells added, 15 resized, 260 nets to route; ``mend/6_0_mend_global_route.odb``), from the RTL of commit bc81b08 (with the conditional of commit 6f4fe79) and the flow of commit 66ff226 up to r23. Run r24's held route had left 59 routing and 27 drc markers of corner spacing and end-of-line rules between its new wires and the held ones (sign-off run ``full4``).
+
+Run r26: the held route in passes
+---------------------------------
+
+``flow/eco_held_route.py`` now checks each pass and routes again the nets at its markers:
+
+* After a pass, every net is ordinary again and the router's checker (``drt::check_drc``) runs over vertical strips around the routed nets. A marker counts when it names two nets and one of them was routed in the pass, as the sign-off command's routing check counts them.
+* Each strip runs in an OpenROAD process of its own, on a GCell grid of 1.857 um. In one process the checker kept its memory from strip to strip (43.5 GB after six strips); at the route's 0.57 um grid a single 28 um strip took 25.8 GB. On the coarse grid the same strip took 8.1 GB and 39 s and found the same 15 markers.
+* The nets that the markers name lose their wires, and the next pass routes them among the held wires, at most six passes.
+* OpenROAD's Python mode turns every exit status into 1, so each step writes its verdict to a file, and a step that ends without one fails the route.
+
+The check, seen failing on a bad input: on r24's held route (the first pass here, the same 260 nets and 0 router violations) it found 59 markers, the same 58 distinct pairs and places as the sign-off command's ``routing/violations.txt`` of ``full4``.
+
+The passes (8 threads)::
+
+   pass  nets routed  route min  peak GB  markers  nets freed
+   1     260          10.0       20.5     59       83
+   2      83           8.0       16.7     47       70
+   3      70           7.4       12.4     39       55
+   4      55           7.1       12.6     36       55
+   5      55           6.3       13.0     27       43
+   6      43           6.5       12.1     24       36
+
+   ECO held route: FAILED: markers remain after 6 passes
+
+The 24 markers left are corner spacing on M2 (9) and M3 (15). Every net routed again among held wires meets a held one at about half a marker (47 of 83, 39 of 70), so the count falls by about a fifth per pass and does not reach zero in a bounded number of passes. The cause is the router's: it does not apply the convex corner spacing and end-of-line rules against special wires, and the held wires are special for the route.
+
+Two probes on the first pass's database, each stopped:
+
+* The 83 nets at the markers kept their wires as ordinary nets, so that the router sees the markers between them; the pin access was computed with no wire in place and the route given ``-no_pin_access``. Iteration 0 reached 10 % in 11 minutes at 31 GB, about 110 minutes for one pass over the die, and was stopped.
+* A square on each corner of every held shape near the nets to route (8 nm past the corner on M2 and M3, 24 nm on M4 to M7), so that the router's spacing check stands for the corner rule: 2,461,046 squares, and the router read 6,999, 3,558, 3,495 and 2,518 violations in its first four iterations. Stopped; the squares close tracks that the real rule leaves open beside every held line end.
+
+Neither is in the flow. The held route stays for ECOs with few nets and fails plainly when markers remain. The mend round's first round and the byte-lane ECO now route from the guides (``eco/eco_route.tcl``), and ``make eco-route`` holds wires only with ``ECO_ROUTE_HELD=1``.
+
+The put-back comparison, seen failing on a bad input: ``make held-route-bad`` holds the first 500 routed nets of the signed database and puts one of them back from its neighbour's wire. The comparison named that one net and no other::
+
+   ECO held route comparison: 500 nets held and put back; it named the one put back from another net's wire (_000000_), as it should

@@ -39,7 +39,7 @@ The RTL was frozen at commit 0919756, and the outline is fixed at 331 x 222 um (
 
 What is still open: setup, hold at FF and TT, clock slew at two pins and DR-11 (run r23), each in `signoff/pending`, where r24's figures stand beside r23's; a clean route for the mend round's edits; the drain flood case; the byte-lane ECO's cell goal (1,315 against 1,300), its detailed route and its sign-off; and release 1.0. The hand-off views of r23 were built and checked (`make handoff`, HANDOFF CHECK PASSED), but r23 is not signed off. In the drain flood case the drain time ends at edge 503 and the data of the drain's last SEND is due at edge 509, so the drain must end by edge 587 (64 SEND spacings and `send_latency` after the drain time). Status `draining` still reads set at edge 784 and clears at edge 796, only after the last READY at edge 790. The cause is the tracker's `send_idle` term, which counts every READY taken in the drain, also one that the closed drain discards. The RTL is frozen, so the case stands as a listed miss outside the sign-off bench.
 
-Known weaknesses: mutants 21 and 23 of the ID tracker survive, and each only moves the timeout scan. Mutant 21 repeats the tracker read of a CLEAR_ID, which releases the ID and line again before anything can take them and holds the scan for two more cycles. Mutant 23 records a timeout that found the record register full one scan pass later, at most 149 cycles after `ready_max` in the bench's timeouts run (72 in the design). The interface document lets the scan decide anywhere in the 256 cycles after `ready_max`, so no test written from it tells either mutant from the design at the bench's loads. Mutant 95 changes no output, which `make mutant-proof` proves. A detailed route of the whole block needs about 45 GB and two hours, and a route that keeps the frozen route's wires as ordinary wires is no faster and stops on pins without an access point (DRT-1231, runs r17 and r24). A route from the guides alone moved setup and hold by about 20 ps against the mend session's estimate (run r20). The held route keeps every other wire, but the router does not check its new wires against the held ones for corner spacing and end-of-line rules (run r24), and on the byte-lane ECO's 1,624 nets it did not converge. In r24 the hold buffers' split nets still moved 8 macro pins by about 10 ps once routed. The held route's shape-by-shape comparison of the put-back wires was seen to fail only in its probe, before the wires were put back (all 101,600 differed), not in the committed script, and `flow/eco_clean_route.tcl` has not yet run to its end. `runs/signoff.csv` holds the figures of full4 (r24), not of the signed r23's full3. In an ECO session, a pin that joins a net, or rejoins it after a buffer is taken out, has no parasitics until routed, so its estimate has no wire: the mend round's DR-11 feed trials and its hold step's refused buffers read early for that reason. The flow repairs hold at SS and FF only, so r23's three TT misses went unseen until sign-off; the mend round times TT. The shadow macros' clocks come late against their own launching registers (71 ps at FF at slice 0's bank 1), which the flow's hold repair did not cover with margin once routed. The clock stage's macro feed placement is quantized to tree levels, and no level put slice 3's pins within 20 ps even on placement estimates. The last landing's CI took 961 s. A clean clone at commit 4d681dc with an empty HOME ran `.ci/run` in 1,090 s here, rc 0, with a whole-block detailed route at 8 threads running beside it.
+Known weaknesses: mutants 21 and 23 of the ID tracker survive, and each only moves the timeout scan. Mutant 21 repeats the tracker read of a CLEAR_ID, which releases the ID and line again before anything can take them and holds the scan for two more cycles. Mutant 23 records a timeout that found the record register full one scan pass later, at most 149 cycles after `ready_max` in the bench's timeouts run (72 in the design). The interface document lets the scan decide anywhere in the 256 cycles after `ready_max`, so no test written from it tells either mutant from the design at the bench's loads. Mutant 95 changes no output, which `make mutant-proof` proves. A detailed route of the whole block needs about 45 GB and two hours, and a route that keeps the frozen route's wires as ordinary wires is no faster and stops on pins without an access point (DRT-1231, runs r17 and r24). A route from the guides alone moved setup and hold by about 20 ps against the mend session's estimate (run r20). The held route keeps every other wire, but the router does not check its new wires against the held ones for corner spacing and end-of-line rules (run r24); checked and routed again pass by pass, r24's edits still left 24 markers after six passes (run r26), and on the byte-lane ECO's 1,624 nets the router's own violations did not converge. In r24 the hold buffers' split nets still moved 8 macro pins by about 10 ps once routed. The held route's put-back comparison was seen to fail on a wire put back from another net (`make held-route-bad`), and its check found the same markers as sign-off on r24's held route. `runs/signoff.csv` holds the figures of full4 (r24), not of the signed r23's full3. In an ECO session, a pin that joins a net, or rejoins it after a buffer is taken out, has no parasitics until routed, so its estimate has no wire: the mend round's DR-11 feed trials and its hold step's refused buffers read early for that reason. The flow repairs hold at SS and FF only, so r23's three TT misses went unseen until sign-off; the mend round times TT. The shadow macros' clocks come late against their own launching registers (71 ps at FF at slice 0's bank 1), which the flow's hold repair did not cover with margin once routed. The clock stage's macro feed placement is quantized to tree levels, and no level put slice 3's pins within 20 ps even on placement estimates. The last landing's CI took 961 s. A clean clone at commit 4d681dc with an empty HOME ran `.ci/run` in 1,090 s here, rc 0, with a whole-block detailed route at 8 threads running beside it.
 
 ## Using it
 
@@ -55,13 +55,14 @@ You need the tools of this machine kind: `signoff` (the project's sign-off comma
 | `make drain-end` | The model case M-1 alone (it also runs in the bench's reset run) |
 | `make drain-flood` | The drain under a READY in every cycle, which must end by its bound (fails on the frozen RTL) |
 | `make mutant-proof` | The induction proof that mutant 95 changes no output, and its reversed invariant, which must fail |
-| `make eco-repair` | The timing ECO's mend rounds on the flow's routed database (variants `mend` and `mend2`): sizing, clock pin moves, feed sizing and hold buffers on the routed block's own extraction at SS, FF and TT, a detailed route that holds every untouched wire, and a route of the whole block with every wire kept to repair the held route's markers; not part of `make signoff` |
+| `make eco-repair` | The timing ECO's mend rounds on the flow's routed database (variants `mend` and `mend2`): sizing, clock pin moves, feed sizing and hold buffers on the routed block's own extraction at SS, FF and TT, then a detailed route: round one routes every net from its guide, round two holds every untouched wire and routes the nets at each marker of its check again, pass by pass; not part of `make signoff` |
+| `make held-route-bad` | The held route's put-back comparison on the signed database, with one wire put back from another net, which it must name |
 | `make unit-size` | Cells and flip-flops per unit from a synthesis that keeps the unit boundaries |
 | `make eco-bench` | The byte-lane mask ECO: applies `eco/bytelane.patch` to a copy in `build/eco/src`, then runs lock, design, bench, coverage and mutants on it with `signoff/portofino_pex_eco.toml` |
 | `make eco-synth` | Synthesis of the patched copy in `build/eco/flow` |
 | `make eco-edit`, `make eco-patch` | A copy of the patched sources to edit in `build/eco/edit`, and the patch regenerated from it |
 | `make handoff` | The hand-off views (GDS, LEF abstract, boundary DEF, netlist, SPEF, slow and fast Liberty, resolved SDC per mode) in `build/handoff/NAME`, checked and listed |
-| `make eco-final` | The physical ECO on the routed block named by `ECO_START`: cone match, placement, clock leaves, incremental routing, fill, the detailed route (held, then with every wire kept; `ECO_ROUTE_HELD=0` routes every net from its guide instead), the flow's final report, GDS and the boundary comparison, in `build/eco/flow` (`make eco-layout` stops before the detailed route) |
+| `make eco-final` | The physical ECO on the routed block named by `ECO_START`: cone match, placement, clock leaves, incremental routing, fill, the detailed route (every net from its guide; `ECO_ROUTE_HELD=1` holds the untouched wires instead), the flow's final report, GDS and the boundary comparison, in `build/eco/flow` (`make eco-layout` stops before the detailed route) |
 | `make eco-equiv`, `make eco-equiv-bad` | The proof that the ECO's plan, applied to the start netlist, equals the patched synthesis at every input it moves or adds, and a swapped plan that the proof must fail |
 | `make eco-boundary-bad` | A boundary DEF with one pin moved, which the boundary comparison must fail |
 
