@@ -6,11 +6,12 @@ FLOW_WORK ?= $(FLOW_PROJECT)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/portofino_pex/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/portofino_pex/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/portofino_pex/base
-# The flow's own routed database is the one signed off (run r23). The timing ECO's
-# mend rounds (below) are stages on it: their held route leaves markers of corner
-# spacing and end-of-line rules (run r24), so none of them is signed yet.
-SIGNED_RESULTS = $(FLOW_RESULTS)
-SIGNED_REPORTS = $(FLOW_REPORTS)
+# The signed database is the timing ECO's first mend round on the flow's routed block
+# (run r27, routed from its guides); the rounds are below.
+MEND_RESULTS = $(FLOW_WORK)/results/asap7/portofino_pex/mend
+MEND2_RESULTS = $(FLOW_WORK)/results/asap7/portofino_pex/mend2
+SIGNED_RESULTS = $(MEND_RESULTS)
+SIGNED_REPORTS = $(FLOW_WORK)/reports/asap7/portofino_pex/mend
 
 # The platform overwrites DONT_USE_CELLS and MAKE_TRACKS, so both are given on the
 # command line. DFFHQx4 has no scan twin, so synthesis must leave it out. The flow's
@@ -150,8 +151,6 @@ final-picture: $(SIGNED_RESULTS)/6_final.odb
 # The timing ECO on the flow's routed block: its mend round (variant mend) gives the
 # signed database. The repair round that ran ahead of it up to run r20 (commit 91e302c)
 # was taken out once the flow's own stages closed within about 20 ps (run r23).
-MEND_RESULTS = $(FLOW_WORK)/results/asap7/portofino_pex/mend
-MEND2_RESULTS = $(FLOW_WORK)/results/asap7/portofino_pex/mend2
 # The sign-off command's clock slew limit at ASAP7, and the hold buffer that the flow uses.
 ECO_CLOCK_SLEW_LIMIT = 60
 ECO_HOLD_CELL = HB4xp67_ASAP7_75t_R
@@ -248,7 +247,26 @@ endef
 # routes from the guides (run r27): its held route with passes still left 36 markers
 # after four passes (run r26).
 $(eval $(call mend_round,mend,$(FLOW_RESULTS),$(ECO_MEND_HOLD_MARGIN),fresh))
-$(eval $(call mend_round,mend2,$(MEND_RESULTS),$(ECO_MEND_HOLD_MARGIN),held))
+
+# Round two (run r28) on round one's routed database: only threshold voltage swaps of
+# the registers that launch hold misses under this margin (ps), which change no wire
+# and so need no route (flow/eco_vt_hold.tcl). Round one left hold at FF -0.4 ps at one
+# macro pin (run r27, sign-off full5).
+ECO_VT_HOLD_MARGIN = 2
+$(MEND2_RESULTS)/6_1_fill.odb: $(MEND_RESULTS)/6_final.odb $(MEND_RESULTS)/6_final.spef \
+    $(FLOW_PROJECT)/flow/eco_vt_hold.tcl $(FLOW_PROJECT)/flow/eco_session.tcl \
+    $(FLOW_PROJECT)/constraints/portofino_pex_func.sdc $(FLOW_PROJECT)/constraints/portofino_pex_shift.sdc
+	ECO_SOURCE_DB=$(MEND_RESULTS)/6_final.odb ECO_SPEF=$(MEND_RESULTS)/6_final.spef \
+	ECO_SHIFT_SDC_FILE=$(FLOW_PROJECT)/constraints/portofino_pex_shift.sdc \
+	ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) ECO_VT_SDC=$(MEND_RESULTS)/6_final.sdc \
+	    $(ORFS) FLOW_VARIANT=mend2 $(MEND_CORNERS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_vt_hold.tcl RUN_LOG_NAME_STEM=6_0_vt
+
+$(MEND2_RESULTS)/6_final.odb $(MEND2_RESULTS)/6_final.spef &: $(MEND2_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=mend2 do-6_report
+	cp $(MEND2_RESULTS)/6_1_fill.sdc $(MEND2_RESULTS)/6_final.sdc
+
+$(MEND2_RESULTS)/6_final.gds: $(MEND2_RESULTS)/6_final.odb
+	$(ORFS) FLOW_VARIANT=mend2 do-gds
 
 eco-repair: $(MEND2_RESULTS)/6_final.gds
 

@@ -8,11 +8,11 @@ portofino_pex,die_area_um2,73482
 portofino_pex,die_aspect,1.49099
 portofino_pex,excepted_endpoints,17638
 portofino_pex,exceptions,16
-portofino_pex,hold_slack_ns,-0.005421
+portofino_pex,hold_slack_ns,-0.00038
 portofino_pex,max_delays_ns,10.8888
 portofino_pex,period_ns,0.8888
-portofino_pex,power_mw,175.295
-portofino_pex,setup_slack_ns,0.003316
+portofino_pex,power_mw,175.299
+portofino_pex,setup_slack_ns,0.008576
 portofino_pex,synth_cells,89303
 portofino_pex,timed_endpoints,83616
-portofino_pex,wire_length_um,876778
+portofino_pex,wire_length_um,876805

@@ -2,21 +2,21 @@
 
 Portofino-PEX is the host side of an NVDIMM-P exerciser for one DIMM slot of a memory validation instrument. Its traffic streams issue randomized XREAD, XWRITE and PWRITE commands to the PHY adapter, and every returned line is ECC-checked and compared against a shadow store of what was written, at one line each way every two cycles. It is a flat ASAP7 block at 1.125 GHz with 20 SRAM macros, built with OpenROAD-flow-scripts and the team's own Tcl hooks.
 
-![Routed block, run r23](runs/routed.png)
+![Routed block, run r27](runs/routed.png)
 
-The block is **not signed off**. The last whole sign-off run is `full3`, on run r23: the frozen block built again from synthesis and routed by the flow's own stages, with no ECO round (0 router violations in 2 hours). It passed 25 checks, among them electrical (no pin over a slew or capacitance limit), port-register skew, rtl, drc, lvs, gatesim, equiv, ir and goals. It failed slack: setup -6.2 ps on 7 endpoints at SS (arbiter write data), hold -16.2 ps at FF on 54 shadow macro write data pins in func (51 in shift) and -4.9 ps at TT on 3 control link inputs. It failed clocks on clock slew: 75.3 ps at TT at 2 of 19,157 clock pins. Each miss stands in `signoff/pending` with its figure and cause (record r21_rebuild).
+The block is **not signed off**. The signed database is now run r27: the timing ECO's mend round on r23 (the frozen block built again and routed by the flow's own stages), routed again from its guides. Its whole sign-off run `full5` passed 26 checks, among them routing, drc (no marker beyond a stock block's), electrical, rtl, lvs, gatesim, equiv, ir and goals, with setup +8.6 ps at SS, hold +8.2 ps at TT and clock slew 45.5 ps. It failed slack on hold at FF: -0.4 ps at one shadow macro write data pin (slice 0's bank 0, `wd_in[123]`) in each mode. Its other failures were the pending rows on setup, hold at TT and clock slew, which nothing failed under any more and which are now removed. The FF hold miss stands in `signoff/pending` (record r26_mend_route_passes). The project's own checks were not run in full on r27 in this landing.
 
 r23 needs one detailed route where r20, the timing ECO's mend round, needed three, and it misses by less on setup and electrical slew, so the flow's own routed database is the signed one. The flow gained three fixes on the way, each at its cause: a clock net that the leaf split had spread over a whole gated branch is split in turn (420 ps of slew at the clock stage, the class of r20's electrical miss); a clock gate whose enable comes from a port gets up to two delay buffers on its clock pin after the repair (the slice skid gates); and the repair on the global routes reads the constraints again, because the port budgets' reference register had drifted 24.5 ps from the mean (-38.8 ps read against -10.0 ps). The clock report fails DR-11 at 3 of 16 shadow macros (worst slice 0's bank 0, +28.1 ps at FF), and its late macro clocks are what the FF hold misses come from.
 
-The timing ECO's mend round on r23 (run r24, `make eco-repair`) now times TT as well, moves a register clock pin that a far leaf drives to the nearest leaf of its branch, and routes with every untouched wire held, so that only the edited nets move from its reading (260 nets in 10 minutes at 20 GB, against two hours and 45 GB for a route from the guides). Its whole sign-off run `full4` passed setup, hold at TT and clock slew, and left hold at FF -5.4 ps on 8 shadow macro pins of slice 0's bank 1 (record r24_mend_held_route). The held route is not yet clean: the router did not hold its new wires to corner spacing and end-of-line rules against the held ones, and full4 failed routing (59 markers) and drc (27). A route of the whole block with every wire kept, which is to repair those, stopped on DRT-1231 at an untouched flip-flop's scan enable, and again at another's scan input after 636 nets around the first were unrouted (82 minutes at up to 46 GB, stopped for this landing). So r24 is not signed, and its figures stand beside r23's in `signoff/pending`.
+The timing ECO's mend round on r23 (`make eco-repair`) times TT as well and moves a register clock pin that a far leaf drives to the nearest leaf of its branch. Routed with every untouched wire held (run r24), it left markers of corner spacing and end-of-line rules between new and held wires, which the router does not check against special wires; a check after each pass and a new route of the nets at its markers took them from 59 to 24 in six passes and no further (run r26). Routed from its guides instead (run r27, 104 minutes at 45 GB), it is clean. A second round (run r28, `flow/eco_vt_hold.tcl`) gives the registers that launch the two worst FF hold paths the RVT cell of the same outline and pins, which changes no wire: its session on r27's extraction read hold +2.5 ps at FF and setup +9.9 ps at SS, but its final report and sign-off were not run in this landing.
 
 A device that sends a READY in every cycle holds the drain open, which `make drain-flood` fails on (listed in `signoff/pending`, RTL fix known but not applied to the frozen block). The byte-lane mask ECO passes its bench and its equivalence proof. On r23's database (runs e04 and e06) its layout runs through hold repair and adds 1,315 cells against the goal of 1,300. The held route did not converge on its 1,624 nets (5,435, 2,934, 2,795 and 2,687 violations in its first four passes, stopped), so it has not been routed in detail or signed off, and release 1.0 is not made.
 
 | Target (block implementation specification) | Frozen block, measured | Run (commit) |
 |---|---|---|
-| Core clock 1.125 GHz at SS, 0.63 V, 100 C | worst setup slack -6.2 ps, 7 of 41,081 endpoints (estimate: typical-only SRAM views); the unsigned mend round r24 passes with +3.3 ps | r23, sign-off full3 (66ff226); r24, full4 (f1e1a05) |
-| Hold at every corner, both modes | -16.2 ps at FF on 54 shadow macro write data pins (51 in shift); -4.9 ps at TT on 3 control link inputs; r24: -5.4 ps at FF on 8 pins, TT passes | r23, full3 (66ff226); r24, full4 (f1e1a05) |
-| Clock slew at most 60 ps | 75.3 ps at TT at 2 of 19,157 flip-flop clock pins (sign-off and clock report agree); r24 passes | r23, full3, clock report (66ff226); r24, full4 (f1e1a05) |
+| Core clock 1.125 GHz at SS, 0.63 V, 100 C | worst setup slack +8.6 ps (estimate: typical-only SRAM views) | r27, sign-off full5 (this landing) |
+| Hold at every corner, both modes | -0.4 ps at FF on 1 shadow macro write data pin in each mode; +8.2 ps at TT, +8.4 ps at SS; r28's session reads +2.5 ps at FF (not signed off) | r27, full5 (this landing) |
+| Clock slew at most 60 ps | passes, 45.5 ps | r27, full5 (this landing) |
 | Port-register skew at most 44 ps | 29.0 ps at SS, 25.8 ps at TT | r23, full3, clock report (66ff226) |
 | Electrical slew at most 320 ps | passes, no pin over | r23, full3 (66ff226) |
 | One return checked every two cycles | 2.000 cycles | full3 bench (66ff226) |
@@ -30,16 +30,16 @@ A device that sends a READY in every cycle holds the drain open, which `make dra
 | About 50,000 cells | 89,303 cells synthesized (the plan's corrected estimate, section Size), 100,127 logic cells routed | full3, r23 (66ff226) |
 | Coverage at least 90% of lines and branches | 99.6% and 99.2% (full2); passes in full3 on the same RTL | full2 (bc81b08), full3 (66ff226) |
 | Mutants caught: 26 of 30, 14 of 20 in control | 28 of 30 (93%), 19 of 20 (95%) (full2); passes in full3 with the same survivors 21, 23 and 95 | full2 (bc81b08), full3 (66ff226) |
-| DRC with no class of error beyond a stock block's | no marker beyond a stock block's; r24: 27 markers of M2.S.6, M3.S.6 and M4.S.2 from its held route | r23, full3 (66ff226); r24, full4 (f1e1a05) |
+| DRC with no class of error beyond a stock block's | no marker beyond a stock block's; routing check passes | r27, full5 (this landing) |
 | LVS, gate-level simulation, equivalence, rtl | passed | r23, full3 (66ff226) |
 
 The size estimate of about 50,000 cells is corrected, not met: at four streams, the fewest allowed, synthesis gives 89,303 cells, and the plan (section Size) shows where they go unit by unit.
 
 The RTL was frozen at commit 0919756, and the outline is fixed at 331 x 222 um (see the plan, sections Floorplan and RTL freeze). Four changes were made after freeze, each with its reason in the plan's section RTL freeze.
 
-What is still open: setup, hold at FF and TT, clock slew at two pins and DR-11 (run r23), each in `signoff/pending`, where r24's figures stand beside r23's; a clean route for the mend round's edits; the drain flood case; the byte-lane ECO's cell goal (1,315 against 1,300), its detailed route and its sign-off; and release 1.0. The hand-off views of r23 were built and checked (`make handoff`, HANDOFF CHECK PASSED), but r23 is not signed off. In the drain flood case the drain time ends at edge 503 and the data of the drain's last SEND is due at edge 509, so the drain must end by edge 587 (64 SEND spacings and `send_latency` after the drain time). Status `draining` still reads set at edge 784 and clears at edge 796, only after the last READY at edge 790. The cause is the tracker's `send_idle` term, which counts every READY taken in the drain, also one that the closed drain discards. The RTL is frozen, so the case stands as a listed miss outside the sign-off bench.
+What is still open: hold at FF (-0.4 ps at one pin, run r27) and DR-11, each in `signoff/pending`; the final report and sign-off of the threshold voltage round (r28); the own checks on r27; the drain flood case; the byte-lane ECO's cell goal (1,315 against 1,300), its detailed route and its sign-off; and release 1.0. The hand-off views were built and checked on r23 (`make handoff`, HANDOFF CHECK PASSED), not yet on r27. In the drain flood case the drain time ends at edge 503 and the data of the drain's last SEND is due at edge 509, so the drain must end by edge 587 (64 SEND spacings and `send_latency` after the drain time). Status `draining` still reads set at edge 784 and clears at edge 796, only after the last READY at edge 790. The cause is the tracker's `send_idle` term, which counts every READY taken in the drain, also one that the closed drain discards. The RTL is frozen, so the case stands as a listed miss outside the sign-off bench.
 
-Known weaknesses: mutants 21 and 23 of the ID tracker survive, and each only moves the timeout scan. Mutant 21 repeats the tracker read of a CLEAR_ID, which releases the ID and line again before anything can take them and holds the scan for two more cycles. Mutant 23 records a timeout that found the record register full one scan pass later, at most 149 cycles after `ready_max` in the bench's timeouts run (72 in the design). The interface document lets the scan decide anywhere in the 256 cycles after `ready_max`, so no test written from it tells either mutant from the design at the bench's loads. Mutant 95 changes no output, which `make mutant-proof` proves. A detailed route of the whole block needs about 45 GB and two hours, and a route that keeps the frozen route's wires as ordinary wires is no faster and stops on pins without an access point (DRT-1231, runs r17 and r24). A route from the guides alone moved setup and hold by about 20 ps against the mend session's estimate (run r20). The held route keeps every other wire, but the router does not check its new wires against the held ones for corner spacing and end-of-line rules (run r24); checked and routed again pass by pass, r24's edits still left 24 markers after six passes (run r26), and on the byte-lane ECO's 1,624 nets the router's own violations did not converge. In r24 the hold buffers' split nets still moved 8 macro pins by about 10 ps once routed. The held route's put-back comparison was seen to fail on a wire put back from another net (`make held-route-bad`), and its check found the same markers as sign-off on r24's held route. `runs/signoff.csv` holds the figures of full4 (r24), not of the signed r23's full3. In an ECO session, a pin that joins a net, or rejoins it after a buffer is taken out, has no parasitics until routed, so its estimate has no wire: the mend round's DR-11 feed trials and its hold step's refused buffers read early for that reason. The flow repairs hold at SS and FF only, so r23's three TT misses went unseen until sign-off; the mend round times TT. The shadow macros' clocks come late against their own launching registers (71 ps at FF at slice 0's bank 1), which the flow's hold repair did not cover with margin once routed. The clock stage's macro feed placement is quantized to tree levels, and no level put slice 3's pins within 20 ps even on placement estimates. The last landing's CI took 961 s. A clean clone at commit 4d681dc with an empty HOME ran `.ci/run` in 1,090 s here, rc 0, with a whole-block detailed route at 8 threads running beside it.
+Known weaknesses: mutants 21 and 23 of the ID tracker survive, and each only moves the timeout scan. Mutant 21 repeats the tracker read of a CLEAR_ID, which releases the ID and line again before anything can take them and holds the scan for two more cycles. Mutant 23 records a timeout that found the record register full one scan pass later, at most 149 cycles after `ready_max` in the bench's timeouts run (72 in the design). The interface document lets the scan decide anywhere in the 256 cycles after `ready_max`, so no test written from it tells either mutant from the design at the bench's loads. Mutant 95 changes no output, which `make mutant-proof` proves. A detailed route of the whole block needs about 45 GB and two hours, and a route that keeps the frozen route's wires as ordinary wires is no faster and stops on pins without an access point (DRT-1231, runs r17 and r24). A route from the guides alone moved setup and hold by about 20 ps against the mend session's estimate (run r20). The held route keeps every other wire, but the router does not check its new wires against the held ones for corner spacing and end-of-line rules (run r24); checked and routed again pass by pass, r24's edits still left 24 markers after six passes (run r26), and on the byte-lane ECO's 1,624 nets the router's own violations did not converge. In r24 the hold buffers' split nets still moved 8 macro pins by about 10 ps once routed. The held route's put-back comparison was seen to fail on a wire put back from another net (`make held-route-bad`), and its check found the same markers as sign-off on r24's held route. `runs/signoff.csv` holds the figures of full5 (r27). In an ECO session, a pin that joins a net, or rejoins it after a buffer is taken out, has no parasitics until routed, so its estimate has no wire: the mend round's DR-11 feed trials and its hold step's refused buffers read early for that reason. The flow repairs hold at SS and FF only, so r23's three TT misses went unseen until sign-off; the mend round times TT. The shadow macros' clocks come late against their own launching registers (71 ps at FF at slice 0's bank 1), which the flow's hold repair did not cover with margin once routed. The clock stage's macro feed placement is quantized to tree levels, and no level put slice 3's pins within 20 ps even on placement estimates. The last landing's CI took 961 s. A clean clone at commit 60e34d0 with an empty HOME ran `.ci/run` in 1,058 s here, rc 0.
 
 ## Using it
 
