@@ -39,7 +39,8 @@ reset-xcheck:
 	scripts/reset_xcheck.sh
 
 # Rebuild everything from a clean checkout to GDS, sign off, then run the project's own
-# checks. Every step runs, and the target fails if any one failed.
+# checks; then build the byte-lane mask ECO on the signed database and sign it off.
+# Every step runs, and the target fails if any one failed.
 SIGNOFF_CHECKS = floorplan-check reset-xcheck scan-flush cell-mix clock-report m7-reserved drain-end drain-flood
 
 signoff: $(SIGNED_RESULTS)/6_final.gds boundary-def final-picture
@@ -49,6 +50,12 @@ signoff: $(SIGNED_RESULTS)/6_final.gds boundary-def final-picture
 	    echo "signoff: make $$check"; \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	echo "signoff: the byte-lane mask ECO"; \
+	if $(MAKE) --no-print-directory eco-synth && $(MAKE) --no-print-directory eco-final; then \
+	    signoff run $(ECO_CONFIG) -j 8 --record || status=1; \
+	else \
+	    echo "signoff: the ECO's layout did not build, so its sign-off was not run"; status=1; \
+	fi; \
 	exit $$status
 
 clean:

@@ -763,7 +763,10 @@ set masters_before [dict create]
 foreach inst [$block getInsts] {
     dict set masters_before $inst [[$inst getMaster] getName]
 }
-repair_timing -hold -verbose
+# A hold buffer may not take a path's setup slack under 15 ps on these estimates: with
+# none, run e07 put a 116 ps hold buffer after the rectify gate of a mismatch_mask input
+# whose other input comes through the start's four hold buffers (setup -11.0 ps)
+repair_timing -hold -setup_margin 15 -verbose
 foreach inst [$block getInsts] {
     if {[dict exists $masters_before $inst]
         && [dict get $masters_before $inst] ne [[$inst getMaster] getName]

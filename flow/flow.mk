@@ -6,12 +6,13 @@ FLOW_WORK ?= $(FLOW_PROJECT)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/portofino_pex/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/portofino_pex/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/portofino_pex/base
-# The signed database is the timing ECO's first mend round on the flow's routed block
-# (run r27, routed from its guides); the rounds are below.
+# The signed database is the timing ECO's second mend round: round one on the flow's
+# routed block (run r27, routed from its guides), then threshold voltage swaps only
+# (run r28, no wire changed); the rounds are below.
 MEND_RESULTS = $(FLOW_WORK)/results/asap7/portofino_pex/mend
 MEND2_RESULTS = $(FLOW_WORK)/results/asap7/portofino_pex/mend2
-SIGNED_RESULTS = $(MEND_RESULTS)
-SIGNED_REPORTS = $(FLOW_WORK)/reports/asap7/portofino_pex/mend
+SIGNED_RESULTS = $(MEND2_RESULTS)
+SIGNED_REPORTS = $(FLOW_WORK)/reports/asap7/portofino_pex/mend2
 
 # The platform overwrites DONT_USE_CELLS and MAKE_TRACKS, so both are given on the
 # command line. DFFHQx4 has no scan twin, so synthesis must leave it out. The flow's

@@ -1,5 +1,5 @@
-Mend round one routed again: held passes (run r26) and a route from the guides (run r27)
-=======================================================================================
+Mend round one routed again: held passes (run r26), a route from the guides (run r27), and the threshold voltage round (run r28)
+================================================================================================================================
 
 Both runs route the edits of run r24's mend session (``flow/eco_mend.tcl`` on run r23's routed database, 109 cells added, 15 resized, 260 nets to route; ``mend/6_0_mend_global_route.odb``), from the RTL of commit bc81b08 (with the conditional of commit 6f4fe79) and the flow of commit 66ff226 up to r23. Run r24's held route had left 59 routing and 27 drc markers of corner spacing and end-of-line rules between its new wires and the held ones (sign-off run ``full4``).
 
@@ -66,4 +66,18 @@ Run r28: round two by threshold voltage (session only)
    vt after func_fast: setup worst 151.8 ps total 0.0 ps, hold worst 2.5 ps total 0.0 ps
    vt after shift_fast: setup worst 4738.8 ps total 0.0 ps, hold worst 4.9 ps total 0.0 ps
 
-These are the session's figures on r27's extraction, before the flow's final report. r28's final report and its sign-off were not run in this landing (stopped at the final report), so the signed database stays r27's.
+These are the session's figures on r27's extraction. The flow's final report on r28 (``do-6_report``, 331 s) read setup +9.2 ps and hold -2.1 ps; that report reads the SPEF once for every corner, so its fast-corner hold is not sign-off's.
+
+Sign-off full6 on r28
+---------------------
+
+``make signoff`` with r28 (``mend2/6_final.odb`` and its GDS) as the signed database and the two FF hold rows taken out of ``signoff/pending`` first (``signoff run -j 8 --record``, 1,091 s to its last check)::
+
+   PASS  slack        36 of 36 items passed, 196 s
+   PASS  clocks       10 of 10 items passed, 756 s
+   PASS  routing      6 of 6 items passed, 791 s
+   PASS  drc          3 of 3 items passed
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS portofino_pex: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures (``runs/signoff.csv``): setup +8.6 ps at SS, +108.5 at TT, +153.1 at FF; hold +8.4 ps at SS, +8.2 at TT, +2.5 at FF, the same in shift mode but for SS (+10.5); clock slew 45.5 ps; port-register skew 27.5 ps; IR drop 1.63%; utilization 54.8%; 0 drc violations beyond a stock block's; 0 router violations; power 175.3 mW at TT (123.6 mW of it in the macros). The two swapped registers moved no wire, so the layout picture is byte-identical to r27's.

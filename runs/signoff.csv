@@ -8,7 +8,7 @@ portofino_pex,die_area_um2,73482
 portofino_pex,die_aspect,1.49099
 portofino_pex,excepted_endpoints,17638
 portofino_pex,exceptions,16
-portofino_pex,hold_slack_ns,-0.00038
+portofino_pex,hold_slack_ns,0.002481
 portofino_pex,max_delays_ns,10.8888
 portofino_pex,period_ns,0.8888
 portofino_pex,power_mw,175.299

@@ -5,7 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 # Source layout, by default the frozen block's signed database (the routed run after
 # its timing ECO) and its sign-off parasitics
-HANDOFF_NAME ?= base
+HANDOFF_NAME ?= frozen
 HANDOFF_RESULTS ?= $(SIGNED_RESULTS)
 HANDOFF_DB ?= $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(HANDOFF_RESULTS)/6_final.gds
@@ -26,10 +26,18 @@ handoff_libs = $$($(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(H
 # Fail unless the file exists
 require = test -f $(1) || { echo "FAIL handoff: no $(2) at $(1)"; exit 1; }
 
-.PHONY: handoff handoff-inputs handoff-gds handoff-boundary handoff-netlist handoff-spef \
+.PHONY: handoff handoff-one handoff-inputs handoff-gds handoff-boundary handoff-netlist handoff-spef \
 	handoff-liberty handoff-lef handoff-sdc handoff-check handoff-check-bad
 
+# The frozen block's views, then the byte-lane mask ECO's from its routed database and
+# its own sign-off parasitics
 handoff:
+	$(MAKE) --no-print-directory -j 1 handoff-one
+	$(MAKE) --no-print-directory -j 1 handoff-one HANDOFF_NAME=eco HANDOFF_RESULTS=$(ECO_RESULTS) \
+	    HANDOFF_PARASITICS=$(HANDOFF_PROJECT)/build/signoff/portofino_pex_eco/parasitics
+
+# The views of one layout
+handoff-one:
 	$(MAKE) --no-print-directory -j 1 handoff-inputs handoff-gds handoff-boundary handoff-netlist \
 	    handoff-spef handoff-liberty handoff-lef handoff-sdc handoff-check
 

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/portofino_pex/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/portofino_pex/mend/6_final.odb"
-gds = "build/flow/results/asap7/portofino_pex/mend/6_final.gds"
+odb = "build/flow/results/asap7/portofino_pex/mend2/6_final.odb"
+gds = "build/flow/results/asap7/portofino_pex/mend2/6_final.gds"
 
 # functional mode, scan held off
 [[mode]]

@@ -2,44 +2,44 @@
 
 Portofino-PEX is the host side of an NVDIMM-P exerciser for one DIMM slot of a memory validation instrument. Its traffic streams issue randomized XREAD, XWRITE and PWRITE commands to the PHY adapter, and every returned line is ECC-checked and compared against a shadow store of what was written, at one line each way every two cycles. It is a flat ASAP7 block at 1.125 GHz with 20 SRAM macros, built with OpenROAD-flow-scripts and the team's own Tcl hooks.
 
-![Routed block, run r27](runs/routed.png)
+![Routed block, runs r27 and r28](runs/routed.png)
 
-The block is **not signed off**. The signed database is now run r27: the timing ECO's mend round on r23 (the frozen block built again and routed by the flow's own stages), routed again from its guides. Its whole sign-off run `full5` passed 26 checks, among them routing, drc (no marker beyond a stock block's), electrical, rtl, lvs, gatesim, equiv, ir and goals, with setup +8.6 ps at SS, hold +8.2 ps at TT and clock slew 45.5 ps. It failed slack on hold at FF: -0.4 ps at one shadow macro write data pin (slice 0's bank 0, `wd_in[123]`) in each mode. Its other failures were the pending rows on setup, hold at TT and clock slew, which nothing failed under any more and which are now removed. The FF hold miss stands in `signoff/pending` (record r26_mend_route_passes). The project's own checks were not run in full on r27 in this landing.
+The frozen block is **signed off**: its whole sign-off run `full6` on run r28 gave `SIGNOFF PASS portofino_pex: 28 passed` in both modes at every corner, with setup +8.6 ps at SS, hold +2.5 ps at FF, +8.2 ps at TT and +8.4 ps at SS, clock slew 45.5 ps, port-register skew 27.5 ps, IR drop 1.63%, and no drc marker beyond a stock block's (record r26_mend_route_passes). Of the project's own checks on r28, the floorplan, four-state reset, scan flush, cell mix, reserved M7 and drain end checks pass; two fail and stand in `signoff/pending` with their figures and causes: the clock report on DR-11 (2 to 3 of the 16 shadow macro clock pins more than 20 ps from the flip-flop mean, worst +29.1 ps at SS) and the drain flood case. So `make signoff` ends with a failure status on those two own checks although the sign-off command passes.
 
-r23 needs one detailed route where r20, the timing ECO's mend round, needed three, and it misses by less on setup and electrical slew, so the flow's own routed database is the signed one. The flow gained three fixes on the way, each at its cause: a clock net that the leaf split had spread over a whole gated branch is split in turn (420 ps of slew at the clock stage, the class of r20's electrical miss); a clock gate whose enable comes from a port gets up to two delay buffers on its clock pin after the repair (the slice skid gates); and the repair on the global routes reads the constraints again, because the port budgets' reference register had drifted 24.5 ps from the mean (-38.8 ps read against -10.0 ps). The clock report fails DR-11 at 3 of 16 shadow macros (worst slice 0's bank 0, +28.1 ps at FF), and its late macro clocks are what the FF hold misses come from.
+r28 is r23 (the frozen block built again and routed by the flow's own stages) with two rounds of the timing ECO on it. Round one (run r27, `flow/eco_mend.tcl`) sizes cells, moves register clock pins to nearer leaves, sizes the macro clock feeds and adds hold buffers on r23's own extraction at SS, FF and TT, and is then routed again from its guides (104 minutes at 45 GB). Round two (run r28, `flow/eco_vt_hold.tcl`) gives the two registers that launched the last FF hold misses (-0.4 ps at slice 0's bank 0, `wd_in[123]`, on r27) the RVT cell of the same outline and pins, which changes no wire. On the way, the flow gained three fixes, each at its cause: a clock net that the leaf split had spread over a whole gated branch is split in turn (420 ps of slew at the clock stage); a clock gate whose enable comes from a port gets up to two delay buffers on its clock pin after the repair (the slice skid gates); and the repair on the global routes reads the constraints again, because the port budgets' reference register had drifted 24.5 ps from the mean. A route that holds every untouched wire (runs r24 and r26) left markers of corner spacing and end-of-line rules between new and held wires, which the router does not check against special wires, and it did not converge, so every round and the byte-lane ECO route from their guides.
 
-The timing ECO's mend round on r23 (`make eco-repair`) times TT as well and moves a register clock pin that a far leaf drives to the nearest leaf of its branch. Routed with every untouched wire held (run r24), it left markers of corner spacing and end-of-line rules between new and held wires, which the router does not check against special wires; a check after each pass and a new route of the nets at its markers took them from 59 to 24 in six passes and no further (run r26). Routed from its guides instead (run r27, 104 minutes at 45 GB), it is clean. A second round (run r28, `flow/eco_vt_hold.tcl`) gives the registers that launch the two worst FF hold paths the RVT cell of the same outline and pins, which changes no wire: its session on r27's extraction read hold +2.5 ps at FF and setup +9.9 ps at SS, but its final report and sign-off were not run in this landing.
-
-A device that sends a READY in every cycle holds the drain open, which `make drain-flood` fails on (listed in `signoff/pending`, RTL fix known but not applied to the frozen block). The byte-lane mask ECO passes its bench and its equivalence proof. On r23's database (runs e04 and e06) its layout runs through hold repair and adds 1,315 cells against the goal of 1,300. The held route did not converge on its 1,624 nets (5,435, 2,934, 2,795 and 2,687 violations in its first four passes, stopped), so it has not been routed in detail or signed off, and release 1.0 is not made.
+A device that sends a READY in every cycle holds the drain open, which `make drain-flood` fails on (listed in `signoff/pending`, RTL fix known but not applied to the frozen block). The byte-lane mask ECO passes its bench and its equivalence proof. Its layout on r28 (run e08) adds 1,307 cells against its goal of 1,300; its detailed route and its sign-off are not done, and release 1.0 is not made.
 
 | Target (block implementation specification) | Frozen block, measured | Run (commit) |
 |---|---|---|
-| Core clock 1.125 GHz at SS, 0.63 V, 100 C | worst setup slack +8.6 ps (estimate: typical-only SRAM views) | r27, sign-off full5 (this landing) |
-| Hold at every corner, both modes | -0.4 ps at FF on 1 shadow macro write data pin in each mode; +8.2 ps at TT, +8.4 ps at SS; r28's session reads +2.5 ps at FF (not signed off) | r27, full5 (this landing) |
-| Clock slew at most 60 ps | passes, 45.5 ps | r27, full5 (this landing) |
-| Port-register skew at most 44 ps | 29.0 ps at SS, 25.8 ps at TT | r23, full3, clock report (66ff226) |
-| Electrical slew at most 320 ps | passes, no pin over | r23, full3 (66ff226) |
-| One return checked every two cycles | 2.000 cycles | full3 bench (66ff226) |
-| One write issued every two cycles | 2.000 cycles | full3 bench (66ff226) |
-| Pass/fail flag within 7 cycles | 6 cycles | full3 bench (66ff226) |
-| Outline aspect 1:1 to 1.5:1, long side south | 331 x 222 um, 1.491 | full3 goals (66ff226) |
-| Starting utilization 52% | 52.6% at the floorplan, 54.4% routed | r23 floorplan check, full3 (66ff226) |
-| Every third M7 track empty | 1,724 tracks blocked, no shape on them | r23 reserved M7 check (66ff226) |
-| SLVT at most 32% of cells | 3.5% of 100,127 logic cells | r23 cell mix (66ff226) |
-| Static IR drop at most 3% per rail | passes (ir) | r23, full3 (66ff226) |
-| About 50,000 cells | 89,303 cells synthesized (the plan's corrected estimate, section Size), 100,127 logic cells routed | full3, r23 (66ff226) |
-| Coverage at least 90% of lines and branches | 99.6% and 99.2% (full2); passes in full3 on the same RTL | full2 (bc81b08), full3 (66ff226) |
-| Mutants caught: 26 of 30, 14 of 20 in control | 28 of 30 (93%), 19 of 20 (95%) (full2); passes in full3 with the same survivors 21, 23 and 95 | full2 (bc81b08), full3 (66ff226) |
-| DRC with no class of error beyond a stock block's | no marker beyond a stock block's; routing check passes | r27, full5 (this landing) |
-| LVS, gate-level simulation, equivalence, rtl | passed | r23, full3 (66ff226) |
+| Core clock 1.125 GHz at SS, 0.63 V, 100 C | worst setup slack +8.6 ps (estimate: typical-only SRAM views) | r28, sign-off full6 (dd86b23) |
+| Hold at every corner, both modes | +2.5 ps at FF, +8.2 ps at TT, +8.4 ps at SS (shift +10.5 ps at SS) | r28, full6 (dd86b23) |
+| Clock slew at most 60 ps | passes, 45.5 ps | r28, full6 (dd86b23) |
+| Port-register skew at most 44 ps | 27.5 ps (sign-off); the clock report reads 26.4 ps at SS | r28, full6 and clock report (dd86b23) |
+| Shadow macro clocks within 20 ps of the flip-flop mean (DR-11) | fails: 2 of 16 pins out at SS, 2 at TT, 3 at FF, worst +29.1 ps at SS (in `signoff/pending`) | r28, clock report on full6's SPEF (dd86b23) |
+| Electrical slew at most 320 ps | passes, no pin over | r28, full6 (dd86b23) |
+| One return checked every two cycles | 2.000 cycles | full6 bench (dd86b23) |
+| One write issued every two cycles | 2.000 cycles | full6 bench (dd86b23) |
+| Pass/fail flag within 7 cycles | 6 cycles | full6 bench (dd86b23) |
+| Outline aspect 1:1 to 1.5:1, long side south | 331 x 222 um, 1.491 | full6 goals (dd86b23) |
+| Starting utilization 52% | 52.6% at the floorplan, 54.8% routed | r28 floorplan check, full6 (dd86b23) |
+| Every third M7 track empty | 1,724 tracks blocked, no shape on them | r28 reserved M7 check (dd86b23) |
+| SLVT at most 32% of cells | 3.5% of 100,236 logic cells | r28 cell mix (dd86b23) |
+| Static IR drop at most 3% per rail | 1.63% | r28, full6 (dd86b23) |
+| About 50,000 cells | 89,303 cells synthesized (the plan's corrected estimate, section Size), 100,236 cells placed and routed | full6 (dd86b23) |
+| Coverage at least 90% of lines and branches | 99.6% and 99.2% | full6 (dd86b23) |
+| Mutants caught: 26 of 30, 14 of 20 in control | 28 of 30 (93%), 19 of 20 (95%), survivors 21, 23 and 95 | full6 (dd86b23) |
+| DRC with no class of error beyond a stock block's | no marker beyond a stock block's; routing check passes | r28, full6 (dd86b23) |
+| LVS, gate-level simulation, equivalence, rtl | passed | r28, full6 (dd86b23) |
+| Scan chains flush, 16 chains | 19,154 flip-flops flushed | r28 scan flush (dd86b23) |
 
 The size estimate of about 50,000 cells is corrected, not met: at four streams, the fewest allowed, synthesis gives 89,303 cells, and the plan (section Size) shows where they go unit by unit.
 
 The RTL was frozen at commit 0919756, and the outline is fixed at 331 x 222 um (see the plan, sections Floorplan and RTL freeze). Four changes were made after freeze, each with its reason in the plan's section RTL freeze.
 
-What is still open: hold at FF (-0.4 ps at one pin, run r27) and DR-11, each in `signoff/pending`; the final report and sign-off of the threshold voltage round (r28); the own checks on r27; the drain flood case; the byte-lane ECO's cell goal (1,315 against 1,300), its detailed route and its sign-off; and release 1.0. The hand-off views were built and checked on r23 (`make handoff`, HANDOFF CHECK PASSED), not yet on r27. In the drain flood case the drain time ends at edge 503 and the data of the drain's last SEND is due at edge 509, so the drain must end by edge 587 (64 SEND spacings and `send_latency` after the drain time). Status `draining` still reads set at edge 784 and clears at edge 796, only after the last READY at edge 790. The cause is the tracker's `send_idle` term, which counts every READY taken in the drain, also one that the closed drain discards. The RTL is frozen, so the case stands as a listed miss outside the sign-off bench.
+What is still open: DR-11 (the clock report) and the drain flood case, each in `signoff/pending`; the byte-lane ECO's cell goal (1,307 against 1,300), its detailed route and its sign-off; the hand-off on r28; and release 1.0. The hand-off views were last built and checked on r23 (`make handoff`, HANDOFF CHECK PASSED). In the drain flood case the drain time ends at edge 503 and the data of the drain's last SEND is due at edge 509, so the drain must end by edge 587 (64 SEND spacings and `send_latency` after the drain time). Status `draining` still reads set at edge 784 and clears at edge 796, only after the last READY at edge 790. The cause is the tracker's `send_idle` term, which counts every READY taken in the drain, also one that the closed drain discards. The RTL is frozen, so the case stands as a listed miss outside the sign-off bench.
 
-Known weaknesses: mutants 21 and 23 of the ID tracker survive, and each only moves the timeout scan. Mutant 21 repeats the tracker read of a CLEAR_ID, which releases the ID and line again before anything can take them and holds the scan for two more cycles. Mutant 23 records a timeout that found the record register full one scan pass later, at most 149 cycles after `ready_max` in the bench's timeouts run (72 in the design). The interface document lets the scan decide anywhere in the 256 cycles after `ready_max`, so no test written from it tells either mutant from the design at the bench's loads. Mutant 95 changes no output, which `make mutant-proof` proves. A detailed route of the whole block needs about 45 GB and two hours, and a route that keeps the frozen route's wires as ordinary wires is no faster and stops on pins without an access point (DRT-1231, runs r17 and r24). A route from the guides alone moved setup and hold by about 20 ps against the mend session's estimate (run r20). The held route keeps every other wire, but the router does not check its new wires against the held ones for corner spacing and end-of-line rules (run r24); checked and routed again pass by pass, r24's edits still left 24 markers after six passes (run r26), and on the byte-lane ECO's 1,624 nets the router's own violations did not converge. In r24 the hold buffers' split nets still moved 8 macro pins by about 10 ps once routed. The held route's put-back comparison was seen to fail on a wire put back from another net (`make held-route-bad`), and its check found the same markers as sign-off on r24's held route. `runs/signoff.csv` holds the figures of full5 (r27). In an ECO session, a pin that joins a net, or rejoins it after a buffer is taken out, has no parasitics until routed, so its estimate has no wire: the mend round's DR-11 feed trials and its hold step's refused buffers read early for that reason. The flow repairs hold at SS and FF only, so r23's three TT misses went unseen until sign-off; the mend round times TT. The shadow macros' clocks come late against their own launching registers (71 ps at FF at slice 0's bank 1), which the flow's hold repair did not cover with margin once routed. The clock stage's macro feed placement is quantized to tree levels, and no level put slice 3's pins within 20 ps even on placement estimates. The last landing's CI took 961 s. A clean clone at commit 60e34d0 with an empty HOME ran `.ci/run` in 1,058 s here, rc 0.
+Known weaknesses: mutants 21 and 23 of the ID tracker survive, and each only moves the timeout scan. Mutant 21 repeats the tracker read of a CLEAR_ID, which releases the ID and line again before anything can take them and holds the scan for two more cycles. Mutant 23 records a timeout that found the record register full one scan pass later, at most 149 cycles after `ready_max` in the bench's timeouts run (72 in the design). The interface document lets the scan decide anywhere in the 256 cycles after `ready_max`, so no test written from it tells either mutant from the design at the bench's loads. Mutant 95 changes no output, which `make mutant-proof` proves. A detailed route of the whole block needs about 45 GB and two hours, and a route that keeps the frozen route's wires as ordinary wires is no faster and stops on pins without an access point (DRT-1231, runs r17 and r24). A route from the guides alone moved setup and hold by about 20 ps against the mend session's estimate (run r20). The held route keeps every other wire, but the router does not check its new wires against the held ones for corner spacing and end-of-line rules (run r24); checked and routed again pass by pass, r24's edits still left 24 markers after six passes (run r26), and on the byte-lane ECO's 1,624 nets the router's own violations did not converge. In r24 the hold buffers' split nets still moved 8 macro pins by about 10 ps once routed. The held route's put-back comparison was seen to fail on a wire put back from another net (`make held-route-bad`), and its check found the same markers as sign-off on r24's held route. `runs/signoff.csv` holds the figures of full6 (r28). In an ECO session, a pin that joins a net, or rejoins it after a buffer is taken out, has no parasitics until routed, so its estimate has no wire: the mend round's DR-11 feed trials and its hold step's refused buffers read early for that reason. The flow repairs hold at SS and FF only, so r23's three TT misses went unseen until sign-off; the mend round times TT. The shadow macros' clocks come late against their own launching registers (71 ps at FF at slice 0's bank 1), which the flow's hold repair did not cover with margin once routed. The clock stage's macro feed placement is quantized to tree levels, and no level put slice 3's pins within 20 ps even on placement estimates. The last landing's CI took 961 s. A clean clone at commit 60e34d0 with an empty HOME ran `.ci/run` in 1,058 s here, rc 0.
 
 ## Using it
 
@@ -51,17 +51,17 @@ You need the tools of this machine kind: `signoff` (the project's sign-off comma
 | `make bench` | `signoff run --only lock,design,bench` on the RTL |
 | `make place` | Synthesis, floorplan and placement in `build/flow` |
 | `make model` | The Murphi models of the protocol and the check pipeline (outside CI) |
-| `make signoff` | Everything from a clean checkout to the routed GDS and the boundary DEF (one detailed route, about 2 h at 45 GB), then `signoff run` and the project's own checks |
+| `make signoff` | Everything from a clean checkout to the signed GDS and the boundary DEF (two detailed routes: the flow's and the mend round's, about 2 h each at 45 GB), then `signoff run` and the project's own checks; then the byte-lane mask ECO on the signed database (its synthesis, layout and a third detailed route of about 2.5 h) and `signoff run` on its own configuration |
 | `make drain-end` | The model case M-1 alone (it also runs in the bench's reset run) |
 | `make drain-flood` | The drain under a READY in every cycle, which must end by its bound (fails on the frozen RTL) |
 | `make mutant-proof` | The induction proof that mutant 95 changes no output, and its reversed invariant, which must fail |
-| `make eco-repair` | The timing ECO's mend rounds on the flow's routed database (variants `mend` and `mend2`): sizing, clock pin moves, feed sizing and hold buffers on the routed block's own extraction at SS, FF and TT, then a detailed route: round one routes every net from its guide, round two holds every untouched wire and routes the nets at each marker of its check again, pass by pass; not part of `make signoff` |
+| `make eco-repair` | The timing ECO's mend rounds on the flow's routed database (variants `mend` and `mend2`): round one sizes cells, moves clock pins, sizes feeds and adds hold buffers on the routed block's own extraction at SS, FF and TT, then routes every net from its guide; round two swaps the threshold voltage of the registers that launch the last hold misses, with no wire changed; `make signoff` builds them as the signed database |
 | `make held-route-bad` | The held route's put-back comparison on the signed database, with one wire put back from another net, which it must name |
 | `make unit-size` | Cells and flip-flops per unit from a synthesis that keeps the unit boundaries |
 | `make eco-bench` | The byte-lane mask ECO: applies `eco/bytelane.patch` to a copy in `build/eco/src`, then runs lock, design, bench, coverage and mutants on it with `signoff/portofino_pex_eco.toml` |
 | `make eco-synth` | Synthesis of the patched copy in `build/eco/flow` |
 | `make eco-edit`, `make eco-patch` | A copy of the patched sources to edit in `build/eco/edit`, and the patch regenerated from it |
-| `make handoff` | The hand-off views (GDS, LEF abstract, boundary DEF, netlist, SPEF, slow and fast Liberty, resolved SDC per mode) in `build/handoff/NAME`, checked and listed |
+| `make handoff` | The hand-off views (GDS, LEF abstract, boundary DEF, netlist, SPEF, slow and fast Liberty, resolved SDC per mode) of the frozen block in `build/handoff/frozen` and of the byte-lane mask ECO in `build/handoff/eco`, each checked and listed (`make handoff-one` builds one, named by `HANDOFF_NAME` and `HANDOFF_RESULTS`) |
 | `make eco-final` | The physical ECO on the routed block named by `ECO_START`: cone match, placement, clock leaves, incremental routing, fill, the detailed route (every net from its guide; `ECO_ROUTE_HELD=1` holds the untouched wires instead), the flow's final report, GDS and the boundary comparison, in `build/eco/flow` (`make eco-layout` stops before the detailed route) |
 | `make eco-equiv`, `make eco-equiv-bad` | The proof that the ECO's plan, applied to the start netlist, equals the patched synthesis at every input it moves or adds, and a swapped plan that the proof must fail |
 | `make eco-boundary-bad` | A boundary DEF with one pin moved, which the boundary comparison must fail |
