@@ -3,24 +3,24 @@ Portofino-PEX integration notes
 
 Portofino-PEX is a hard block of 331 x 222 um in ASAP7, on one clock at 1.125 GHz. It connects to the PHY adapter on its south edge, to the instrument's control subsystem on its north edge and to the tester's scan ports on its west edge, and it takes its supply from straps on M9. These notes give what you need to place it, feed it, clock it and time it in the chip. The ports and their protocols are in the interface document, and the plan gives the reasons behind the floorplan and the clock tree.
 
-The figures here come from run r12 (the first routed block, commit 5bd6fa4 of the flow) and its sign-off run ``full1``, unless a line names another run. The views of the current block come from run r23, the frozen block built again from synthesis and routed by the flow alone (flow of commit 66ff226, record r21_rebuild), which is the database that ``make signoff`` and ``make handoff`` now read. It is not signed off (sign-off run ``full3``: setup -6.2 ps at SS, hold -16.2 ps at FF at shadow macro write data, clock slew 75.3 ps at TT at two pins). ``make handoff`` built and checked all nine views on it (insertion delay 380.1 to 513.4 ps at SS and 233.8 to 339.9 ps at FF, ``phy_rd_data[0]`` setup -265.7 ps and ``phy_cmd_valid`` clock-to-output 773.3 ps at SS at 4 fF), each corner's Liberty written in a session of its own. Earlier builds: run r16 and its sign-off run ``full2`` (insertion delay 364 to 509 ps at SS, ``phy_cmd_valid`` 708 ps), and the timing ECO's mend round on it, run r20 (insertion delay 363.9 to 507.2 ps at SS, ``phy_cmd_valid`` 717.3 ps), whose databases were not kept.
+The figures here come from run r28, the frozen block after two rounds of the timing ECO (flow of commit dd86b23), and from its sign-off run ``full6``, unless a line names another run. Run r28 is signed off, and ``full6`` gave ``SIGNOFF PASS portofino_pex: 28 passed`` in both modes (func, shift) at every corner. ``make handoff`` built all nine views on r28 and checked them against each other (HANDOFF CHECK PASSED). Earlier builds, from run r12 (sign-off run ``full1``) to run r27 (``full5``), were not signed off, and the run table lists them.
 
 Views
 -----
 
-``make handoff`` builds the views under ``build/handoff/NAME/`` from a routed database. Without arguments it takes the flow's ``6_final`` database, GDS and netlist, the boundary DEF that ``make boundary-def`` writes, and the parasitics that ``make signoff`` extracts. You can point it at another layout, such as the late change's ECO, with ``HANDOFF_RESULTS`` (the folder of the database, GDS, netlist and boundary DEF), ``HANDOFF_PARASITICS`` (the folder that holds ``SS.spef`` and ``FF.spef``) and ``HANDOFF_NAME``. Each of ``HANDOFF_DB``, ``HANDOFF_GDS``, ``HANDOFF_NETLIST`` and ``HANDOFF_BOUNDARY`` can also be set alone. The target stops on the first missing input, checks the views against each other and lists them.
+``make handoff`` builds two sets of views. The frozen block's are placed under ``build/handoff/frozen/``, from the signed database, its GDS and netlist, the boundary DEF that ``make boundary-def`` writes and the parasitics that ``make signoff`` extracts. The byte-lane mask ECO's are placed under ``build/handoff/eco/``, from the ECO's routed database and its own sign-off parasitics, and their figures are not yet in these notes. ``make handoff-one`` builds one set under ``build/handoff/NAME/``, by default the frozen block's. You can point it at another layout with ``HANDOFF_RESULTS`` (the folder of the database, GDS, netlist and boundary DEF), ``HANDOFF_PARASITICS`` (the folder that holds ``SS.spef`` and ``FF.spef``) and ``HANDOFF_NAME``. Each of ``HANDOFF_DB``, ``HANDOFF_GDS``, ``HANDOFF_NETLIST`` and ``HANDOFF_BOUNDARY`` can also be set alone. Each build stops on the first missing input, checks the views against each other and lists them.
 
 ==============================  ===========  =================================================================
-File                            Size, r12    Contents
+File                            Size, r28    Contents
 ==============================  ===========  =================================================================
-``portofino_pex.gds``           146 MB       layout, top cell ``portofino_pex``; the SRAM cells are empty
-``portofino_pex.lef``           0.59 MB      abstract: outline, 1,420 pins, obstructions
+``portofino_pex.gds``           150 MB       layout, top cell ``portofino_pex``; the SRAM cells are empty
+``portofino_pex.lef``           1.02 MB      abstract: outline, 1,420 pins, obstructions
 ``portofino_pex_boundary.def``  0.32 MB      outline, pins, tracks and the reserved M7 tracks
-``portofino_pex.v``             13.5 MB      routed netlist, without supply connections
-``portofino_pex.spef``          170 MB       extracted parasitics
-``portofino_pex_slow.lib``      1.2 MB       timing model, SS, 0.63 V, 100 C
-``portofino_pex_fast.lib``      1.2 MB       timing model, FF, 0.77 V, 0 C
-``portofino_pex_func.sdc``      0.66 MB      functional constraints, values resolved
+``portofino_pex.v``             13.6 MB      routed netlist, without supply connections
+``portofino_pex.spef``          175 MB       extracted parasitics
+``portofino_pex_slow.lib``      1.18 MB      timing model, SS, 0.63 V, 100 C
+``portofino_pex_fast.lib``      1.18 MB      timing model, FF, 0.77 V, 0 C
+``portofino_pex_func.sdc``      0.64 MB      functional constraints, values resolved
 ``portofino_pex_shift.sdc``     0.31 MB      scan shift constraints, values resolved
 ==============================  ===========  =================================================================
 
@@ -31,55 +31,55 @@ Pins
 
 Every signal pin is on the die edge, 0.144 um deep. Bus bits are spread along their edge in the range shown, alternating between the two layers where two are named.
 
-==================  =========  =====  ======  ========  ================
-Port                Direction  Bits   Edge    Layer     x or y (um)
-==================  =========  =====  ======  ========  ================
-``phy_rd_data``     in         576    south   M3        x 0.80 to 329.99
-``phy_wr_data``     out        576    south   M5        x 0.97 to 330.16
-``phy_rd_valid``    in         1      south   M3        x 100.77
-``phy_rd_ready``    out        1      south   M5        x 102.16
-``phy_rd_id``       in         8      south   M3, M5    x 103.51 to 113.05
-``phy_rsp_valid``   in         1      south   M3        x 114.42
-``phy_rsp_ready``   out        1      south   M5        x 115.74
-``phy_rsp_event``   in         16     south   M3, M5    x 117.12 to 137.58
-``phy_cmd_valid``   out        1      south   M3        x 138.93
-``phy_cmd_ready``   in         1      south   M5        x 140.27
-``phy_cmd_data``    out        64     south   M3, M5    x 141.63 to 227.48
-``phy_wr_valid``    out        1      south   M3        x 228.83
-``phy_wr_ready``    in         1      south   M5        x 230.17
-``ctl_in_valid``    in         1      north   M5        x 100.57
-``ctl_in_ready``    out        1      north   M3        x 101.53
-``ctl_in_data``     in         64     north   M3, M5    x 102.49 to 163.09
-``clk``             in         1      north   M5        x 164.03
-``rst_n``           in         1      north   M3        x 165.00
-``ctl_out_valid``   out        1      north   M5        x 165.95
-``ctl_out_ready``   in         1      north   M3        x 166.94
-``ctl_out_data``    out        64     north   M3, M5    x 167.87 to 228.47
-``ctl_check_valid`` out        1      north   M5        x 229.40
-``ctl_check_fail``  out        1      north   M3        x 230.37
-``scan_mode``       in         1      west    M4        y 2.03
-``scan_en``         in         1      west    M6        y 3.54
-``scan_in``         in         16     west    M4        y 5.05 to 50.41
-``scan_out``        out        16     west    M6        y 6.54 to 51.92
-``VDD``             supply     30     top     M9        x 11.02 to 324.22
-``VSS``             supply     31     top     M9        x 5.62 to 329.62
-==================  =========  =====  ======  ========  ================
+=====================  =========  =====  ======  ========  ==================
+Port                   Direction  Bits   Edge    Layer     x or y (um)
+=====================  =========  =====  ======  ========  ==================
+``phy_rd_data``        in         576    south   M3        x 0.80 to 329.99
+``phy_wr_data``        out        576    south   M5        x 0.97 to 330.16
+``phy_rd_valid``       in         1      south   M3        x 100.77
+``phy_rd_ready``       out        1      south   M5        x 102.16
+``phy_rd_id``          in         8      south   M3, M5    x 103.51 to 113.05
+``phy_rsp_valid``      in         1      south   M3        x 114.42
+``phy_rsp_ready``      out        1      south   M5        x 115.74
+``phy_rsp_event``      in         16     south   M3, M5    x 117.12 to 137.58
+``phy_cmd_valid``      out        1      south   M3        x 138.93
+``phy_cmd_ready``      in         1      south   M5        x 140.27
+``phy_cmd_data``       out        64     south   M3, M5    x 141.63 to 227.48
+``phy_wr_valid``       out        1      south   M3        x 228.83
+``phy_wr_ready``       in         1      south   M5        x 230.17
+``ctl_in_valid``       in         1      north   M5        x 100.57
+``ctl_in_ready``       out        1      north   M3        x 101.53
+``ctl_in_data``        in         64     north   M3, M5    x 102.49 to 163.09
+``clk``                in         1      north   M5        x 164.03
+``rst_n``              in         1      north   M3        x 165.00
+``ctl_out_valid``      out        1      north   M5        x 165.95
+``ctl_out_ready``      in         1      north   M3        x 166.94
+``ctl_out_data``       out        64     north   M3, M5    x 167.87 to 228.47
+``ctl_check_valid``    out        1      north   M5        x 229.40
+``ctl_check_fail``     out        1      north   M3        x 230.37
+``scan_mode``          in         1      west    M4        y 2.03
+``scan_en``            in         1      west    M6        y 3.54
+``scan_in``            in         16     west    M4        y 5.05 to 50.41
+``scan_out``           out        16     west    M6        y 6.54 to 51.92
+``VDD``                supply     30     top     M9        x 11.02 to 324.22
+``VSS``                supply     31     top     M9        x 5.62 to 329.62
+=====================  =========  =====  ======  ========  ==================
 
 The return and write words lie over their data slices, so ``phy_rd_data`` and ``phy_wr_data`` span the whole south edge. Each slice's two data words and their ECC bytes are inside the slice's x range, slice 0 at the west end (``phy_rd_data[0]`` at x 0.80 um, ``phy_rd_data[512]`` at x 22.33 um). Take each bit's position from the boundary DEF.
 
 Boundary and reserved tracks
 ----------------------------
 
-The boundary DEF holds the die area, the track patterns, the pins and 1,724 routing blockages on M7. Each blockage is one M7 wire wide (32 nm) over the full height, on a reserved track at x = 0.144 + 0.192k um, and marked PUSHDOWN. These every-third tracks are kept for the chip's buses over the block. The block routes M7 only on the other two tracks of each period (x = 0.016 and 0.080 + 0.192k um), which the M7 track pattern of the DEF shows, and run r12 put no shape on a reserved track (reserved M7 check).
+The boundary DEF holds the die area, the track patterns, the pins and 1,724 routing blockages on M7. Each blockage is one M7 wire wide (32 nm) over the full height, on a reserved track at x = 0.144 + 0.192k um, and marked PUSHDOWN. These every-third tracks are kept for the chip's buses over the block. The block routes M7 only on the other two tracks of each period (x = 0.016 and 0.080 + 0.192k um), which the M7 track pattern of the DEF shows, and run r28 put no shape on a reserved track (reserved M7 check).
 
-The LEF abstract obstructs M1 to M6, M8 and M9 over the whole block. On M7 it obstructs each of the block's own tracks by one wire width over the full height (3,448 rectangles), and the M7 landing pads of the supply via stacks (5,084 rectangles), which lie between the two own tracks. Each reserved track is left open, with 32 nm (the M7 spacing) from the reserved wire to the nearest obstruction on either side. A bus routed on the reserved tracks in the chip therefore needs no other rule over the block. Route it on M7 only, in the track's direction, since M8 and M9 are the block's own.
+The LEF abstract obstructs M1 to M6, M8 and M9 over the whole block. On M7 it obstructs each of the block's own tracks by one wire width over the full height (3,448 rectangles), and the M7 landing pads of the supply via stacks (15,252 rectangles), which lie between the two own tracks. Each reserved track is left open, with 32 nm (the M7 spacing) from the reserved wire to the nearest obstruction on either side. A bus routed on the reserved tracks in the chip therefore needs no other rule over the block. Route it on M7 only, in the track's direction, since M8 and M9 are the block's own.
 
 Supply
 ------
 
-VDD and VSS are pins on M9: straps 1.6 um wide, running the full height of the core (y 0.26 to 221.68 um), at a pitch of 10.8 um for each net and alternating every 5.4 um. The chip's grid must land on every strap along its length.
+VDD and VSS are pins on M9: straps 1.6 um wide, running the full height of the core (y 0.26 to 221.68 um for VDD and 0.26 to 221.84 um for VSS), at a pitch of 10.8 um for each net and alternating every 5.4 um. The chip's grid must land on every strap along its length.
 
-The static IR drop inside the block was 13.1 mV on VDD (1.87% of 0.70 V) and 11.8 mV on VSS (1.69%) in run ``full1``, at 174 mW, with each shadow macro at 3.0 mW and each other macro at 1.5 mW as the block implementation specification sets them. That analysis held every M9 strap at the supply over its whole length, so the drop of the chip's own grid up to the straps adds to it. The chip's grid must leave the block its 1.87% of the rail. If the chip holds each rail to 3% at the cells, as the block is held, the chip's grid may drop at most 1.13% (7.9 mV at 0.70 V) at the worst point of any strap. Feeding the straps at a few points instead of along their length will read higher inside the block.
+The static IR drop inside the block was 11.4 mV on VDD (1.63% of 0.70 V) and 9.53 mV on VSS (1.36%) in sign-off run ``full6``, at 175.3 mW (the workload run at TT), with each shadow macro at 3.0 mW and each other macro at 1.5 mW as the block implementation specification sets them. That analysis held every M9 strap at the supply over its whole length, so the drop of the chip's own grid up to the straps adds to it. The chip's grid must leave the block its 1.63% of the rail. If the chip holds each rail to 3% at the cells, as the block is held, the chip's grid may drop at most 1.37% (9.6 mV at 0.70 V) at the worst point of any strap. Feeding the straps at a few points instead of along their length will read higher inside the block.
 
 Clock and reset
 ---------------
@@ -89,12 +89,12 @@ Clock and reset
 =======================================  ============  ============
 Insertion delay, rising edge             SS (ps)       FF (ps)
 =======================================  ============  ============
-Earliest register (timing model)         430           267
-Latest register (timing model)           608           387
-Mean of the registers (sign-off)         526           319
+Earliest register (timing model)         379.6         233.3
+Latest register (timing model)           512.9         339.3
+Mean of the registers (sign-off)         472.5         290.0
 =======================================  ============  ============
 
-The first two rows are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the hand-off models of run r12, without derates. The mean is the register arrival that the port budgets count from, as sign-off run ``full1`` measured it with 5% derates (393 ps at TT). Balance the chip's registers that talk to the block against the mean.
+The first two rows are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the hand-off models of run r28, without derates. The mean is the register arrival that the port budgets count from, as sign-off run ``full6`` measured it with 5% derates (355.2 ps at TT). Balance the chip's registers that talk to the block against the mean.
 
 ``rst_n`` is active low and asynchronous to ``clk``. It can be driven from any domain, but it is not an asynchronous reset: the block samples it in two flip-flops for assertion and release, and the clock must run while it is low. Take E1 as the first edge at which ``rst_n`` is sampled low. Every ready and valid output is low from edge E1 + 2, and the logic enters reset at edge E1 + 3. Take R1 as the first edge at which it is sampled high again. The logic leaves reset at edge R1 + 3, and ``ctl_in_ready``, ``phy_rd_ready`` and ``phy_rsp_ready`` are high in the following cycle. The wire from the pin to the first flip-flop is bounded to one period, and hold is not checked on it.
 
@@ -114,10 +114,12 @@ The PHY adapter and the device may keep running through the block's reset. Write
 
 Set ``drain_cycles`` to cover the device's longest READY, completion and credit time plus ``send_latency``. A READY transferred at or before edge ``drain_cycles``, counted from the edge at which the logic leaves reset, is answered, and later ones are discarded.
 
+Note that the frozen block does not yet meet the last rule under a device that sends a READY in every cycle. Each READY that the drain takes, also one that it discards, keeps the drain open, so ``draining`` stays set until the READYs stop (197 cycles past the drain's latest end in the project's drain flood case). Keep the adapter from repeating READYs without a pause while ``draining`` is set. The case is an open item of the frozen block.
+
 Port timing
 -----------
 
-The block implementation specification gives each interface an external budget, counted from the mean clock arrival at the block's registers (526 ps after the ``clk`` pin at SS in run ``full1``). An input may arrive up to the budget after that mean edge, and may change right at it. An output is valid no later than the budget before the next mean edge, which leaves the budget for the wire and the receiver's setup, and it may change right after the mean edge, so the receiver's hold must be met there.
+The block implementation specification gives each interface an external budget, counted from the mean clock arrival at the block's registers (472.5 ps after the ``clk`` pin at SS in run ``full6``). An input may arrive up to the budget after that mean edge, and may change right at it. An output is valid no later than the budget before the next mean edge, which leaves the budget for the wire and the receiver's setup, and it may change right after the mean edge, so the receiver's hold must be met there.
 
 =============================  ======  ===========  ===========  =======================  ========
 Interface                      Mode    Input (ns)   Output (ns)  Driver assumed           Load
@@ -129,25 +131,25 @@ Scan (``scan_*``)              shift   0 to 5.0     0 to 5.0     ``BUFx2_ASAP7_7
 
 The hand-off SDC files state these budgets in ps and fF, as the project's constraints do, with ``-reference_pin`` on the clock pin of the register nearest the mean arrival at both corners. Sign-off chooses that register at each corner on its own, so its reference pin can differ from the hand-off's (run ``full1`` took another register at FF). The timing models state the same ports as arcs from ``clk``:
 
-=========================================  ==============  ==============
-Arc, run r12 models, 4 fF load             SS (ps)         FF (ps)
-=========================================  ==============  ==============
-``phy_*`` input setup, largest             -51             -57
-``phy_*`` input hold, largest              417             266
-``phy_*`` clock to output, latest          721             419
-``phy_*`` clock to output, earliest        584             346
-``ctl_*`` input setup, largest             -138            -91
-``ctl_*`` clock to output, latest          675             402
-``phy_rd_data[0]`` setup and hold          -343 and 411    -233 and 262
-``phy_cmd_valid`` clock to output          702             415
-=========================================  ==============  ==============
+=========================================  ==================  ==================
+Arc, run r28 models, 4 fF load             SS (ps)             FF (ps)
+=========================================  ==================  ==================
+``phy_*`` input setup, largest             -57.6               -42.9
+``phy_*`` input hold, largest              369.5               239.5
+``phy_*`` clock to output, latest          779.3               477.3
+``phy_*`` clock to output, earliest        558.1               336.4
+``ctl_*`` input setup, largest             -182.4              -116.2
+``ctl_*`` clock to output, latest          662.0               399.5
+``phy_rd_data[0]`` setup and hold          -265.8 and 332.9    -195.2 and 223.7
+``phy_cmd_valid`` clock to output          779.3               477.3
+=========================================  ==================  ==================
 
-The models hold no derate. Each was written in a session of its own, at one corner, from the functional constraints without a driving cell on the inputs, so that the clock pin's driver is not counted into every arc. Apply the chip's own on-chip variation derates to them. ``scan_en`` and ``scan_mode`` have no arcs, because the functional constraints hold both low. The scan ports keep the arcs of the functional mode, which are only bounds.
+The setup and hold arcs of the models are single values, and the table gives the larger of the rise and fall constraint. The clock-to-output arcs depend on the load alone, and the table gives them at 4 fF, interpolated between the 2.88 and 5.76 fF points of the load index, as the later of the rising and falling output (the earlier in the earliest row). The models hold no derate. Each was written in a session of its own, at one corner, from the functional constraints without a driving cell on the inputs, so that the clock pin's driver is not counted into every arc. Apply the chip's own on-chip variation derates to them. ``scan_en`` and ``scan_mode`` have no arcs, because the functional constraints hold both low. The scan ports keep the arcs of the functional mode, which are only bounds.
 
 Scan and test modes
 -------------------
 
-The block has 16 scan chains of SDFH flip-flops, stitched by location after placement. Each runs from ``scan_in[n]`` to ``scan_out[n]``. The scan flush of run r12 found 18,598 flip-flops, 1,162 or 1,163 to a chain. The SDFH cell has only an inverted output, so every flip-flop inverts the chain, and a chain of odd length (chains 0, 4, 11, 13, 14 and 15 in run r12) delivers its pattern inverted at ``scan_out``. Take the polarity of each chain from the scan flush of the layout that you receive.
+The block has 16 scan chains of SDFH flip-flops, stitched by location after placement. Each runs from ``scan_in[n]`` to ``scan_out[n]``. The scan flush of run r28 found 19,154 flip-flops, 1,197 or 1,198 to a chain. The SDFH cell has only an inverted output, so every flip-flop inverts the chain, and a chain of odd length (in run r28 every chain but 13 and 14, which hold 1,198) delivers its pattern inverted at ``scan_out``. Take the polarity of each chain from the scan flush of the layout that you receive.
 
 =============  ==============  ============  =================================================
 Mode           ``scan_mode``   ``scan_en``   Behaviour
@@ -163,6 +165,6 @@ Shift runs at 100 MHz. Sign-off times the functional and shift modes, and captur
 Estimates
 ---------
 
-The three SRAM macros have a typical timing view only. Sign-off derates them by 10%, and every slack of the block that passes through a macro is an estimate (the worst setup slack of run ``full1``, -131 ps, is at the shadow macros' write data). The port arcs of the timing models start and end at flip-flops and do not pass through a macro, but the macros' clock pins are among the sinks of the insertion delay above, and the models carry the macros' typical view at both corners without the derate.
+The three SRAM macros have a typical timing view only. Sign-off derates them by 10%, and every slack of the block that passes through a macro is an estimate. The port arcs of the timing models start and end at flip-flops and do not pass through a macro, but the macros' clock pins are among the sinks of the insertion delay above, and the models carry the macros' typical view at both corners without the derate.
 
-Run ``full1`` is not signed off. Setup, hold, clock slew and port skew miss their limits, and each miss stands in the sign-off's pending list with its figure, so the views of run r12 serve floorplanning and early timing of the chip, not its sign-off.
+Run r28 is signed off by ``full6``, and the views listed above are its own. The project's own clock report on the sign-off parasitics still fails the shadow macro clock band (DR-11), which asks every shadow macro clock pin to be within 20 ps of the flip-flop mean. It fails at 2 of the 16 pins at SS, 2 at TT and 3 at FF, the worst at slice 3's bank 0 (+29.1 ps at SS), and the miss stands as an open item in the project's pending list. The worst setup slack of ``full6``, +8.6 ps at SS, is on an input path (``ctl_in_data[18]`` to its control register) that touches no macro. The worst hold slack, +2.5 ps at FF, ends at an address pin of slice 0's bank 1 shadow macro, so it is one of the estimates that the typical-only SRAM views leave.

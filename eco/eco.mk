@@ -9,17 +9,25 @@ ECO_CONFIG := signoff/portofino_pex_eco.toml
 .PHONY: eco-src eco-edit eco-patch eco-bench eco-synth eco-cells eco-match eco-layout eco-route \
 	eco-final eco-boundary eco-boundary-bad eco-except eco-rectify eco-equiv eco-equiv-bad
 
-# Apply the patch to a fresh copy, whole or not at all
+# Apply the patch to a fresh copy, whole or not at all. Only files whose content
+# changed are written over the last copy, so that the ECO's stages below are redone
+# only when their inputs change.
+ECO_SRC_NEW := $(ECO_BUILD)/src.new
+
 eco-src:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
-	@if ! patch -d $(ECO_SRC) -p1 -F0 --batch --forward --dry-run --quiet < $(ECO_PATCH); then \
+	rm -rf $(ECO_SRC_NEW)
+	mkdir -p $(ECO_SRC_NEW)
+	cp -r rtl tb model $(ECO_SRC_NEW)/
+	@if ! patch -d $(ECO_SRC_NEW) -p1 -F0 --batch --forward --dry-run --quiet < $(ECO_PATCH); then \
 	    echo "eco: $(ECO_PATCH) does not apply to the frozen files; rebase the edited copy and run make eco-patch"; \
 	    exit 1; \
 	fi
-	patch -d $(ECO_SRC) -p1 -F0 --batch --forward --no-backup-if-mismatch < $(ECO_PATCH)
-	python3 eco/design_json.py design.json $(ECO_SRC) tb/pex_mask_test_pkg.sv > $(ECO_BUILD)/design.json
+	patch -d $(ECO_SRC_NEW) -p1 -F0 --batch --forward --no-backup-if-mismatch < $(ECO_PATCH)
+	python3 eco/sync_changed.py $(ECO_SRC_NEW) $(ECO_SRC)
+	rm -rf $(ECO_SRC_NEW)
+	python3 eco/design_json.py design.json $(ECO_SRC) tb/pex_mask_test_pkg.sv > $(ECO_BUILD)/design.json.new
+	cmp -s $(ECO_BUILD)/design.json.new $(ECO_BUILD)/design.json || cp $(ECO_BUILD)/design.json.new $(ECO_BUILD)/design.json
+	rm -f $(ECO_BUILD)/design.json.new
 	@echo "eco: patched sources in $(ECO_SRC), design in $(ECO_BUILD)/design.json"
 
 # Make the copy to edit; an existing one is kept, since it may hold work
@@ -94,7 +102,9 @@ ECO_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_RECTIFY_LIBS = AO_RVT_SS_nldm_211120.lib.gz OA_RVT_SS_nldm_211120.lib.gz \
 	SIMPLE_RVT_SS_nldm_211120.lib.gz INVBUF_RVT_SS_nldm_220122.lib.gz
 
-eco-rectify:
+eco-rectify: $(ECO_RECTIFY)
+
+$(ECO_RECTIFY): eco/bytelane_rectify.sv eco/bytelane_rectify.abc
 	mkdir -p $(dir $(ECO_RECTIFY))
 	yosys -q -l $(dir $(ECO_RECTIFY))synth.log -p "read_verilog -sv eco/bytelane_rectify.sv; \
 	    synth -top bytelane_rectify -flatten; \
@@ -104,9 +114,14 @@ eco-rectify:
 	grep -E '^ +[0-9]+ cells$$' $(dir $(ECO_RECTIFY))synth.log | tail -1
 
 # Match the patched netlist against the start's, and list the cells to add and the pins to move
-eco-match: eco-rectify
-	@test -f $(ECO_SYNTH) || { echo "eco: no $(ECO_SYNTH); run make eco-synth first"; exit 1; }
+ECO_PLAN = $(ECO_MATCH)/plan.tcl
+eco-match: $(ECO_PLAN)
+
+$(ECO_PLAN): $(ECO_START_SYNTH) $(ECO_SYNTH) $(ECO_RECTIFY) eco/cone_match.py
 	python3 eco/cone_match.py $(ECO_START_SYNTH) $(ECO_SYNTH) $(ECO_LIBERTY) $(ECO_MATCH) $(ECO_RECTIFY)
+
+$(ECO_SYNTH):
+	@echo "eco: no $(ECO_SYNTH); run make eco-synth first"; exit 1
 
 # Prove the start netlist with the plan applied equal to the patched synthesis
 eco-equiv:
@@ -126,7 +141,10 @@ eco-equiv-bad:
 	@echo "eco-equiv-bad: the proof failed as expected"
 
 # Edit, place and route globally, then route in detail and fill in a session of its own
-eco-layout: eco-match
+ECO_LAYOUT_DB = $(ECO_RESULTS)/eco_global_route.odb
+eco-layout: $(ECO_LAYOUT_DB)
+
+$(ECO_LAYOUT_DB): $(ECO_PLAN) $(ECO_START) $(ECO_START_SDC) eco/eco_layout.tcl
 	$(ECO_LAYOUT_RUN) RUN_LOG_NAME_STEM=eco_layout
 
 # The route routes every signal net from its guide (eco/eco_route.tcl, about 2.5 hours
@@ -137,8 +155,10 @@ eco-layout: eco-match
 # markers on fewer nets either (run r26).
 ECO_ROUTE_HELD ?= 0
 ECO_LOGS = $(abspath $(ECO_FLOW))/logs/asap7/portofino_pex/base
-eco-route:
+eco-route: $(ECO_RESULTS)/6_1_fill.odb
+
 ifeq ($(ECO_ROUTE_HELD),1)
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_LAYOUT_DB) flow/eco_held_route.py
 	mkdir -p $(ECO_LOGS)
 	fill_cells="$$($(ECO_ORFS) -s print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')"; \
 	test -n "$$fill_cells" || { echo "eco-route: no FILL_CELLS from the flow"; exit 1; }; \
@@ -148,14 +168,20 @@ ifeq ($(ECO_ROUTE_HELD),1)
 	    openroad -python -no_splash $(PROJECT)/flow/eco_held_route.py eco_global_route \
 	    2>&1 | tee $(ECO_LOGS)/eco_route.log; test $${PIPESTATUS[0]} -eq 0
 else
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_LAYOUT_DB) eco/eco_route.tcl
 	$(call ECO_ORFS_AT,$(ECO_ROUTE_THREADS)) run RUN_SCRIPT=$(PROJECT)/eco/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
 	    ECO_START_SDC=$(abspath $(ECO_START_SDC)) ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
 	    ECO_THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_MEMORY_GB=$(ECO_ROUTE_MEMORY_GB) ECO_ROUTE_FRESH=$(ECO_ROUTE_FRESH)
 endif
-eco-final: eco-layout
-	$(MAKE) --no-print-directory eco-route
+
+# The final report and the GDS, then the boundary comparison
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(ECO_ORFS) do-gds
+
+eco-final: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory eco-boundary
 
 # Write the ECO's boundary DEF and hold it to the start's

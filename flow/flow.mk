@@ -262,7 +262,7 @@ $(MEND2_RESULTS)/6_1_fill.odb: $(MEND_RESULTS)/6_final.odb $(MEND_RESULTS)/6_fin
 	ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) ECO_VT_SDC=$(MEND_RESULTS)/6_final.sdc \
 	    $(ORFS) FLOW_VARIANT=mend2 $(MEND_CORNERS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_vt_hold.tcl RUN_LOG_NAME_STEM=6_0_vt
 
-$(MEND2_RESULTS)/6_final.odb $(MEND2_RESULTS)/6_final.spef &: $(MEND2_RESULTS)/6_1_fill.odb
+$(MEND2_RESULTS)/6_final.odb $(MEND2_RESULTS)/6_final.spef $(MEND2_RESULTS)/6_final.sdc &: $(MEND2_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=mend2 do-6_report
 	cp $(MEND2_RESULTS)/6_1_fill.sdc $(MEND2_RESULTS)/6_final.sdc
 
