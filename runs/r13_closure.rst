@@ -39,7 +39,7 @@ Run r13 tried the clock stage's fixes on r11's tree (same placement). Leaves of 
 Figure (r11 placement, estimates)          r11             r13
 =========================================  ==============  ==============
 Clock pins over 60 ps at TT                300             0 (4 at global route)
-Port-register spread, phy_ / ctl_ (SS)     35.9 / 23.0 ps  24.9 / 24.6 ps
+Port spread at SS, ``phy_``, ``ctl_``      35.9 / 23.0 ps  24.9 / 24.6 ps
 Slew, capacitance, fanout violations       3               0
 Setup after repair, SS                     -123.1 ps       -107.6 ps
 Hold after repair, SS / FF                 +15.5 / -8.6    +12.6 / -16.3

@@ -11,13 +11,13 @@ Run r19's mend left three misses on r18's parasitics. Each was read from its pat
 Setup at the slice 3 skid gate's enable (-12.1 ps)
    The path runs from ``phy_wr_ready`` (input delay 355 ps on the port's reference register, whose clock arrives at 491 ps) through the port buffer ``input817`` and a 20 fF wire of 35 ps, three gates and a placement buffer to the gate's enable. The gate itself takes its clock from a leaf of the ungated tree at 277 ps past the edge, about 210 ps before the port's reference register, and ICGx1 needs 66 ps of setup at its enable. Sizes and threshold voltages (repair_timing), every clock gate size, and repair with buffering (stopped on RSZ-0074) did not close it in r19. The round now puts a BUFx2 on the gate's clock pin: the gate and its branch come later by the buffer's delay, which the enable gains and the branch's launches (the skid register's output to the write output stage) lose. The step keeps the buffer only if the enable gains and no scene's worst setup or hold slack falls below the lower of its value before and the round's margin. ::
 
-   ECO mend gate clock: g_slice[3].u_slice.u_gate_skid.u_icg delay buffer eco_gate_delay_125735 on its clock, enable slack -12.1 -> 8.0 ps
-   mend after setup func_slow: setup worst 7.4 ps total 0.0 ps, hold worst 10.2 ps total 0.0 ps, slew 0 pins worst 0.0 ps
+      ECO mend gate clock: g_slice[3].u_slice.u_gate_skid.u_icg delay buffer eco_gate_delay_125735 on its clock, enable slack -12.1 -> 8.0 ps
+      mend after setup func_slow: setup worst 7.4 ps total 0.0 ps, hold worst 10.2 ps total 0.0 ps, slew 0 pins worst 0.0 ps
 
 DR-11 at slice 0's bank 2 (+21.5 ps at FF on r18)
    No size of the macro's clock driver (r17) or of its feed buffer (r19) brought the pin within the band. Two other moves were tried in this session and dropped: moving the feed to its driver's input (one tree level up) left banks 0 and 2 some 45 ps early, and moving it to any of 46 other ungated tree nets within 30 um came no nearer the mean. The round now takes the feed out where that leaves the pin nearer the mean, and predicts the new offsets from the feed's own delay, because a pin that joins a net in the session has no parasitics until routed (the tree-net trials above read up to 16 ps early for that reason, so their figures are estimates only). ::
 
-   ECO mend macro clock: g_slice\[0\].u_slice.g_bank\[2\].u_shadow.u_macro feed clkbuf_macro_feed_2 taken out (29.9 ps at SS, 14.6 ps at FF), predicted -17.0 ps late at SS, +6.8 ps early at FF
+      ECO mend macro clock: g_slice\[0\].u_slice.g_bank\[2\].u_shadow.u_macro feed clkbuf_macro_feed_2 taken out (29.9 ps at SS, 14.6 ps at FF), predicted -17.0 ps late at SS, +6.8 ps early at FF
 
 Hold buffers against setup
    The first session of r20 lost setup again after its hold step: three HB4xp67 hold buffers (about 110 ps each at SS) went on pins whose setup slack had passed the step's 40 ps guard, and setup fell from +7.4 to -14.4 ps. The hold step now checks the pin's setup slack with the buffer in place and takes the buffer out again if it falls under the setup margin (10 ps). In the final session the step added three buffers and took none out. The hold step is shared with the repair round, so a rebuilt repair round (r18) now has the same guard.

@@ -1,5 +1,5 @@
 Mend rounds on run r23 with the untouched wires held: runs r24 and r25
-=====================================================================
+======================================================================
 
 Run r24 is the timing ECO's mend round (``flow/eco_mend.tcl``) on run r23's routed database and its own extraction, routed with every untouched wire held (``flow/eco_held_route.py``), and signed off as run ``full4``. Run r25 is a second round on r24's database. Both come from the RTL of commit bc81b08 (with the conditional of commit 6f4fe79) and the flow of commit 66ff226 up to r23.
 

@@ -41,7 +41,7 @@ The put-back comparison, seen failing on a bad input: ``make held-route-bad`` ho
    ECO held route comparison: 500 nets held and put back; it named the one put back from another net's wire (_000000_), as it should
 
 Run r27: round one routed from its guides (sign-off full5)
----------------------------------------------------------
+----------------------------------------------------------
 
 The same edits, with every signal net routed again from its guide (``eco/eco_route.tcl`` through the round's ``6_1_fill.odb`` rule, 8 threads): 33,729 violations after iteration 0, then 4,594, and 0 at the end, in 6,213 s (103.5 minutes) at up to 44.6 GB; 0 antenna violations. The flow's final report read setup +9.2 ps and hold -5.0 ps at FF. The whole sign-off run ``full5`` (``make signoff`` with r27 as the signed database)::
 

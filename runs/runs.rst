@@ -3,9 +3,9 @@ Portofino-PEX runs
 
 Each row is one run of the flow that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the macros and 30 ps of setup uncertainty. Hold is at the fast corner. Placement runs use ideal clocks and have no hold repair yet. Overflow is from a global route of the placed design. The SRAM macros have a typical-only timing view, so every slack here is an estimate.
 
-====  ====================  =========  ==========  =========  ==========  =========  =====  ======================  ================
+====  ====================  =========  ==========  =========  ==========  =========  =====  ======================  ======================
 Run   Stage reached         Streams    WNS (ps)    TNS (ns)   Hold (ps)   Overflow   DRC    Area (um2), util        Record
-====  ====================  =========  ==========  =========  ==========  =========  =====  ======================  ================
+====  ====================  =========  ==========  =========  ==========  =========  =====  ======================  ======================
 r01   synthesis             8          n/a         n/a        n/a         n/a        n/a    38,351 (with macros)    r01_synthesis
 r02   synthesis             4          n/a         n/a        n/a         n/a        n/a    35,753 (with macros)    r01_synthesis
 r03   detailed placement    8          -101.0      -11.83     n/a         n/a        n/a    40,966, 66%             r03_placement
@@ -23,9 +23,9 @@ r14   clock tree, repaired  4          -6.9        -0.06      -11.7       n/a   
 r15   global route          4          -30.1       -0.08      +8.6        0          n/a    n/a                     r13_closure
 r16   routed, full2         4          -17.3       -0.11      -43.8       0          0      39,747, 54.3%           r13_closure
 r17   timing ECO on r16     4          +10.1       0.00       +9.9        n/a        n/a    n/a                     r17_timing_eco
-r18   timing ECO, routed   4          -123.2     -0.49      +6.3        n/a        0      n/a                     r18_timing_eco_route
-r19   ECO mend on r18      4          -12.1      -0.01      +5.7        n/a        n/a    n/a                     r18_timing_eco_route
-r20   ECO mend, routed     4          -12.3      -0.05      -7.1        n/a        0      n/a                     r20_mend_route
+r18   timing ECO, routed    4          -123.2      -0.49      +6.3        n/a        0      n/a                     r18_timing_eco_route
+r19   ECO mend on r18       4          -12.1       -0.01      +5.7        n/a        n/a    n/a                     r18_timing_eco_route
+r20   ECO mend, routed      4          -12.3       -0.05      -7.1        n/a        0      n/a                     r20_mend_route
 r21   clock tree, repaired  4          -28.3       -0.15      -10.3       n/a        n/a    n/a                     r21_rebuild
 r22   global route          4          -10.0       -0.01      +9.7        0          n/a    n/a                     r21_rebuild
 r23   routed, full3         4          -6.2        -0.02      -16.2       0          0      39,817, 54.4%           r21_rebuild
@@ -41,7 +41,7 @@ r27   mend, guides, full5   4          +8.6        0.00       -0.4        n/a   
 r28   vt round, full6       4          +8.6        0.00       +2.5        n/a        0      39,829, 54.8%           r26_mend_route_passes
 e07   ECO placement, r28    4          -34.0       -0.15      -7.3        n/a        n/a    n/a                     e07_bytelane_eco_route
 e08   ECO placement, r28    4          -34.0       -0.12      -7.3        n/a        n/a    n/a                     e07_bytelane_eco_route
-====  ====================  =========  ==========  =========  ==========  =========  =====  ======================  ================
+====  ====================  =========  ==========  =========  ==========  =========  =====  ======================  ======================
 
 Run r05 comes from commit 0919756 of the RTL with the flow of commit b88adf0.
 
