@@ -385,9 +385,13 @@ if {$missing} {
 }
 
 # Clear fill cells in a window around each target, then place the given cells among the
-# locked start cells
-set window_x [expr {int(1.5 * $dbu)}]
-set window_y [expr {int(0.6 * $dbu)}]
+# locked start cells, each padded by four sites a side
+# Unpadded, the new cells packed beside the mask registers in the control region at 94%
+# cell area and 1,000 pins in a 5 um square (run e08), where the start's worst has 693,
+# and the detailed route stalled at about 470 violations of M2 spacing and shorts. Two
+# sites left 897 pins there (run e10), four 849 (run e11).
+set window_x [expr {int(4.0 * $dbu)}]
+set window_y [expr {int(1.5 * $dbu)}]
 set cleared_names {}
 
 proc place_locked {insts} {
@@ -436,7 +440,10 @@ proc place_locked {insts} {
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
     }
+    set cells [get_cells [lmap inst $insts {db_name [$inst getName]}]]
+    set_placement_padding -instances $cells -left 4 -right 4
     detailed_placement -max_displacement {60 20}
+    set_placement_padding -instances $cells -left 0 -right 0
     check_placement -verbose
 
     # Report how far each cell went from its target
@@ -495,13 +502,20 @@ proc net_driver_centre {net} {
 }
 
 # Hang the new flip-flops on the nearest leaf of their gate's branch, and each new gate
-# on the clock net of the nearest frozen gate
+# two buffer levels above the nearest register leaf of the free tree
+# A frozen gate drives its registers through its output buffer and two or more tree
+# levels, and a new gate through one BUFx12f. On the clock net of the nearest frozen
+# gate (run e08) the mask registers were clocked about 100 ps ahead of the read-back
+# registers at FF, and hold repair put 159 buffers on the read-back paths. The gate and
+# its buffer stand in for the two levels left out.
 set leaf_cache [dict create]
-set frozen_gates {}
-foreach inst [$block getInsts] {
-    if {[string match "ICG*" [[$inst getMaster] getName]] && [lsearch -exact $new_insts $inst] < 0} {
-        lappend frozen_gates $inst
+set register_leaves [clock_leaves [[$block findBTerm clk] getNet]]
+proc clock_parent {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+        return ""
     }
+    return [[[$driver getInst] findITerm A] getNet]
 }
 set clock_report [open $report_dir/eco_clock.txt w]
 foreach {inst pin clock_source} $clock_pins {
@@ -509,18 +523,24 @@ foreach {inst pin clock_source} $clock_pins {
     if {[string match "ICG*" [[$inst getMaster] getName]]} {
         set best ""
         set best_distance 1e18
-        foreach gate $frozen_gates {
-            lassign [centre $gate] gx gy
-            set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+        foreach leaf $register_leaves {
+            lassign [net_driver_centre $leaf] lx ly
+            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
             if {$distance < $best_distance} {
-                set best $gate
+                set best $leaf
                 set best_distance $distance
             }
         }
-        set net [[$best findITerm CLK] getNet]
+        set net $best
+        foreach level {1 2} {
+            set net [clock_parent $net]
+            if {$net eq ""} {
+                error "eco: no clock net two levels above [$best getName] for [$inst getName]"
+            }
+        }
         [$inst findITerm $pin] connect $net
         net_changed $net
-        puts $clock_report [format "%s CLK on %s, beside %s (%.1f um)" [$inst getName] [$net getName] \
+        puts $clock_report [format "%s CLK on %s, two levels above %s (%.1f um)" [$inst getName] [$net getName] \
             [$best getName] [expr {$best_distance / double($dbu)}]]
         continue
     }

@@ -8,7 +8,7 @@ The frozen block is **signed off**: its whole sign-off run `full6` on run r28 ga
 
 r28 is r23 (the frozen block built again and routed by the flow's own stages) with two rounds of the timing ECO on it. Round one (run r27, `flow/eco_mend.tcl`) sizes cells, moves register clock pins to nearer leaves, sizes the macro clock feeds and adds hold buffers on r23's own extraction at SS, FF and TT, and is then routed again from its guides (104 minutes at 45 GB). Round two (run r28, `flow/eco_vt_hold.tcl`) gives the two registers that launched the last FF hold misses (-0.4 ps at slice 0's bank 0, `wd_in[123]`, on r27) the RVT cell of the same outline and pins, which changes no wire. On the way, the flow gained three fixes, each at its cause: a clock net that the leaf split had spread over a whole gated branch is split in turn (420 ps of slew at the clock stage); a clock gate whose enable comes from a port gets up to two delay buffers on its clock pin after the repair (the slice skid gates); and the repair on the global routes reads the constraints again, because the port budgets' reference register had drifted 24.5 ps from the mean. A route that holds every untouched wire (runs r24 and r26) left markers of corner spacing and end-of-line rules between new and held wires, which the router does not check against special wires, and it did not converge, so every round and the byte-lane ECO route from their guides.
 
-A device that sends a READY in every cycle holds the drain open, which `make drain-flood` fails on (listed in `signoff/pending`). A one-line fix in the ID tracker passes that case, model case M-1 and the bench on a copy of the RTL, but it is not in the frozen block, since the signed database would have to be built and routed again (record drain_flood_fix). The byte-lane mask ECO passes its bench and its equivalence proof. Its layout on r28 (run e08) adds 1,307 cells against its goal of 1,300; its detailed route and its sign-off are not done, and release 1.0 is not made.
+A device that sends a READY in every cycle holds the drain open, which `make drain-flood` fails on (listed in `signoff/pending`). A one-line fix in the ID tracker passes that case, model case M-1 and the bench on a copy of the RTL, but it is not in the frozen block, since the signed database would have to be built and routed again (record drain_flood_fix). The byte-lane mask ECO passes its bench and its equivalence proof, but it is not routed or signed off, and release 1.0 is not made. Its layout on r28 (run e08) was routed from the guides for 161 minutes and stopped in the tenth iteration at 467 violations, falling by a few percent an iteration. The cause was a knot of new cells beside the mask registers in the control region (95% cell area and 1,007 pins in a 5 um square, against 693 pins at worst in the frozen block), half of them hold buffers. The new clock gates had been hung on an early gate-tree net, so the mask registers were clocked about 100 ps ahead of the read-back registers at FF. Hung two buffer levels above the nearest register leaf, and with the new cells padded when legalized, the layout (run e11) adds 1,099 cells (goal 1,300) with 1 hold buffer where e08 had 205, and its worst square has 849 pins. e11 is not yet routed (record e07_bytelane_eco_route).
 
 | Target (block implementation specification) | Frozen block, measured | Run (commit) |
 |---|---|---|
@@ -37,9 +37,9 @@ The size estimate of about 50,000 cells is corrected, not met: at four streams, 
 
 The RTL was frozen at commit 0919756, and the outline is fixed at 331 x 222 um (see the plan, sections Floorplan and RTL freeze). Four changes were made after freeze, each with its reason in the plan's section RTL freeze.
 
-What is still open: DR-11 (the clock report) and the drain flood case, each in `signoff/pending`; the byte-lane ECO's cell goal (1,307 against 1,300), its detailed route and its sign-off; the hand-off on r28; and release 1.0. The hand-off views were last built and checked on r23 (`make handoff`, HANDOFF CHECK PASSED). In the drain flood case the drain time ends at edge 503 and the data of the drain's last SEND is due at edge 509, so the drain must end by edge 587 (64 SEND spacings and `send_latency` after the drain time). Status `draining` still reads set at edge 784 and clears at edge 796, only after the last READY at edge 790. The cause is the tracker's `send_idle` term, which counts every READY taken in the drain, also one that the closed drain discards. The case stands as a listed miss outside the sign-off bench.
+What is still open: DR-11 (the clock report) and the drain flood case, each in `signoff/pending`; the byte-lane ECO's detailed route (from run e11's layout, about 2.5 h at 45 GB), its sign-off and its hand-off views; and release 1.0. The frozen block's hand-off views were built and checked on r28 (HANDOFF CHECK PASSED). Release 1.0 asks for `make signoff` from a clean checkout, which is three whole-block detailed routes one after another (the flow's, the mend round's and the ECO's) and about 9 hours of runs in all, so it has not been run. In the drain flood case the drain time ends at edge 503 and the data of the drain's last SEND is due at edge 509, so the drain must end by edge 587 (64 SEND spacings and `send_latency` after the drain time). Status `draining` still reads set at edge 784 and clears at edge 796, only after the last READY at edge 790. The cause is the tracker's `send_idle` term, which counts every READY taken in the drain, also one that the closed drain discards. The case stands as a listed miss outside the sign-off bench.
 
-Known weaknesses: mutants 21 and 23 of the ID tracker survive, and each only moves the timeout scan. Mutant 21 repeats the tracker read of a CLEAR_ID, which releases the ID and line again before anything can take them and holds the scan for two more cycles. Mutant 23 records a timeout that found the record register full one scan pass later, at most 149 cycles after `ready_max` in the bench's timeouts run (72 in the design). The interface document lets the scan decide anywhere in the 256 cycles after `ready_max`, so no test written from it tells either mutant from the design at the bench's loads. Mutant 95 changes no output, which `make mutant-proof` proves. A detailed route of the whole block needs about 45 GB and two hours, and a route that keeps the frozen route's wires as ordinary wires is no faster and stops on pins without an access point (DRT-1231, runs r17 and r24). A route from the guides alone moved setup and hold by about 20 ps against the mend session's estimate (run r20). The held route keeps every other wire, but the router does not check its new wires against the held ones for corner spacing and end-of-line rules (run r24); checked and routed again pass by pass, r24's edits still left 24 markers after six passes (run r26), and on the byte-lane ECO's 1,624 nets the router's own violations did not converge. In r24 the hold buffers' split nets still moved 8 macro pins by about 10 ps once routed. The held route's put-back comparison was seen to fail on a wire put back from another net (`make held-route-bad`), and its check found the same markers as sign-off on r24's held route. `runs/signoff.csv` holds the figures of full6 (r28). In an ECO session, a pin that joins a net, or rejoins it after a buffer is taken out, has no parasitics until routed, so its estimate has no wire: the mend round's DR-11 feed trials and its hold step's refused buffers read early for that reason. The flow repairs hold at SS and FF only, so r23's three TT misses went unseen until sign-off; the mend round times TT. The shadow macros' clocks come late against their own launching registers (71 ps at FF at slice 0's bank 1), which the flow's hold repair did not cover with margin once routed. The clock stage's macro feed placement is quantized to tree levels, and no level put slice 3's pins within 20 ps even on placement estimates. The last landing's CI took 961 s. A clean clone at commit 60e34d0 with an empty HOME ran `.ci/run` in 1,058 s here, rc 0.
+Known weaknesses: mutants 21 and 23 of the ID tracker survive, and each only moves the timeout scan. Mutant 21 repeats the tracker read of a CLEAR_ID, which releases the ID and line again before anything can take them and holds the scan for two more cycles. Mutant 23 records a timeout that found the record register full one scan pass later, at most 149 cycles after `ready_max` in the bench's timeouts run (72 in the design). The interface document lets the scan decide anywhere in the 256 cycles after `ready_max`, so no test written from it tells either mutant from the design at the bench's loads. Mutant 95 changes no output, which `make mutant-proof` proves. A detailed route of the whole block needs about 45 GB and two hours, and a route that keeps the frozen route's wires as ordinary wires is no faster and stops on pins without an access point (DRT-1231, runs r17 and r24). A route from the guides alone moved setup and hold by about 20 ps against the mend session's estimate (run r20). The held route keeps every other wire, but the router does not check its new wires against the held ones for corner spacing and end-of-line rules (run r24); checked and routed again pass by pass, r24's edits still left 24 markers after six passes (run r26), and on the byte-lane ECO's 1,624 nets the router's own violations did not converge. In r24 the hold buffers' split nets still moved 8 macro pins by about 10 ps once routed. The held route's put-back comparison was seen to fail on a wire put back from another net (`make held-route-bad`), and its check found the same markers as sign-off on r24's held route. `runs/signoff.csv` holds the figures of full6 (r28). In an ECO session, a pin that joins a net, or rejoins it after a buffer is taken out, has no parasitics until routed, so its estimate has no wire: the mend round's DR-11 feed trials and its hold step's refused buffers read early for that reason. The flow repairs hold at SS and FF only, so r23's three TT misses went unseen until sign-off; the mend round times TT. The shadow macros' clocks come late against their own launching registers (71 ps at FF at slice 0's bank 1), which the flow's hold repair did not cover with margin once routed. The clock stage's macro feed placement is quantized to tree levels, and no level put slice 3's pins within 20 ps even on placement estimates. The last landing's CI took 832 s. A clean clone at commit 4f626ad with an empty HOME ran `.ci/run` in 1,032 s here, rc 0.
 
 ## Using it
 
