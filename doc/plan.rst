@@ -277,13 +277,13 @@ The stage is written in ``eco/bytelane_rectify.sv``. ``make eco-rectify`` maps i
 The layout script (``eco/eco_layout.tcl``) then works on the routed database:
 
 #. It creates the new cells (registers and clock gates keep their names, other cells get the prefix ``eco_``), reconnects the changed pins and removes every start cell that no longer drives anything. The removed cells are listed in ``eco_removed.txt`` with the register pin whose old cone held them. A start net that gains more than four new loads feeds them through a BUFx4f of its own (``eco_tap_*``).
-#. Each new cell is put at the mean of the start cells that it connects to, or of its new neighbours. Fill cells within 1.5 um and one row of each target are removed, and ``detailed_placement`` places the new cells with every other cell locked.
-#. A new flip-flop is joined to the nearest leaf of its clock gate's branch. A new clock gate takes the clock of the nearest start gate and drives a BUFx12f of its own.
+#. Each new cell is put at the mean of the start cells that it connects to, or of its new neighbours. Fill cells within 4 um and 1.5 um (about two rows) of each target are removed, and ``detailed_placement`` places the new cells with every other cell locked and four sites of padding on each side of every new cell. Without the padding, the new cells beside the mask registers packed to 1,000 pins in a 5 um square and the detailed route did not converge there.
+#. A new flip-flop is joined to the nearest leaf of its clock gate's branch. A new clock gate takes its clock from the net two buffer levels above the nearest register leaf and drives a BUFx12f of its own, so that gate and buffer stand in for the two tree levels of a start gate's branch and the mask registers are clocked with the registers that read them. On the clock net of a start gate they were clocked about 100 ps early, which cost 205 hold buffers.
 #. New flip-flops are created as SDFH cells and spliced into the chains, with ``SE`` from the scan enable net of their neighbour. A flip-flop on a start leaf goes in behind the nearest start flip-flop of that leaf. The flip-flops of a new clock gate are chained among themselves by nearest neighbour and go in as one segment behind the start flip-flop nearest to the first of them, so that only the links at the two ends cross between branches. The splices are listed in ``eco_scan.txt``.
 #. ``repair_design``, ``repair_timing -setup`` and ``repair_timing -hold`` work on the new logic only, and their cells are placed in the same way. Every start cell is set dont_touch, and so is every start net that still has a start load. Such a net that also feeds new cells first gets a BUFx4f of its own for them, because the resizer stops on ODB-0372 when it rebuffers a held net and on RSZ-3006 when it buffers a net with a held load. A start net left with new loads only, such as an old next-state net, stays free. For the same reason each link from a new flip-flop back into a start chain goes through a BUFx2.
 #. The changed nets are routed again by ``global_route -end_incremental`` and ``detailed_route``. They keep their start wires until the global route, which takes them off and gives their tracks back. The router counts every wire that it finds at ``global_route -start_incremental`` as a blockage and frees the tracks only of the wires that it takes off itself, so a wire destroyed by the script would leave its tracks blocked. The script reports the changed nets that still carry start wires after the route, which must be none. The rows are filled again (cells named ``ECO_FILL_*``), and the result goes through the flow's final report and GDS steps.
 
-``make eco-layout`` stops after the global route and writes the database and its guides, so that you can judge placement and timing first. ``make eco-route`` then routes in detail in a session of its own, and starts only when ``ECO_ROUTE_MEMORY_GB`` (25 GB) is available.
+``make eco-layout`` stops after the global route and writes the database and its guides, so that you can judge placement and timing first. ``make eco-route`` then routes in detail in a session of its own, and starts only when ``ECO_ROUTE_MEMORY_GB`` (40 GB) is available. It routes every signal net from its guide, about 2.5 hours at 45 GB, and each ECO stage is redone only when its inputs change.
 
 The ECO keeps the outline and pins of the start, which ``make eco-boundary`` checks. It writes the ECO's boundary DEF with ``scripts/boundary_def.tcl`` and compares its die area and pins with the start's boundary DEF (``eco/boundary_compare.py``). ``make eco-boundary-bad`` moves one pin by one M3 pitch in a copy, which the comparison must fail. ``signoff run signoff/portofino_pex_eco.toml`` judges the ECO database against the start under its ``[frozen]`` table, whose ``except`` list names each start cell that the ECO removes. ``make eco-except`` writes that list from ``eco_removed.txt``, grouped by old cone.
 
