@@ -74,4 +74,6 @@ Setup into ``response_value`` (ps)     -0.8         +2.2         +1.4         -5
 Hold into the changed registers (ps)   -1.1         +7.7         +27.5        +27.6
 =====================================  ===========  ===========  ===========  ===========
 
+A global route of every net with all wires taken off, as the detailed route starts, gives no overflow on e08 or on e11 (21.8% of the resources used on each, 1,095,721 and 1,095,950 um), so it does not see the stall, which is pin access in a few squares. The layouts are judged by the pin count of the worst square instead.
+
 The flow keeps e11's settings. Its worst square still has 849 pins against the start's 693, and ``response_value`` reads -5.4 ps of setup on placement estimates, which the route is expected to move. Neither e09 to e11 has been routed: the next detailed route of the ECO (about 2.5 hours) starts from e11's layout, and the ECO has no sign-off yet.
