@@ -76,4 +76,6 @@ Hold into the changed registers (ps)   -1.1         +7.7         +27.5        +2
 
 A global route of every net with all wires taken off, as the detailed route starts, gives no overflow on e08 or on e11 (21.8% of the resources used on each, 1,095,721 and 1,095,950 um), so it does not see the stall, which is pin access in a few squares. The layouts are judged by the pin count of the worst square instead.
 
-The flow keeps e11's settings. Its worst square still has 849 pins against the start's 693, and ``response_value`` reads -5.4 ps of setup on placement estimates, which the route is expected to move. Neither e09 to e11 has been routed: the next detailed route of the ECO (about 2.5 hours) starts from e11's layout, and the ECO has no sign-off yet.
+A larger fill window (6.0 x 2.0 um, run e12, with e11's padding) left the worst square at 847 pins and ``response_value`` at -3.5 ps, so the window is not what holds the cells together.
+
+The flow keeps e11's settings, and the layout rebuilt with them repeats e11's counts and slacks. Its worst square still has 849 pins against the start's 693, and ``response_value`` reads -5.4 ps of setup on placement estimates, which the route is expected to move. Neither e09 to e11 has been routed: the next detailed route of the ECO (about 2.5 hours) starts from e11's layout, and the ECO has no sign-off yet.

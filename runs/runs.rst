@@ -45,6 +45,7 @@ e08r  ECO route of e08      4          n/a         n/a        n/a         n/a   
 e09   ECO placement, r28    4          -34.0       n/a        -7.3        n/a        n/a    n/a                     e07_bytelane_eco_route
 e10   ECO placement, r28    4          -34.0       n/a        -7.3        n/a        n/a    n/a                     e07_bytelane_eco_route
 e11   ECO placement, r28    4          -34.0       n/a        -7.3        n/a        n/a    n/a                     e07_bytelane_eco_route
+e12   ECO placement, r28    4          -34.0       n/a        -7.3        n/a        n/a    n/a                     e07_bytelane_eco_route
 ====  ====================  =========  ==========  =========  ==========  =========  =====  ======================  ======================
 
 Run r05 comes from commit 0919756 of the RTL with the flow of commit b88adf0.
@@ -71,4 +72,4 @@ Run r24 is the mend round on r23's routed database and extraction, timing TT as 
 
 Run r26 routes r24's edits again with the held route in passes, each pass checked by the router's checker with every net ordinary; its DRC column is the check's count of markers after the sixth and last pass. It has no timing figures of its own, since its edits are r24's. Run r27 is the same edits routed from their guides, and its figures are those of the whole sign-off run ``full5``; ``runs/signoff.csv`` now holds them, and r27 was then the signed database. Run r28 is a round of threshold voltage swaps on r27 (flow of commit dd86b23) that changed no wire; its figures are those of the whole sign-off run ``full6`` (SIGNOFF PASS), ``runs/signoff.csv`` now holds them, and r28 is the signed database. Runs e07 and e08 are the byte-lane mask ECO's layout on r28's database through the incremental global route, with slack on placement parasitics after repair; their worst setup and hold are at start paths (``u_control.in_beat[16]`` and ``u_arbiter.wr_data[481]``) that sign-off passes on r28's extraction, and the paths into the ECO's changed registers read -11.0 ps (e07) and -0.8 ps (e08) of setup. e08 gives hold repair a setup margin of 15 ps.
 
-Run e08r is e08's detailed route from its guides, stopped in its tenth iteration because it did not converge; its DRC column is the router's own count after iteration 9. Runs e09 to e11 are the ECO's layout on r28 with the new clock gates hung two buffer levels above the nearest register leaf (e09), and with the new cells padded by two (e10) and four (e11) sites a side when legalized; their worst slack is still at the start paths named above, and the paths into the changed registers read as in the record.
+Run e08r is e08's detailed route from its guides, stopped in its tenth iteration because it did not converge; its DRC column is the router's own count after iteration 9. Runs e09 to e11 are the ECO's layout on r28 with the new clock gates hung two buffer levels above the nearest register leaf (e09), and with the new cells padded by two (e10) and four (e11 and e12) sites a side when legalized, e12 with a larger fill window; their worst slack is still at the start paths named above, and the paths into the changed registers read as in the record.
