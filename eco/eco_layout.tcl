@@ -536,8 +536,8 @@ proc net_driver_centre {net} {
     return {0 0}
 }
 
-# Hang the new flip-flops on the nearest leaf of their gate's branch, and each new gate
-# three buffer levels above the nearest register leaf of the free tree
+# Hang the new flip-flops on the nearest leaf of their gate's branch, and feed each new
+# gate from three buffer levels above the nearest register leaf of the free tree
 # A frozen gate drives its registers through its output buffer and two or more tree
 # levels. On the clock net of the nearest frozen gate (run e08) the mask registers were
 # clocked about 100 ps ahead of the read-back registers at FF, and hold repair put 159
@@ -553,6 +553,7 @@ proc clock_parent {net} {
     return [[[$driver getInst] findITerm A] getNet]
 }
 set clock_report [open $report_dir/eco_clock.txt w]
+set gate_trunks [dict create]
 foreach {inst pin clock_source} $clock_pins {
     lassign [centre $inst] x y
     if {[string match "ICG*" [[$inst getMaster] getName]]} {
@@ -573,9 +574,8 @@ foreach {inst pin clock_source} $clock_pins {
                 error "eco: no clock net three levels above [$best getName] for [$inst getName]"
             }
         }
-        [$inst findITerm $pin] connect $net
-        net_changed $net
-        puts $clock_report [format "%s CLK on %s, three levels above %s (%.1f um)" [$inst getName] [$net getName] \
+        dict lappend gate_trunks [$net getName] [list $inst $pin]
+        puts $clock_report [format "%s CLK fed from %s, three levels above %s (%.1f um)" [$inst getName] [$net getName] \
             [$best getName] [expr {$best_distance / double($dbu)}]]
         continue
     }
@@ -608,7 +608,45 @@ foreach {inst pin clock_source} $clock_pins {
     net_changed $net
     puts $clock_report "[$inst getName] $pin on [$net getName]"
 }
+
+# Feed the new gates of each trunk net through a BUFx12f of its own, beside the trunk's
+# driver and driven from the net above it
+# With the four gates on the trunk net itself (run e13), its load went from 2 to 6 pins
+# and 14.7 to 26.4 fF, so the frozen registers below it clocked later against the port
+# budgets' reference register, and sign-off read -8.5 ps of hold at SS on a control
+# input. The feed buffer takes the trunk driver's place in the gates' path, so the
+# gates keep the depth that they had on the trunk, and the net above gains one pin
+# beside its own load.
+set feed_index 0
+set feed_buffers {}
+dict for {trunk_name gates} $gate_trunks {
+    set trunk [$block findNet $trunk_name]
+    set parent [clock_parent $trunk]
+    if {$parent eq ""} {
+        error "eco: no clock net above $trunk_name to feed the new gates from"
+    }
+    incr feed_index
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] "eco_clock_gate_feed_$feed_index"]
+    set feed [odb::dbNet_create $block "eco_clock_gate_feed_net_$feed_index"]
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $feed
+    foreach gate $gates {
+        lassign $gate inst pin
+        [$inst findITerm $pin] connect $feed
+    }
+    dict set target $buffer [concat [centre [[$trunk getFirstOutput] getInst]] 1]
+    lappend new_insts $buffer
+    lappend feed_buffers $buffer
+    net_changed $parent
+    net_changed $feed
+    puts $clock_report [format "%s on %s feeds %d new gates on %s" [$buffer getName] [$parent getName] \
+        [llength $gates] [$feed getName]]
+}
 close $clock_report
+puts "eco: $feed_index feed buffers for the new clock gates"
+if {[llength $feed_buffers]} {
+    place_locked $feed_buffers
+}
 
 # Split each new gate's flip-flops among leaf buffers of at most 16 each
 # With one BUFx12f for a gate's 64 mask registers (run e11), sign-off read 116.8 ps of
