@@ -183,12 +183,63 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 puts "ECO vt setup: $setup_swaps cells at a faster threshold voltage, [dict size $tried] tried"
 
+# Setup with no faster cell left: a later capturing clock
+# In run e14 the path from ctl_in_valid to the ECO's new register _154540_ read -0.95 ps
+# at SS in sign-off eco4 with every data path cell and the register at SLVT. The new
+# register hangs on a leaf of the free register tree, which clocks 84 ps ahead of the
+# port budget's reference register behind a stream gate. The leaf buffer that clocks the
+# capturing register of each path still short of the margin takes the next slower
+# threshold voltage, under the same rule as every swap: the endpoint gains at least
+# 0.5 ps, and no scene's worst setup or hold slack falls, which also guards the paths
+# that the leaf's other registers launch.
+set slower_order {_75t_SL _75t_L _75t_L _75t_R}
+set leaf_swaps 0
+set tried [dict create]
+foreach scene $::scenes {
+    if {![string match func_* $scene]} {
+        continue
+    }
+    foreach entry [short_paths max $scene $setup_margin] {
+        set endpoint [lindex $entry 0]
+        set capture [[sta::sta_to_db_pin [get_pins $endpoint]] getInst]
+        set clock_pin [$capture findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+            continue
+        }
+        set clock_net [$clock_pin getNet]
+        set driver [$clock_net getFirstOutput]
+        if {$driver eq "NULL" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set name [[$driver getInst] getName]
+        if {[dict exists $tried $name]} {
+            continue
+        }
+        dict set tried $name 1
+        set master [[$driver getInst] getMaster]
+        set slower [other_vt $master $slower_order]
+        if {$slower eq "NULL"} {
+            continue
+        }
+        set slack [get_property [get_pins $endpoint] slack_max]
+        set gained [try_swap $name $master $slower $endpoint slack_max $slack]
+        if {$gained ne ""} {
+            incr leaf_swaps
+            puts [format "ECO vt setup leaf: %s %s -> %s, %s %.1f -> %.1f ps" \
+                $name [$master getName] [$slower getName] $endpoint $slack $gained]
+        } else {
+            puts [format "ECO vt setup leaf: %s to %s not kept (%s at %.1f ps)" \
+                $name [$slower getName] $endpoint $slack]
+        }
+    }
+}
+puts "ECO vt setup leaf: $leaf_swaps clock leaf buffers at a slower threshold voltage"
+
 use_mode func
 # Hold from a port: slower cells on the data path of each hold miss under the margin
 # whose startpoint is an input port, where no launching register can be slowed. In run
 # e13 the ECO's clock gates and leaves moved the register tree's arrivals, and the
 # control link's input paths into in_beat missed hold by up to 8.5 ps at SS.
-set slower_order {_75t_SL _75t_L _75t_L _75t_R}
 set hold_margin $::env(ECO_VT_HOLD_MARGIN)
 set hold_swaps 0
 foreach mode {func shift} {
@@ -246,41 +297,50 @@ puts "ECO vt port hold: $hold_swaps cells at a slower threshold voltage"
 # Slew: the driver of each pin over the limit takes the faster threshold voltage, which
 # drives its wire with a steeper edge (run e13: 36 pins over 320 ps at SS on the flow's
 # extraction)
+# The pin's slew property is the worst over every scene, so each driver is judged at its
+# worst pin over the functional scenes. With the slow scene alone (run e14), the SLVT
+# driver of the worst net read 324.2 to 315.5 ps there, but the property read 333.8 ps
+# at the fast scene, so the swap was not kept.
 set slew_swaps 0
+set drivers [dict create]
 foreach scene $::scenes {
-    if {![string match func_slow $scene]} {
+    if {![string match func_* $scene]} {
         continue
     }
     utl::redirectStringBegin
     report_check_types -max_slew -violators -scenes $scene
     set text [utl::redirectStringEnd]
-    set drivers [dict create]
     foreach line [split $text \n] {
         if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> name limit value slack]} {
+            # Each driver is judged at its worst load pin: in run e14 the entry kept the
+            # last pin listed, the least over the limit
             foreach driver_pin [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"] {
-                dict set drivers [get_full_name [get_cells -of_objects $driver_pin]] [list $name $value]
+                set driver [get_full_name [get_cells -of_objects $driver_pin]]
+                if {![dict exists $drivers $driver] || $value > [lindex [dict get $drivers $driver] 1]} {
+                    dict set drivers $driver [list $name $value]
+                }
             }
         }
     }
-    dict for {name entry} $drivers {
-        lassign $entry pin value
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            continue
-        }
-        set master [$inst getMaster]
-        set faster [other_vt $master $::faster_order]
-        if {$faster eq "NULL"} {
-            puts "ECO vt slew: $name ([$master getName]) has no faster threshold voltage; $pin at $value ps"
-            continue
-        }
-        set lowered [try_swap $name $master $faster $pin slew_max $value]
-        if {$lowered ne ""} {
-            incr slew_swaps
-            puts [format "ECO vt slew: %s %s -> %s, %s %.1f -> %.1f ps" $name [$master getName] [$faster getName] $pin $value $lowered]
-        } else {
-            puts "ECO vt slew: $name to [$faster getName] not kept ($pin at $value ps)"
-        }
+}
+dict for {name entry} $drivers {
+    lassign $entry pin value
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    set master [$inst getMaster]
+    set faster [other_vt $master $::faster_order]
+    if {$faster eq "NULL"} {
+        puts "ECO vt slew: $name ([$master getName]) has no faster threshold voltage; $pin at $value ps"
+        continue
+    }
+    set lowered [try_swap $name $master $faster $pin slew_max $value]
+    if {$lowered ne ""} {
+        incr slew_swaps
+        puts [format "ECO vt slew: %s %s -> %s, %s %.1f -> %.1f ps" $name [$master getName] [$faster getName] $pin $value $lowered]
+    } else {
+        puts "ECO vt slew: $name to [$faster getName] not kept ($pin at $value ps)"
     }
 }
 puts "ECO vt slew: $slew_swaps drivers at a faster threshold voltage"
