@@ -154,12 +154,12 @@ eco-layout: $(ECO_LAYOUT_DB)
 $(ECO_LAYOUT_DB): $(ECO_PLAN) $(ECO_START) $(ECO_START_SDC) eco/eco_layout.tcl
 	$(ECO_LAYOUT_RUN) RUN_LOG_NAME_STEM=eco_layout
 
-# The route routes every signal net from its guide (eco/eco_route.tcl, about 2.5 hours
-# at 45 GB). With ECO_ROUTE_HELD at 1 it holds every wire that the ECO left instead
-# (flow/eco_held_route.py), routes the unrouted nets among them and routes again, pass
-# by pass, the nets at every marker that its check finds; on the ECO's 1,624 nets the
-# router's own violations did not converge (run e06), and the passes do not reach zero
-# markers on fewer nets either (run r26).
+# The route routes every signal net from its guide (eco/eco_route.tcl, 75 to 91 minutes
+# at 45 GB in runs e11, e13 and e14). With ECO_ROUTE_HELD at 1 it holds every wire that
+# the ECO left instead (flow/eco_held_route.py), routes the unrouted nets among them and
+# routes again, pass by pass, the nets at every marker that its check finds; on the
+# ECO's 1,624 nets the router's own violations did not converge (run e06), and the
+# passes do not reach zero markers on fewer nets either (run r26).
 ECO_ROUTE_HELD ?= 0
 ECO_LOGS = $(abspath $(ECO_FLOW))/logs/asap7/portofino_pex/base
 eco-route: $(ECO_RESULTS)/6_1_fill.odb
@@ -189,8 +189,10 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(ECO_ORFS) do-gds
 
 # The threshold voltage round on the routed ECO, variant vt: faster cells on the setup
-# paths short of ECO_VT_SETUP_MARGIN (ps, eco/eco_vt_setup.tcl), then the frozen block's
-# own round for hold (flow/eco_vt_hold.tcl) on the result, with no wire changed. Its
+# paths short of ECO_VT_SETUP_MARGIN (ps, eco/eco_vt_setup.tcl), a slower capturing leaf
+# buffer where no faster cell is left, slower cells on port hold paths and faster drivers
+# of pins over the slew limit, then the frozen block's own round for hold
+# (flow/eco_vt_hold.tcl) on the result, with no wire changed. Its
 # database is the ECO's signed one. In run e11's sign-off, setup read -89 ps at SS where
 # its placement estimates had read -5 ps.
 ECO_VT_SETUP_MARGIN = 3

@@ -53,7 +53,7 @@ You need the tools of this machine kind: `signoff` (the project's sign-off comma
 | `make bench` | `signoff run --only lock,design,bench` on the RTL |
 | `make place` | Synthesis, floorplan and placement in `build/flow` |
 | `make model` | The Murphi models of the protocol and the check pipeline (outside CI) |
-| `make signoff` | Everything from a clean checkout to the signed GDS and the boundary DEF (two detailed routes: the flow's and the mend round's, about 2 h each at 45 GB), then `signoff run` and the project's own checks; then the byte-lane mask ECO on the signed database (its synthesis, layout and a third detailed route of about 2.5 h) and `signoff run` on its own configuration |
+| `make signoff` | Everything from a clean checkout to the signed GDS and the boundary DEF (two detailed routes: the flow's and the mend round's, about 2 h each at 45 GB), then `signoff run` and the project's own checks; then the byte-lane mask ECO on the signed database (its synthesis, layout and a third detailed route of about 1.5 h) and `signoff run` on its own configuration |
 | `make drain-end` | The model case M-1 alone (it also runs in the bench's reset run) |
 | `make drain-flood` | The drain under a READY in every cycle, which must end by its bound (fails on the frozen RTL) |
 | `make mutant-proof` | The induction proof that mutant 95 changes no output, and its reversed invariant, which must fail |
