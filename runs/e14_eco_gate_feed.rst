@@ -76,7 +76,17 @@ IR drop, power                   1.63%, 175.4 mW       1.63%, 175.4 mW       1.6
 
 Slack passes in both modes at every corner. The worst setup path is now a start one, ``address[14]`` into ``response_value[10]``, at +4.3 ps. The SS hold path from ``ctl_in_data[5]`` to ``in_beat[5]``, which failed in ``eco3``, reads +5.7 ps. The worst hold is a start path, +2.5 ps at FF from ``g_slice[0].u_slice.head_data[84]`` into slice 0's bank 1 shadow macro; the frozen block's worst, +2.5 ps in ``full6``, is a path into the same macro. Equiv, frozen (outline, pins, pin order and placement: 0 changes beyond the 32 listed removals), routing (0 markers), drc, lvs, gatesim, rtl, mutants (28 of 30, 19 of 20), coverage (99.6% of lines, 99.2% of branches), bench (one check and one write every two cycles with masks set), clocks, ir and power pass. At SS and TT the slew of ``net18459`` now passes (315.5 and 317.2 ps).
 
-The electrical miss stays open in ``signoff/pending`` with its cause. Its next fix is a buffer of their own for the far loads of ``net18459``, beside them, which needs another ECO route of about 90 minutes. It was not run in this landing.
+The electrical miss stays open in ``signoff/pending`` with its cause.
+
+Probe e14s: the far loads' own buffer among held wires
+------------------------------------------------------
+
+``make eco-split-probe`` (``eco/eco_slew_split.tcl``, then ``flow/eco_held_route.py`` at 4 threads) reads the 31 pins over the limit from ``eco5``'s FF slew report. It gives them a BUFx12f of their own at their centroid, (304.5, 56.3) um, clearing 66 fill cells, and routes the two changed nets among the held wires of every other net:
+
+* the router routed both nets with 0 violations in 0.6 minutes at 4.7 GB;
+* the held route's check then found corner spacing and end-of-line markers between the new wires and held ones: 5, 3, 3, then 4 over four passes. The check's reports list only corner spacing markers in the first pass, and also end-of-line keep-out, end-of-line spacing and metal spacing markers in the second and third. The nets at the markers were routed again each time. The route stops with ``markers remain after 4 passes`` and writes no clean database.
+
+A second run of the target gave the same counts. This is run r26's finding again: the router does not hold new wires to those rules against special wires. The probe's database therefore does not go to sign-off. The buffer itself is the next fix. It belongs in the ECO layout (``eco/eco_layout.tcl``), with a route from the guides of about 90 minutes, which did not fit in this landing.
 
 Own checks and hand-off on e14
 ------------------------------
