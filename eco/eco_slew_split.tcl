@@ -1,14 +1,4 @@
-# Byte-lane mask ECO, probe: a buffer of its own for the far loads of each net over the
-# slew limit, on the ECO's signed database
-#
-# In sign-off eco5 (run e14), 31 pins of the start net net18459 read up to 333.8 ps of
-# slew at FF against 320. No cell of the same outline and pins at its driver meets the
-# limit, because the far pins' slew is the wire's. This probe reads the pins over the
-# limit from a sign-off slew report (ECO_SPLIT_REPORT), gives the pins of each net a
-# BUFx12f of their own at their centroid, legalizes it among locked cells and routes the
-# changed nets globally, so that flow/eco_held_route.py can route them among the held
-# wires. The database and guides are written as ECO_SPLIT_OUT.odb and .guide. It is a
-# probe: the signed database does not come from it.
+# ECO slew split probe
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -24,7 +14,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
 
-# The pins over the limit, by net
+# Read the pins over the limit, by net
 set report [open $::env(ECO_SPLIT_REPORT)]
 set by_net [dict create]
 foreach line [split [read $report] \n] {
@@ -52,6 +42,7 @@ if {[dict size $by_net] == 0} {
     error "eco split: no pin over the limit in $::env(ECO_SPLIT_REPORT)"
 }
 
+# Lock every start cell
 set status [dict create]
 foreach inst [$block getInsts] {
     dict set status [$inst getName] [$inst getPlacementStatus]
@@ -59,6 +50,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Give each net's far loads a buffer of their own
 set index 0
 set buffers {}
 dict for {net_name iterms} $by_net {
@@ -79,7 +71,7 @@ dict for {net_name iterms} $by_net {
     [$buffer findITerm Y] connect $split
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    # Fill cells give way in a window around the buffer's place
+    # Clear fill cells around the buffer's place
     set cleared 0
     foreach inst [$block getInsts] {
         if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
@@ -97,6 +89,7 @@ dict for {net_name iterms} $by_net {
     puts [format "eco split: %s takes %d loads of %s at (%.1f, %.1f) um, %d fill cells cleared" \
         [$buffer getName] [llength $iterms] $net_name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $cleared]
 }
+# Legalize the buffers and route the changed nets globally
 detailed_placement -max_displacement {20 5}
 check_placement -verbose
 global_route -end_incremental -verbose
