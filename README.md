@@ -10,7 +10,11 @@ The frozen block is **signed off**: its whole sign-off run `full6` on run r28 ga
 
 r28 is r23 (the frozen block built again and routed by the flow's own stages) with two rounds of the timing ECO on it. Round one (run r27, `flow/eco_mend.tcl`) sizes cells, moves register clock pins to nearer leaves, sizes the macro clock feeds and adds hold buffers on r23's own extraction at SS, FF and TT, and is then routed again from its guides (104 minutes at 45 GB). Round two (run r28, `flow/eco_vt_hold.tcl`) gives the two registers that launched the last FF hold misses (-0.4 ps at slice 0's bank 0, `wd_in[123]`, on r27) the RVT cell of the same outline and pins, which changes no wire. On the way, the flow gained three fixes, each at its cause: a clock net that the leaf split had spread over a whole gated branch is split in turn (420 ps of slew at the clock stage); a clock gate whose enable comes from a port gets up to two delay buffers on its clock pin after the repair (the slice skid gates); and the repair on the global routes reads the constraints again, because the port budgets' reference register had drifted 24.5 ps from the mean. A route that holds every untouched wire (runs r24 and r26) left markers of corner spacing and end-of-line rules between new and held wires, which the router does not check against special wires, and it did not converge, so every round and the byte-lane ECO route from their guides.
 
-A device that sends a READY in every cycle holds the drain open, which `make drain-flood` fails on (listed in `signoff/pending`). A one-line fix in the ID tracker passes that case, model case M-1 and the bench on a copy of the RTL, but it is not in the frozen block, since the signed database would have to be built and routed again (record drain_flood_fix). The byte-lane mask ECO is routed, and its sign-off stands open on one item. Release 1.0 is not made. Its sign-off run `eco5` on run e14 gave `SIGNOFF OPEN portofino_pex_eco (not signed off): 28 passed; open: electrical`. Run e14 was routed from its guides, then put through one threshold voltage round with no wire changed. Setup (+4.3 ps at SS), hold (+2.5 ps at FF, +4.7 ps at TT, +5.7 ps at SS), clocks, equivalence, the frozen outline, pins and placement, routing, drc and lvs pass. The open item is the slew of one start net at FF: 31 of its pins read up to 333.8 ps against 320 ps, and it stands in `signoff/pending` (record e14_eco_gate_feed). The ECO does not change that net (132 loads, one BUFx10 driver). Its route from the guides gave the far loads a more resistive path than the frozen route, where they read 311.1 ps at FF. No cell of the same outline and pins brings the far pins under the limit: even a BUFx24 driver reads 324.2 ps in a probe. The fix is a buffer of their own for the far loads. Routed among the held wires of every other net (`make eco-split-probe`), it left 5, 3, 3 and 4 markers of corner spacing and end-of-line rules over four passes, as the held route did in run r26. It therefore needs another ECO route from the guides, of about 90 minutes. Run e14 fixed the hold misses of e13's sign-off `eco3` (-8.5 ps at SS on a control link input) at their cause. The four new mask clock gates now take a feed buffer of their own, so the trunk net of the register tree that they had loaded keeps its two loads. The round's new step fixed a setup miss of 0.95 ps at a new register on a control input path: with no faster cell left on the path, it gives the register's clock leaf buffer the slower RVT cell. On the way there, run e11's route converged (0 violations) and its sign-off (`eco1`) found five classes of misses, each fixed at its cause: taps on raw port nets and a cell placed at the die's corner (slew), one buffer for 64 mask registers (clock slew), tap buffers at the new loads' mean that put long wires on start registers (setup), a fill entry that matched nothing (frozen), and the patched synthesis' reordered ECC trees that the equivalence check could not decide, which the ECO's own netlist (the start netlist with the plan applied) settles (record e11_eco_route_signoff).
+A device that sends a READY in every cycle holds the drain open, which `make drain-flood` fails on (listed in `signoff/pending`). A one-line fix in the ID tracker passes that case, model case M-1 and the bench on a copy of the RTL, but it is not in the frozen block, since the signed database would have to be built and routed again (record drain_flood_fix).
+
+The byte-lane mask ECO is routed, and its sign-off stands open on one item. Release 1.0 is not made. Its sign-off run `eco5` on run e14 gave `SIGNOFF OPEN portofino_pex_eco (not signed off): 28 passed; open: electrical`. Run e14 was routed from its guides, then put through one threshold voltage round with no wire changed. Setup (+4.3 ps at SS), hold (+2.5 ps at FF, +4.7 ps at TT, +5.7 ps at SS), clocks, equivalence, the frozen outline, pins and placement, routing, drc and lvs pass. The open item is the slew of one start net at FF: 31 of its pins read up to 333.8 ps against 320 ps, and it stands in `signoff/pending` (record e14_eco_gate_feed). The ECO does not change that net (132 loads, one BUFx10 driver). Its route from the guides gave the far loads a more resistive path than the frozen route, where they read 311.1 ps at FF. No cell of the same outline and pins brings the far pins under the limit: even a BUFx24 driver reads 324.2 ps in a probe. The fix is a buffer of their own for the far loads. Routed among the held wires of every other net (`make eco-split-probe`), it left 5, 3, 3 and 4 markers of corner spacing and end-of-line rules over four passes, as the held route did in run r26. It therefore needs another ECO route from the guides, of about 90 minutes.
+
+Run e14 fixed the hold misses of e13's sign-off `eco3` (-8.5 ps at SS on a control link input) at their cause. The four new mask clock gates now take a feed buffer of their own, so the trunk net of the register tree that they had loaded keeps its two loads. The round's new step fixed a setup miss of 0.95 ps at a new register on a control input path: with no faster cell left on the path, it gives the register's clock leaf buffer the slower RVT cell. On the way there, run e11's route converged (0 violations) and its sign-off (`eco1`) found five classes of misses, each fixed at its cause: taps on raw port nets and a cell placed at the die's corner (slew), one buffer for 64 mask registers (clock slew), tap buffers at the new loads' mean that put long wires on start registers (setup), a fill entry that matched nothing (frozen), and the patched synthesis' reordered ECC trees that the equivalence check could not decide, which the ECO's own netlist (the start netlist with the plan applied) settles (record e11_eco_route_signoff).
 
 | Target (block implementation specification) | Frozen block, measured | Run (commit) | Byte-lane mask ECO, measured (run e14, sign-off eco5 and make eco-checks, commit 1cf1b7c) |
 |---|---|---|---|
