@@ -6,7 +6,7 @@ ECO_EDIT := $(ECO_BUILD)/edit
 ECO_PATCH := eco/bytelane.patch
 ECO_CONFIG := signoff/portofino_pex_eco.toml
 
-.PHONY: eco-src eco-edit eco-patch eco-bench eco-synth eco-cells eco-match eco-layout eco-route \
+.PHONY: eco-src eco-edit eco-patch eco-bench eco-synth eco-cells eco-match eco-slew-watch eco-layout eco-route \
 	eco-final eco-boundary eco-boundary-bad eco-except eco-rectify eco-equiv eco-equiv-bad eco-checks eco-picture eco-netlist
 
 # Apply the patch to a fresh copy, whole or not at all. Only files whose content
@@ -147,12 +147,29 @@ eco-equiv-bad:
 	grep '^FAIL eco equivalence: abc cec did not prove' $(ECO_BUILD)/cases/equiv_swapped.log
 	@echo "eco-equiv-bad: the proof failed as expected"
 
+# List the start nets with a load pin within ECO_SLEW_WATCH_MARGIN (ps) of the slew limit
+# on the start's own route and extraction (eco/eco_slew_watch.tcl), for the layout
+ECO_SLEW_WATCH_MARGIN = 20
+ECO_SLEW_WATCH_LIST = $(ECO_REPORTS)/eco_slew_watch.txt
+ECO_START_SPEF ?= $(dir $(ECO_START))6_final.spef
+eco-slew-watch: $(ECO_SLEW_WATCH_LIST)
+
+$(ECO_SLEW_WATCH_LIST): $(ECO_START) $(ECO_START_SPEF) eco/eco_slew_watch.tcl flow/eco_session.tcl \
+    constraints/portofino_pex_func.sdc constraints/portofino_pex_shift.sdc
+	mkdir -p $(ECO_REPORTS)
+	ECO_SOURCE_DB=$(abspath $(ECO_START)) ECO_SPEF=$(abspath $(ECO_START_SPEF)) \
+	ECO_SHIFT_SDC_FILE=$(PROJECT)/constraints/portofino_pex_shift.sdc \
+	ECO_SLEW_WATCH_MARGIN=$(ECO_SLEW_WATCH_MARGIN) ECO_SLEW_WATCH_LIST=$@.new \
+	    $(ECO_ORFS) FLOW_VARIANT=watch $(MEND_CORNERS) run RUN_SCRIPT=$(PROJECT)/eco/eco_slew_watch.tcl \
+	    RUN_LOG_NAME_STEM=eco_slew_watch
+	mv $@.new $@
+
 # Edit, place and route globally, then route in detail and fill in a session of its own
 ECO_LAYOUT_DB = $(ECO_RESULTS)/eco_global_route.odb
 eco-layout: $(ECO_LAYOUT_DB)
 
-$(ECO_LAYOUT_DB): $(ECO_PLAN) $(ECO_START) $(ECO_START_SDC) eco/eco_layout.tcl
-	$(ECO_LAYOUT_RUN) RUN_LOG_NAME_STEM=eco_layout
+$(ECO_LAYOUT_DB): $(ECO_PLAN) $(ECO_START) $(ECO_START_SDC) $(ECO_SLEW_WATCH_LIST) eco/eco_layout.tcl
+	$(ECO_LAYOUT_RUN) ECO_SLEW_WATCH_LIST=$(ECO_SLEW_WATCH_LIST) RUN_LOG_NAME_STEM=eco_layout
 
 # The route routes every signal net from its guide (eco/eco_route.tcl, 75 to 91 minutes
 # at 45 GB in runs e11, e13 and e14). With ECO_ROUTE_HELD at 1 it holds every wire that

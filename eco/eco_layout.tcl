@@ -811,6 +811,94 @@ dict for {clock_name members} $scan_groups {
 close $scan_report
 puts "eco: spliced $spliced new flip-flops into the scan chains, listed in $report_dir/eco_scan.txt"
 
+# Give the far loads of each start net near the slew limit a BUFx12f of their own
+# The route from the guides routes every start net again. In run e14 the far pins of
+# net18459 (132 loads) went from 311.1 ps of slew at FF on the start's route to 336.4 ps,
+# against 320, and even a BUFx24 driver left them at 324.2 ps. eco/eco_slew_watch.tcl
+# lists each net with a load over a level short of the limit on the start's own route
+# and extraction; here the loads over that level move to a buffer at their mean, which
+# the start net drives through one pin. A net with a single load over the level is a
+# two-pin wire or has one far pin, whose wire the new route cannot much lengthen, and
+# is left as it is. The buffer and its net are held like start cells during repair, so
+# that the buffer takes no tap of its own on the start net.
+set watch [open $::env(ECO_SLEW_WATCH_LIST)]
+set watch_level ""
+set watch_nets [dict create]
+foreach line [split [read $watch] \n] {
+    if {$line eq "" || [string match "#*" $line]} {
+        continue
+    }
+    if {[regexp {^level ([0-9.]+)$} $line -> watch_level]} {
+        continue
+    }
+    if {[regexp {^net (\S+) driver (\S+) \S+ \S+$} $line -> watch_net]} {
+        dict set watch_nets $watch_net {}
+        continue
+    }
+    if {[regexp {^load (\S+)/([^/]+) \S+ \S+ ([0-9.]+)$} $line -> inst_name mterm_name slew]} {
+        if {$watch_level ne "" && $slew > $watch_level} {
+            dict lappend watch_nets $watch_net [list $inst_name $mterm_name]
+        }
+        continue
+    }
+    error "eco: cannot read the slew watch line: $line"
+}
+close $watch
+if {$watch_level eq ""} {
+    error "eco: no level in $::env(ECO_SLEW_WATCH_LIST)"
+}
+set split_buffers {}
+set split_nets {}
+dict for {net_name far} $watch_nets {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        error "eco: no start net $net_name from the slew watch"
+    }
+    set iterms {}
+    foreach entry $far {
+        lassign $entry inst_name mterm_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set iterm [$inst findITerm $mterm_name]
+        if {$iterm ne "NULL" && [$iterm getNet] eq $net} {
+            lappend iterms $iterm
+        }
+    }
+    if {[llength $iterms] < 2} {
+        puts "eco: slew watch net $net_name keeps its [llength $iterms] far load"
+        continue
+    }
+    set index [expr {[llength $split_buffers] + 1}]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] "eco_slew_split_$index"]
+    set split [odb::dbNet_create $block "eco_slew_split_net_$index"]
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [centre [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+        $iterm disconnect
+        $iterm connect $split
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $split
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    dict set target $buffer [list $x $y 1]
+    net_changed $net
+    net_changed $split
+    lappend split_buffers $buffer
+    lappend split_nets $split
+    puts [format "eco: %s takes %d far loads of %s at (%.1f, %.1f) um" [$buffer getName] [llength $iterms] \
+        $net_name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+puts "eco: [llength $split_buffers] slew watch nets split"
+if {[llength $split_buffers]} {
+    place_locked $split_buffers
+}
+
 # Tie every supply pin of the new cells
 global_connect
 
@@ -906,6 +994,7 @@ foreach net [$block getNets] {
     net_changed $net
     incr mixed_taps
 }
+lappend held_nets {*}$split_nets
 foreach net $held_nets {
     $net setDoNotTouch 1
 }
@@ -958,6 +1047,9 @@ foreach inst [$block getInsts] {
 foreach net $held_nets {
     $net setDoNotTouch 0
 }
+
+# The far loads' buffers count as added cells from here on
+lappend new_insts {*}$split_buffers
 
 # Place the repair's cells beside where the resizer put them
 set repair_insts {}
