@@ -259,28 +259,6 @@ eco-boundary-bad:
 	grep '^FAIL pin ctl_check_fail:' $(ECO_BUILD)/cases/boundary_pin_moved.log
 	@echo "eco-boundary-bad: the comparison failed as expected"
 
-# Probe, outside make signoff: the far loads of each net over the slew limit in a
-# sign-off slew report (ECO_SPLIT_REPORT, by default the ECO's at FF) take a BUFx12f of
-# their own (eco/eco_slew_split.tcl), routed among the held wires by
-# flow/eco_held_route.py at 4 threads. On run e14 (probe e14s) the router read 0
-# violations, and the held route's check found 5, 3, 3 and 4 markers of corner spacing
-# and end-of-line rules against held wires over its four passes, so it fails, as the
-# held route did in run r26.
-ECO_SPLIT = $(abspath $(ECO_BUILD))/split
-ECO_SPLIT_REPORT ?= $(abspath $(SIGNOFF_OUT))/portofino_pex_eco/timing/func/FF/max_slew.rpt
-.PHONY: eco-split-probe
-eco-split-probe:
-	mkdir -p $(ECO_SPLIT)
-	$(call ECO_ORFS_AT,4) run RUN_SCRIPT=$(PROJECT)/eco/eco_slew_split.tcl RUN_LOG_NAME_STEM=eco_slew_split \
-	    ECO_SPLIT_DB=$(ECO_SIGNED_RESULTS)/6_final.odb ECO_SPLIT_REPORT=$(ECO_SPLIT_REPORT) ECO_SPLIT_OUT=$(ECO_SPLIT)/split
-	cp $(ECO_SIGNED_RESULTS)/6_final.sdc $(ECO_SPLIT)/split.sdc
-	fill_cells="$$($(ECO_ORFS) -s print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')"; \
-	test -n "$$fill_cells" || { echo "eco-split-probe: no FILL_CELLS from the flow"; exit 1; }; \
-	RESULTS_DIR=$(ECO_SPLIT) REPORTS_DIR=$(ECO_SPLIT) LOG_DIR=$(ECO_SPLIT) NUM_CORES=4 \
-	ECO_FILL_PREFIX=ECO_FILL_S_ ECO_FILL_CELLS="$$fill_cells" ECO_ROUTE_OUT=split_routed ECO_ROUTE_PASSES=4 \
-	    openroad -python -no_splash $(PROJECT)/flow/eco_held_route.py split \
-	    2>&1 | tee $(ECO_SPLIT)/held_route.log; test $${PIPESTATUS[0]} -eq 0
-
 # List the start cells that the ECO removed under [frozen] except in the ECO's sign-off file
 eco-except:
 	python3 eco/frozen_except.py $(ECO_REPORTS)/eco_removed.txt $(ECO_CONFIG)

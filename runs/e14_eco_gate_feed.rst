@@ -86,7 +86,7 @@ Probe e14s: the far loads' own buffer among held wires
 * the router routed both nets with 0 violations in 0.6 minutes at 4.7 GB;
 * the held route's check then found corner spacing and end-of-line markers between the new wires and held ones: 5, 3, 3, then 4 over four passes. The check's reports list only corner spacing markers in the first pass, and also end-of-line keep-out, end-of-line spacing and metal spacing markers in the second and third. The nets at the markers were routed again each time. The route stops with ``markers remain after 4 passes`` and writes no clean database.
 
-A second run of the target gave the same counts. This is run r26's finding again: the router does not hold new wires to those rules against special wires. The probe's database therefore does not go to sign-off. The buffer itself is the next fix. It belongs in the ECO layout (``eco/eco_layout.tcl``), with a route from the guides of about 90 minutes, which did not fit in this landing.
+A second run of the target gave the same counts. This is run r26's finding again: the router does not hold new wires to those rules against special wires. The probe's database therefore does not go to sign-off. The buffer itself is the next fix. It belongs in the ECO layout (``eco/eco_layout.tcl``), with a route from the guides of about 90 minutes, which did not fit in this landing. The probe's target and script stand at commit 7c82109; they were taken out when the ECO layout took the buffer over (record e15_eco_slew_watch).
 
 Own checks and hand-off on e14
 ------------------------------

@@ -74,7 +74,6 @@ You need the tools of this machine kind: `signoff` (the project's sign-off comma
 | `make eco-picture` | The ECO's routed layout by unit, with the cells that the ECO added in magenta |
 | `make eco-equiv`, `make eco-equiv-bad` | The proof that the ECO's plan, applied to the start netlist, equals the patched synthesis at every input it moves or adds, and a swapped plan that the proof must fail |
 | `make eco-boundary-bad` | A boundary DEF with one pin moved, which the boundary comparison must fail |
-| `make eco-split-probe` | A probe outside `make signoff`: the far loads of each net over the slew limit in the ECO's FF sign-off report take a buffer of their own, routed among the held wires; it fails on markers between new and held wires (probe e14s) |
 
 `build/` is a link to a folder under `/var/cache` on the development machines and an ordinary folder elsewhere.
 
