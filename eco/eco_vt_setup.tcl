@@ -131,57 +131,74 @@ proc short_paths { delay scene margin } {
     return $found
 }
 
-# Setup: faster cells on the data paths of the functional mode
-set setup_margin $::env(ECO_VT_SETUP_MARGIN)
-set setup_swaps 0
-# Each trial times every scene again, so the round tries at most this many cells
-set max_trials 600
-use_mode func
-set tried [dict create]
-for {set round 1} {$round <= 4} {incr round} {
-    set paths {}
-    foreach scene $::scenes {
-        if {[string match func_* $scene]} {
-            lappend paths {*}[short_paths max $scene $setup_margin]
-        }
-    }
-    if {[llength $paths] == 0} {
-        break
-    }
-    puts "ECO vt setup: round $round, [llength $paths] paths short of $setup_margin ps"
-    set swaps_before $setup_swaps
-    foreach entry $paths {
-        lassign $entry endpoint cells
-        # The capturing register's own setup time falls at a faster threshold voltage too
-        lappend cells [[[sta::sta_to_db_pin [get_pins $endpoint]] getInst] getName]
-        foreach name $cells {
-            if {[dict exists $tried $name] || [dict size $tried] >= $max_trials} {
+# Swap the cells on the paths of one mode short of a margin, round by round, to the next
+# threshold voltage in the order given, and return the swaps and the cells tried
+# With capture set, the capturing register is tried after the path's cells; with
+# from_port set, only paths that start at an input port count. Each trial times every
+# scene again, so at most max_trials cells are tried.
+proc swap_paths { mode delay margin order from_port capture max_trials label } {
+    global block
+    set property [expr {$delay eq "max" ? "slack_max" : "slack_min"}]
+    set swaps 0
+    set tried [dict create]
+    for {set round 1} {$round <= 4} {incr round} {
+        set paths {}
+        foreach scene $::scenes {
+            if {![string match ${mode}_* $scene]} {
                 continue
             }
-            set slack [get_property [get_pins $endpoint] slack_max]
-            if {$slack >= $setup_margin} {
-                break
-            }
-            dict set tried $name 1
-            set inst [$block findInst $name]
-            set master [$inst getMaster]
-            set faster [other_vt $master $::faster_order]
-            if {$faster eq "NULL"} {
-                continue
-            }
-            set gained [try_swap $name $master $faster $endpoint slack_max $slack]
-            if {$gained ne ""} {
-                incr setup_swaps
-                puts [format "ECO vt setup: %s %s -> %s, %s %.1f -> %.1f ps" \
-                    $name [$master getName] [$faster getName] $endpoint $slack $gained]
+            foreach entry [short_paths $delay $scene $margin] {
+                if {!$from_port || [lindex $entry 2]} {
+                    lappend paths $entry
+                }
             }
         }
+        if {[llength $paths] == 0} {
+            break
+        }
+        puts "$label: $mode round $round, [llength $paths] paths short of $margin ps"
+        set swaps_before $swaps
+        foreach entry $paths {
+            lassign $entry endpoint cells
+            if {$capture} {
+                lappend cells [[[sta::sta_to_db_pin [get_pins $endpoint]] getInst] getName]
+            }
+            foreach name $cells {
+                if {[dict exists $tried $name] || [dict size $tried] >= $max_trials} {
+                    continue
+                }
+                set slack [get_property [get_pins $endpoint] $property]
+                if {$slack >= $margin} {
+                    break
+                }
+                dict set tried $name 1
+                set inst [$block findInst $name]
+                set master [$inst getMaster]
+                set other [other_vt $master $order]
+                if {$other eq "NULL"} {
+                    continue
+                }
+                set gained [try_swap $name $master $other $endpoint $property $slack]
+                if {$gained ne ""} {
+                    incr swaps
+                    puts [format "%s: %s %s -> %s, %s %.1f -> %.1f ps" \
+                        $label $name [$master getName] [$other getName] $endpoint $slack $gained]
+                }
+            }
+        }
+        if {$swaps == $swaps_before} {
+            break
+        }
     }
-    if {$setup_swaps == $swaps_before} {
-        break
-    }
+    return [list $swaps [dict size $tried]]
 }
-puts "ECO vt setup: $setup_swaps cells at a faster threshold voltage, [dict size $tried] tried"
+
+# Setup: faster cells on the data paths of the functional mode, the capturing register's
+# own setup time included, since it falls at a faster threshold voltage too
+set setup_margin $::env(ECO_VT_SETUP_MARGIN)
+use_mode func
+lassign [swap_paths func max $setup_margin $::faster_order 0 1 600 "ECO vt setup"] setup_swaps setup_tried
+puts "ECO vt setup: $setup_swaps cells at a faster threshold voltage, $setup_tried tried"
 
 # Setup with no faster cell left: a later capturing clock
 # In run e14 the path from ctl_in_valid to the ECO's new register _154540_ read -0.95 ps
@@ -244,52 +261,8 @@ set hold_margin $::env(ECO_VT_HOLD_MARGIN)
 set hold_swaps 0
 foreach mode {func shift} {
     use_mode $mode
-    set tried [dict create]
-    for {set round 1} {$round <= 4} {incr round} {
-        set paths {}
-        foreach scene $::scenes {
-            if {[string match ${mode}_* $scene]} {
-                foreach entry [short_paths min $scene $hold_margin] {
-                    if {[lindex $entry 2]} {
-                        lappend paths $entry
-                    }
-                }
-            }
-        }
-        if {[llength $paths] == 0} {
-            break
-        }
-        puts "ECO vt port hold: $mode round $round, [llength $paths] paths from a port short of $hold_margin ps"
-        set swaps_before $hold_swaps
-        foreach entry $paths {
-            lassign $entry endpoint cells
-            foreach name $cells {
-                if {[dict exists $tried $name]} {
-                    continue
-                }
-                set slack [get_property [get_pins $endpoint] slack_min]
-                if {$slack >= $hold_margin} {
-                    break
-                }
-                dict set tried $name 1
-                set inst [$block findInst $name]
-                set master [$inst getMaster]
-                set slower [other_vt $master $::slower_order]
-                if {$slower eq "NULL"} {
-                    continue
-                }
-                set gained [try_swap $name $master $slower $endpoint slack_min $slack]
-                if {$gained ne ""} {
-                    incr hold_swaps
-                    puts [format "ECO vt port hold: %s %s -> %s, %s %.1f -> %.1f ps" \
-                        $name [$master getName] [$slower getName] $endpoint $slack $gained]
-                }
-            }
-        }
-        if {$hold_swaps == $swaps_before} {
-            break
-        }
-    }
+    lassign [swap_paths $mode min $hold_margin $::slower_order 1 0 1000000 "ECO vt port hold"] swaps tried_count
+    incr hold_swaps $swaps
 }
 use_mode func
 puts "ECO vt port hold: $hold_swaps cells at a slower threshold voltage"
