@@ -8,7 +8,7 @@ The figures here come from run r28, the frozen block after two rounds of the tim
 Views
 -----
 
-``make handoff`` builds two sets of views. The frozen block's are placed under ``build/handoff/frozen/``, from the signed database, its GDS and netlist, the boundary DEF that ``make boundary-def`` writes and the parasitics that ``make signoff`` extracts. The byte-lane mask ECO's are placed under ``build/handoff/eco/``, from the ECO's signed database (run e14 after its threshold voltage round, in ``build/eco/flow/results/asap7/portofino_pex/vt``) and the parasitics of its sign-off run ``eco5``. They were built and checked (HANDOFF CHECK PASSED, 9 views, the same 1,420 pins, outline and 1,724 open reserved M7 tracks as the frozen block's), but the ECO is not signed off. ``eco5`` gave ``SIGNOFF OPEN portofino_pex_eco (not signed off): 28 passed; open: electrical``. Setup (+4.3 ps at SS) and hold (+2.5 ps at FF, +4.7 ps at TT, +5.7 ps at SS) pass, so the control link's input hold budget is met against the ECO's views too. The open item is the slew of one internal start net at FF: 31 pins read up to 333.8 ps against 320 ps. It touches no port, and the project's pending list carries it. The rest of these notes gives the frozen block's figures. ``make handoff-one`` builds one set under ``build/handoff/NAME/``, by default the frozen block's. You can point it at another layout with ``HANDOFF_RESULTS`` (the folder of the database, GDS, netlist and boundary DEF), ``HANDOFF_PARASITICS`` (the folder that holds ``SS.spef`` and ``FF.spef``) and ``HANDOFF_NAME``. Each of ``HANDOFF_DB``, ``HANDOFF_GDS``, ``HANDOFF_NETLIST`` and ``HANDOFF_BOUNDARY`` can also be set alone. Each build stops on the first missing input, checks the views against each other and lists them.
+``make handoff`` builds two sets of views. The frozen block's are placed under ``build/handoff/frozen/``, from the signed database, its GDS and netlist, the boundary DEF that ``make boundary-def`` writes and the parasitics that ``make signoff`` extracts. The byte-lane mask ECO's are placed under ``build/handoff/eco/``, from the ECO's signed database (run e15 after its threshold voltage round, in ``build/eco/flow/results/asap7/portofino_pex/vt``) and the parasitics of its sign-off run ``eco6``. They were built and checked (HANDOFF CHECK PASSED, 9 views, the same 1,420 pins, outline and 1,724 open reserved M7 tracks as the frozen block's). ``eco6`` gave ``SIGNOFF PASS portofino_pex_eco: 29 passed``. Setup (+3.4 ps at SS) and hold (+2.9 ps at FF, +5.4 ps at TT, +9.1 ps at SS) pass, so the control link's input hold budget is met against the ECO's views too. The project's own clock report on the ECO still fails the shadow macro clock band (DR-11) at 3 of the 16 pins at SS and FF and 2 at TT, worst +31.4 ps at SS, as the frozen block does (see below). The rest of these notes gives the frozen block's figures. ``make handoff-one`` builds one set under ``build/handoff/NAME/``, by default the frozen block's. You can point it at another layout with ``HANDOFF_RESULTS`` (the folder of the database, GDS, netlist and boundary DEF), ``HANDOFF_PARASITICS`` (the folder that holds ``SS.spef`` and ``FF.spef``) and ``HANDOFF_NAME``. Each of ``HANDOFF_DB``, ``HANDOFF_GDS``, ``HANDOFF_NETLIST`` and ``HANDOFF_BOUNDARY`` can also be set alone. Each build stops on the first missing input, checks the views against each other and lists them.
 
 ==============================  ===========  =================================================================
 File                            Size, r28    Contents

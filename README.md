@@ -4,7 +4,7 @@ Portofino-PEX is the host side of an NVDIMM-P exerciser for one DIMM slot of a m
 
 ![Routed block, runs r27 and r28](runs/routed.png)
 
-![Byte-lane mask ECO routed on r28 (run e14 after its threshold voltage round), added cells in magenta](runs/eco_routed.png)
+![Byte-lane mask ECO routed on r28 (run e15 after its threshold voltage round), added cells in magenta](runs/eco_routed.png)
 
 The frozen block is **signed off**: its whole sign-off run `full6` on run r28 gave `SIGNOFF PASS portofino_pex: 28 passed` in both modes at every corner, with setup +8.6 ps at SS, hold +2.5 ps at FF, +8.2 ps at TT and +8.4 ps at SS, clock slew 45.5 ps, port-register skew 27.5 ps, IR drop 1.63%, and no drc marker beyond a stock block's (record r26_mend_route_passes). Of the project's own checks on r28, the floorplan, four-state reset, scan flush, cell mix, reserved M7 and drain end checks pass; two fail and stand in `signoff/pending` with their figures and causes: the clock report on DR-11 (2 to 3 of the 16 shadow macro clock pins more than 20 ps from the flip-flop mean, worst +29.1 ps at SS) and the drain flood case. So `make signoff` ends with a failure status on those two own checks although the sign-off command passes.
 
@@ -12,27 +12,29 @@ r28 is r23 (the frozen block built again and routed by the flow's own stages) wi
 
 A device that sends a READY in every cycle holds the drain open, which `make drain-flood` fails on (listed in `signoff/pending`). A one-line fix in the ID tracker passes that case, model case M-1 and the bench on a copy of the RTL, but it is not in the frozen block, since the signed database would have to be built and routed again (record drain_flood_fix).
 
-The byte-lane mask ECO is routed, and its sign-off stands open on one item. Release 1.0 is not made. Its sign-off run `eco5` on run e14 gave `SIGNOFF OPEN portofino_pex_eco (not signed off): 28 passed; open: electrical`. Run e14 was routed from its guides, then put through one threshold voltage round with no wire changed. Setup (+4.3 ps at SS), hold (+2.5 ps at FF, +4.7 ps at TT, +5.7 ps at SS), clocks, equivalence, the frozen outline, pins and placement, routing, drc and lvs pass. The open item is the slew of one start net at FF: 31 of its pins read up to 333.8 ps against 320 ps, and it stands in `signoff/pending` (record e14_eco_gate_feed). The ECO does not change that net (132 loads, one BUFx10 driver). Its route from the guides gave the far loads a more resistive path than the frozen route, where they read 311.1 ps at FF. No cell of the same outline and pins brings the far pins under the limit: even a BUFx24 driver reads 324.2 ps in a probe. The fix is a buffer of their own for the far loads. Routed among the held wires of every other net (`make eco-split-probe`), it left 5, 3, 3 and 4 markers of corner spacing and end-of-line rules over four passes, as the held route did in run r26. It therefore needs another ECO route from the guides, of about 90 minutes.
+The byte-lane mask ECO is **signed off by the sign-off command**: its run `eco6` on run e15 gave `SIGNOFF PASS portofino_pex_eco: 29 passed`. Run e15 was routed from its guides (0 violations, 97 minutes), then put through one threshold voltage round with no wire changed. Setup (+3.4 ps at SS), hold (+2.9 ps at FF, +5.4 ps at TT, +9.1 ps at SS), electrical (worst slew 319.4 ps at SS), clocks, equivalence, the frozen outline, pins and placement, routing, drc and lvs pass (record e15_eco_slew_watch). Of the project's own checks on the ECO, scan flush, cell mix and reserved M7 pass. The clock report fails on DR-11 as the frozen block's does (3 of 16 shadow macro pins at SS, worst +31.4 ps), and it stands in `signoff/pending`. Release 1.0 is not made.
+
+Run e15 fixed the one item that sign-off `eco5` on run e14 left open: the slew of one start net at FF (31 pins up to 333.8 ps against 320 ps). The ECO does not change that net (132 loads, one BUFx10 driver), but its route from the guides gave the far loads a more resistive path than the frozen route, where they read 311.1 ps. No driver cell of the same outline and pins could mend it, and a buffer routed among the held wires left markers that the router does not check against them (probe e14s). So the ECO layout now gives the far loads of every start net that comes within 20 ps of the slew limit on the start's own route a BUFx12f of their own (`make eco-slew-watch`). On r28 that splits three nets, and on e15's route no pin is over the limit at any scene.
 
 Run e14 fixed the hold misses of e13's sign-off `eco3` (-8.5 ps at SS on a control link input) at their cause. The four new mask clock gates now take a feed buffer of their own, so the trunk net of the register tree that they had loaded keeps its two loads. The round's new step fixed a setup miss of 0.95 ps at a new register on a control input path: with no faster cell left on the path, it gives the register's clock leaf buffer the slower RVT cell. On the way there, run e11's route converged (0 violations) and its sign-off (`eco1`) found five classes of misses, each fixed at its cause: taps on raw port nets and a cell placed at the die's corner (slew), one buffer for 64 mask registers (clock slew), tap buffers at the new loads' mean that put long wires on start registers (setup), a fill entry that matched nothing (frozen), and the patched synthesis' reordered ECC trees that the equivalence check could not decide, which the ECO's own netlist (the start netlist with the plan applied) settles (record e11_eco_route_signoff).
 
-| Target (block implementation specification) | Frozen block, measured | Run (commit) | Byte-lane mask ECO, measured (run e14, sign-off eco5 and make eco-checks, commit 1cf1b7c) |
+| Target (block implementation specification) | Frozen block, measured | Run (commit) | Byte-lane mask ECO, measured (run e15, sign-off eco6 and make eco-checks, commit 4daac05) |
 |---|---|---|---|
-| Core clock 1.125 GHz at SS, 0.63 V, 100 C | worst setup slack +8.6 ps (estimate: typical-only SRAM views) | r28, sign-off full6 (dd86b23) | worst setup slack +4.3 ps (`address[14]` to `response_value[10]`) |
-| Hold at every corner, both modes | +2.5 ps at FF, +8.2 ps at TT, +8.4 ps at SS (shift +10.5 ps at SS) | r28, full6 (dd86b23) | +2.5 ps at FF, +4.7 ps at TT, +5.7 ps at SS (shift +2.5 ps at FF) |
-| Clock slew at most 60 ps | passes, 45.5 ps | r28, full6 (dd86b23) | passes, 43.3 ps |
-| Port-register skew at most 44 ps | 27.5 ps (sign-off); the clock report reads 26.4 ps at SS | r28, full6 and clock report (dd86b23) | 28.0 ps (sign-off; 26.9 ps on the functional port registers at SS) |
-| Shadow macro clocks within 20 ps of the flip-flop mean (DR-11) | fails: 2 of 16 pins out at SS, 2 at TT, 3 at FF, worst +29.1 ps at SS (in `signoff/pending`) | r28, clock report on full6's SPEF (dd86b23) | fails: 3 of 16 pins out at each corner, worst +27.0 ps at SS (in `signoff/pending`) |
-| Electrical slew at most 320 ps | passes, no pin over | r28, full6 (dd86b23) | open at FF: 31 pins of one start net, worst 333.8 ps (in `signoff/pending`); SS and TT pass (315.5 and 317.2 ps) |
+| Core clock 1.125 GHz at SS, 0.63 V, 100 C | worst setup slack +8.6 ps (estimate: typical-only SRAM views) | r28, sign-off full6 (dd86b23) | worst setup slack +3.4 ps (`address[14]` to `response_value[8]`) |
+| Hold at every corner, both modes | +2.5 ps at FF, +8.2 ps at TT, +8.4 ps at SS (shift +10.5 ps at SS) | r28, full6 (dd86b23) | +2.9 ps at FF, +5.4 ps at TT, +9.1 ps at SS (shift +2.9 ps at FF) |
+| Clock slew at most 60 ps | passes, 45.5 ps | r28, full6 (dd86b23) | passes, 44.4 ps |
+| Port-register skew at most 44 ps | 27.5 ps (sign-off); the clock report reads 26.4 ps at SS | r28, full6 and clock report (dd86b23) | 27.9 ps (sign-off); the clock report reads -18.6 to +27.2 ps against the mean at SS |
+| Shadow macro clocks within 20 ps of the flip-flop mean (DR-11) | fails: 2 of 16 pins out at SS, 2 at TT, 3 at FF, worst +29.1 ps at SS (in `signoff/pending`) | r28, clock report on full6's SPEF (dd86b23) | fails: 3 of 16 pins out at SS and FF, 2 at TT, worst +31.4 ps at SS (in `signoff/pending`) |
+| Electrical slew at most 320 ps | passes, no pin over | r28, full6 (dd86b23) | passes: worst 319.4 ps at SS, 299.2 ps at TT, 291.6 ps at FF |
 | One return checked every two cycles | 2.000 cycles | full6 bench (dd86b23) | 2.000 cycles (masks set) |
 | One write issued every two cycles | 2.000 cycles | full6 bench (dd86b23) | 2.000 cycles (masks set) |
 | Pass/fail flag within 7 cycles | 6 cycles | full6 bench (dd86b23) | 6 cycles |
 | Outline aspect 1:1 to 1.5:1, long side south | 331 x 222 um, 1.491 | full6 goals (dd86b23) | unchanged (boundary comparison passes) |
 | Starting utilization 52% | 52.6% at the floorplan, 54.8% routed | r28 floorplan check, full6 (dd86b23) | 55.1% routed |
 | Every third M7 track empty | 1,724 tracks blocked, no shape on them | r28 reserved M7 check (dd86b23) | 1,724 tracks, no shape on them |
-| SLVT at most 32% of cells | 3.5% of 100,236 logic cells | r28 cell mix (dd86b23) | 3.5% of 101,339 |
+| SLVT at most 32% of cells | 3.5% of 100,236 logic cells | r28 cell mix (dd86b23) | 3.5% of 101,342 |
 | Static IR drop at most 3% per rail | 1.63% | r28, full6 (dd86b23) | 1.63% |
-| About 50,000 cells | 89,303 cells synthesized (the plan's corrected estimate, section Size), 100,236 cells placed and routed | full6 (dd86b23) | 1,135 cells added (ECO goal at most 1,300), 32 removed, 28 swapped in threshold voltage |
+| About 50,000 cells | 89,303 cells synthesized (the plan's corrected estimate, section Size), 100,236 cells placed and routed | full6 (dd86b23) | 1,138 cells added (ECO goal at most 1,300), 32 removed, 30 swapped in threshold voltage |
 | Coverage at least 90% of lines and branches | 99.6% and 99.2% | full6 (dd86b23) | 99.6% and 99.2% |
 | Mutants caught: 26 of 30, 14 of 20 in control | 28 of 30 (93%), 19 of 20 (95%), survivors 21, 23 and 95 | full6 (dd86b23) | 28 of 30, 19 of 20 |
 | DRC with no class of error beyond a stock block's | no marker beyond a stock block's; routing check passes | r28, full6 (dd86b23) | passes; routing check 0 markers |
@@ -43,9 +45,9 @@ The size estimate of about 50,000 cells is corrected, not met: at four streams, 
 
 The RTL was frozen at commit 0919756, and the outline is fixed at 331 x 222 um (see the plan, sections Floorplan and RTL freeze). Four changes were made after freeze, each with its reason in the plan's section RTL freeze.
 
-What is still open: DR-11 (the clock report) and the drain flood case on the frozen block, each in `signoff/pending`; on the byte-lane mask ECO, the FF slew of one start net and DR-11, each in `signoff/pending` with its cause and the attempts made, so that `signoff run signoff/portofino_pex_eco.toml` ends in SIGNOFF OPEN (run `eco5`) and the ECO is not signed off; and release 1.0. The hand-off views were built and checked for both layouts (r28 in `build/handoff/frozen`, e14 after its round in `build/handoff/eco`, HANDOFF CHECK PASSED each). Release 1.0 asks for `make signoff` from a clean checkout, which runs three whole-block detailed routes one after another (the flow's, about 110 minutes in run r12; the mend round's, 104 minutes in run r27; the ECO's, 91 minutes in run e14) besides synthesis, placement, the clock tree, the rounds and the sign-off runs, more than a session holds, so it has not been run, and no release is tagged. In the drain flood case the drain time ends at edge 503 and the data of the drain's last SEND is due at edge 509, so the drain must end by edge 587 (64 SEND spacings and `send_latency` after the drain time). Status `draining` still reads set at edge 784 and clears at edge 796, only after the last READY at edge 790. The cause is the tracker's `send_idle` term, which counts every READY taken in the drain, also one that the closed drain discards. The case stands as a listed miss outside the sign-off bench.
+What is still open: DR-11 (the clock report) and the drain flood case on the frozen block, each in `signoff/pending`; on the byte-lane mask ECO, DR-11 in the project's clock report, in `signoff/pending` with its cause (the sign-off command passes the ECO, run `eco6`); and release 1.0. The hand-off views were built and checked for both layouts (r28 in `build/handoff/frozen`, e15 after its round in `build/handoff/eco`, HANDOFF CHECK PASSED each). Release 1.0 asks for `make signoff` from a clean checkout, which runs three whole-block detailed routes one after another (the flow's, about 110 minutes in run r12; the mend round's, 104 minutes in run r27; the ECO's, 91 and 97 minutes in runs e14 and e15) besides synthesis, placement, the clock tree, the rounds and the sign-off runs, more than a session holds, so it has not been run, and no release is tagged. In the drain flood case the drain time ends at edge 503 and the data of the drain's last SEND is due at edge 509, so the drain must end by edge 587 (64 SEND spacings and `send_latency` after the drain time). Status `draining` still reads set at edge 784 and clears at edge 796, only after the last READY at edge 790. The cause is the tracker's `send_idle` term, which counts every READY taken in the drain, also one that the closed drain discards. The case stands as a listed miss outside the sign-off bench.
 
-Known weaknesses: mutants 21 and 23 of the ID tracker survive, and each only moves the timeout scan. Mutant 21 repeats the tracker read of a CLEAR_ID, which releases the ID and line again before anything can take them and holds the scan for two more cycles. Mutant 23 records a timeout that found the record register full one scan pass later, at most 149 cycles after `ready_max` in the bench's timeouts run (72 in the design). The interface document lets the scan decide anywhere in the 256 cycles after `ready_max`, so no test written from it tells either mutant from the design at the bench's loads. Mutant 95 changes no output, which `make mutant-proof` proves. A detailed route of the whole block needs about 45 GB and two hours, and a route that keeps the frozen route's wires as ordinary wires is no faster and stops on pins without an access point (DRT-1231, runs r17 and r24). A route from the guides alone moved setup and hold by about 20 ps against the mend session's estimate (run r20). The held route keeps every other wire, but the router does not check its new wires against the held ones for corner spacing and end-of-line rules (run r24); checked and routed again pass by pass, r24's edits still left 24 markers after six passes (run r26), and on the byte-lane ECO's 1,624 nets the router's own violations did not converge. In r24 the hold buffers' split nets still moved 8 macro pins by about 10 ps once routed. The held route's put-back comparison was seen to fail on a wire put back from another net (`make held-route-bad`), and its check found the same markers as sign-off on r24's held route. `runs/signoff.csv` holds the figures of full6 (r28) and of the ECO's eco5 (e14). In an ECO session, a pin that joins a net, or rejoins it after a buffer is taken out, has no parasitics until routed, so its estimate has no wire: the mend round's DR-11 feed trials and its hold step's refused buffers read early for that reason. The flow repairs hold at SS and FF only, so r23's three TT misses went unseen until sign-off; the mend round times TT. The shadow macros' clocks come late against their own launching registers (71 ps at FF at slice 0's bank 1), which the flow's hold repair did not cover with margin once routed. The clock stage's macro feed placement is quantized to tree levels, and no level put slice 3's pins within 20 ps even on placement estimates. The last landing's CI took 772 s. A clean clone at commit 6c2f7dd with an empty HOME ran `.ci/run` in 790 s here, rc 0. The ECO's threshold voltage round repeats the pin check and the next-threshold-voltage search of the frozen block's own round (`flow/eco_vt_hold.tcl`), because that script builds the signed database and is left unchanged. Inside `eco/eco_vt_setup.tcl`, the setup and port hold loops have the same shape; they were left as they ran for sign-off `eco5` rather than merged after it. The ECO layout's held-net rule counts a start net as a clock net only when a clock pin loads it, so the net above the new gates' trunk, which has only buffer inputs, also gave the gates' feed buffer a tap buffer (`eco_tap_70`, BUFx4f RVT). The gates' clock path thus has one stage more than planned; sign-off's clock checks pass with it (run e14). The ECO's route from the guides re-routes every start net, so a start net near a limit can land on either side of it: run e13's route put one tap net over the slew limit at SS, which the round mended, and e14's put one start net over it at FF, which no cell swap can mend.
+Known weaknesses: mutants 21 and 23 of the ID tracker survive, and each only moves the timeout scan. Mutant 21 repeats the tracker read of a CLEAR_ID, which releases the ID and line again before anything can take them and holds the scan for two more cycles. Mutant 23 records a timeout that found the record register full one scan pass later, at most 149 cycles after `ready_max` in the bench's timeouts run (72 in the design). The interface document lets the scan decide anywhere in the 256 cycles after `ready_max`, so no test written from it tells either mutant from the design at the bench's loads. Mutant 95 changes no output, which `make mutant-proof` proves. A detailed route of the whole block needs about 45 GB and two hours, and a route that keeps the frozen route's wires as ordinary wires is no faster and stops on pins without an access point (DRT-1231, runs r17 and r24). A route from the guides alone moved setup and hold by about 20 ps against the mend session's estimate (run r20). The held route keeps every other wire, but the router does not check its new wires against the held ones for corner spacing and end-of-line rules (run r24); checked and routed again pass by pass, r24's edits still left 24 markers after six passes (run r26), and on the byte-lane ECO's 1,624 nets the router's own violations did not converge. In r24 the hold buffers' split nets still moved 8 macro pins by about 10 ps once routed. The held route's put-back comparison was seen to fail on a wire put back from another net (`make held-route-bad`), and its check found the same markers as sign-off on r24's held route. `runs/signoff.csv` holds the figures of full6 (r28) and of the ECO's eco5 (e14). In an ECO session, a pin that joins a net, or rejoins it after a buffer is taken out, has no parasitics until routed, so its estimate has no wire: the mend round's DR-11 feed trials and its hold step's refused buffers read early for that reason. The flow repairs hold at SS and FF only, so r23's three TT misses went unseen until sign-off; the mend round times TT. The shadow macros' clocks come late against their own launching registers (71 ps at FF at slice 0's bank 1), which the flow's hold repair did not cover with margin once routed. The clock stage's macro feed placement is quantized to tree levels, and no level put slice 3's pins within 20 ps even on placement estimates. The last landing's CI took 772 s. A clean clone at commit 6c2f7dd with an empty HOME ran `.ci/run` in 790 s here, rc 0. The ECO's threshold voltage round repeats the pin check and the next-threshold-voltage search of the frozen block's own round (`flow/eco_vt_hold.tcl`), because that script builds the signed database and is left unchanged. The ECO layout's held-net rule counts a start net as a clock net only when a clock pin loads it, so the net above the new gates' trunk, which has only buffer inputs, also gave the gates' feed buffer a tap buffer (`eco_tap_70`, BUFx4f RVT). The gates' clock path thus has one stage more than planned; sign-off's clock checks pass with it (run e14). The ECO's route from the guides re-routes every start net, so a start net near a limit can land on either side of it: run e13's route put one tap net over the slew limit at SS, which the round mended, and e14's put one start net over it at FF, which no cell swap can mend. The layout's slew watch (run e15) covers start nets within 20 ps of the limit on the start's route, but not the ECO's own new nets, which the layout's repair sizes on placement estimates: on e15 the tap net `eco_tap_net_8` (64 loads) reads 319.4 ps at SS, 0.6 ps inside the limit, the narrowest margin that `eco6` passes with. The watch leaves a net with a single load over its level, such as `net15720` (a 137 um two-pin wire, 313.6 ps on the frozen route and 299.2 ps on e15's). In `eco/eco_layout.tcl` the split's loop over the far loads has the same shape as the held-net rule's tap loop; it was not merged, since the file builds the signed ECO database.
 
 ## Using it
 
@@ -68,7 +70,8 @@ You need the tools of this machine kind: `signoff` (the project's sign-off comma
 | `make eco-synth` | Synthesis of the patched copy in `build/eco/flow` |
 | `make eco-edit`, `make eco-patch` | A copy of the patched sources to edit in `build/eco/edit`, and the patch regenerated from it |
 | `make handoff` | The hand-off views (GDS, LEF abstract, boundary DEF, netlist, SPEF, slow and fast Liberty, resolved SDC per mode) of the frozen block in `build/handoff/frozen` and of the byte-lane mask ECO in `build/handoff/eco`, each checked and listed (`make handoff-one` builds one, named by `HANDOFF_NAME` and `HANDOFF_RESULTS`) |
-| `make eco-final` | The physical ECO on the routed block named by `ECO_START`: cone match, placement, clock leaves, incremental routing, fill, the detailed route (every net from its guide; `ECO_ROUTE_HELD=1` holds the untouched wires instead), the flow's final report, then the threshold voltage round on the routed ECO (variant `vt`, no wire changed), its final report and GDS, the ECO's netlist and the boundary comparison, in `build/eco/flow` (`make eco-layout` stops before the detailed route) |
+| `make eco-final` | The physical ECO on the routed block named by `ECO_START`: cone match, the slew watch on the start's route, placement, clock leaves, incremental routing, fill, the detailed route (every net from its guide; `ECO_ROUTE_HELD=1` holds the untouched wires instead), the flow's final report, then the threshold voltage round on the routed ECO (variant `vt`, no wire changed), its final report and GDS, the ECO's netlist and the boundary comparison, in `build/eco/flow` (`make eco-layout` stops before the detailed route) |
+| `make eco-slew-watch` | The start nets with a load pin within 20 ps of the slew limit on the start's own route and extraction, at every scene, with each load's place and slew (`eco_slew_watch.txt`), whose far loads the ECO layout gives a buffer of their own |
 | `make eco-netlist` | The ECO's netlist: the start's synthesized netlist with the plan applied and the cells that drive nothing swept out, which the ECO's sign-off reads as its synthesized netlist |
 | `make eco-checks` | The project's own checks (scan flush, cell mix, clock report on the ECO's sign-off parasitics, reserved M7) on the ECO's signed database, in `build/eco/checks` |
 | `make eco-picture` | The ECO's routed layout by unit, with the cells that the ECO added in magenta |
