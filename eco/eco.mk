@@ -90,10 +90,16 @@ ECO_ORFS_AT = OMP_NUM_THREADS=$(1) $(MAKE) --no-print-directory -j 1 -C $(FLOW_H
 	MAKE_TRACKS=$(PROJECT)/flow/tracks.tcl
 ECO_ORFS = $(call ECO_ORFS_AT,$(ECO_THREADS))
 
+# Two layout settings, at the values that built run e15: ECO_FEED_TAP at 1 lets the
+# held-net rule give the new gates' feed buffer a tap, and ECO_REPAIR_SLEW_MARGIN is the
+# new logic's repair slew margin (%). The layout database does not depend on them, so a
+# change needs a layout of its own (probe e16p ran 0 and 30 in a folder of its own).
+ECO_FEED_TAP ?= 1
+ECO_REPAIR_SLEW_MARGIN ?= 15
 ECO_LAYOUT_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT)/eco/eco_layout.tcl \
 	ECO_START_DB=$(abspath $(ECO_START)) ECO_START_SDC=$(abspath $(ECO_START_SDC)) \
 	ECO_PLAN=$(ECO_MATCH)/plan.tcl ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
-	ECO_THREADS=$(ECO_THREADS)
+	ECO_THREADS=$(ECO_THREADS) ECO_FEED_TAP=$(ECO_FEED_TAP) ECO_REPAIR_SLEW_MARGIN=$(ECO_REPAIR_SLEW_MARGIN)
 
 # Map the rectification, the masks' gate stage at the changed registers, for area, since
 # each of its cells is an added cell
@@ -258,6 +264,19 @@ eco-boundary-bad:
 	    then echo "eco-boundary-bad: the comparison passed a moved pin"; exit 1; fi
 	grep '^FAIL pin ctl_check_fail:' $(ECO_BUILD)/cases/boundary_pin_moved.log
 	@echo "eco-boundary-bad: the comparison failed as expected"
+
+# Probe, outside make signoff: the ECO layout with the settings given on the command line,
+# up to the incremental global route, in a folder of its own (build/eco/probe/NAME), so
+# that the layout of the signed ECO stays as it is
+ECO_PROBE_NAME ?= e16p
+ECO_PROBE = $(abspath $(ECO_BUILD))/probe/$(ECO_PROBE_NAME)
+.PHONY: eco-layout-probe
+eco-layout-probe: $(ECO_PLAN) $(ECO_SLEW_WATCH_LIST)
+	mkdir -p $(ECO_PROBE)/results $(ECO_PROBE)/reports
+	$(ECO_ORFS) FLOW_VARIANT=$(ECO_PROBE_NAME) run RUN_SCRIPT=$(PROJECT)/eco/eco_layout.tcl RUN_LOG_NAME_STEM=eco_layout \
+	    ECO_START_DB=$(abspath $(ECO_START)) ECO_START_SDC=$(abspath $(ECO_START_SDC)) ECO_PLAN=$(ECO_PLAN) \
+	    ECO_RESULTS=$(ECO_PROBE)/results ECO_REPORTS=$(ECO_PROBE)/reports ECO_THREADS=$(ECO_THREADS) \
+	    ECO_FEED_TAP=$(ECO_FEED_TAP) ECO_REPAIR_SLEW_MARGIN=$(ECO_REPAIR_SLEW_MARGIN) ECO_SLEW_WATCH_LIST=$(ECO_SLEW_WATCH_LIST)
 
 # List the start cells that the ECO removed under [frozen] except in the ECO's sign-off file
 eco-except:

@@ -618,6 +618,7 @@ foreach {inst pin clock_source} $clock_pins {
 # gates keep the depth that they had on the trunk, and the net above gains one pin
 # beside its own load.
 set feed_index 0
+set feed_parents [dict create]
 set feed_buffers {}
 dict for {trunk_name gates} $gate_trunks {
     set trunk [$block findNet $trunk_name]
@@ -638,6 +639,7 @@ dict for {trunk_name gates} $gate_trunks {
     lappend new_insts $buffer
     lappend feed_buffers $buffer
     net_changed $parent
+    dict set feed_parents [$parent getName] 1
     net_changed $feed
     puts $clock_report [format "%s on %s feeds %d new gates on %s" [$buffer getName] [$parent getName] \
         [llength $gates] [$feed getName]]
@@ -950,7 +952,11 @@ foreach net [$block getNets] {
         continue
     }
     lappend held_nets $net
-    if {$clock || [llength $new_loads] == 0} {
+    # With ECO_FEED_TAP at 0, a net that feeds the new gates' feed buffers counts as a clock
+    # net too: it has only buffer inputs, so no clock pin marks it, and in run e14 the rule
+    # gave the feed a tap (eco_tap_70), one clock stage more than planned
+    if {$clock || [llength $new_loads] == 0
+        || (!$::env(ECO_FEED_TAP) && [dict exists $feed_parents [$net getName]])} {
         continue
     }
     set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_R] "eco_tap_[incr tap_index]"]
@@ -1002,7 +1008,10 @@ puts "eco: [llength $held_nets] start nets held, $mixed_taps of them given a buf
 global_connect
 estimate_parasitics -placement
 
-repair_design -slew_margin 15 -cap_margin 15
+# The slew margin is ECO_REPAIR_SLEW_MARGIN (%). At 15, a new tap net with 64 loads
+# (eco_tap_net_8) read 254.3 ps on these estimates and 319.4 ps at SS once routed (run
+# e15), 26% more.
+repair_design -slew_margin $::env(ECO_REPAIR_SLEW_MARGIN) -cap_margin 15
 repair_timing -setup -skip_last_gasp -verbose
 
 # Free the start cells that load a net driven by a new cell

@@ -110,3 +110,29 @@ What this run does not show
 * The split buffers add one stage on the far loads' paths. The round and eco6 time them, and none of them is on the ten worst setup paths at SS or the five worst hold paths at FF in eco6's reports, but the margins of the paths through them were not listed one by one.
 * The watch looks at start nets only. The ECO's own tap net ``eco_tap_net_8`` ends 0.6 ps inside the slew limit at SS (see above).
 * ``make signoff`` was not run from a clean checkout. It would run three whole-block detailed routes one after another (about 110, 104 and 97 minutes), which is more than a session holds.
+
+Probe e16p: two layout settings for the next ECO route, judged at placement
+---------------------------------------------------------------------------
+
+Two weaknesses of e15 have their cause in the layout, and each now has a setting in ``eco/eco_layout.tcl``, passed by ``eco/eco.mk`` at the value that built e15:
+
+* ``ECO_FEED_TAP`` (1 for e15). At 0, the net that drives the new gates' feed buffer counts as a clock net in the held-net rule, so the feed takes no tap. The rule marks a clock net only by a clock pin among its loads, and that net has only buffer inputs.
+* ``ECO_REPAIR_SLEW_MARGIN`` (15 for e15), the new logic's repair slew margin in percent. A probe session on e15's placed database read 254.3 ps of slew at ``eco_rectify_455_/A1`` on placement estimates, and sign-off read 319.4 ps at SS once routed, 26% more. At 15% the repair takes any slew under 272 ps as met.
+
+With the defaults, ``make eco-layout`` gave the same database byte for byte as e15's layout, with the same added cells, places, removals, clock hook-up, scan splices and guides. ``make eco-layout-probe ECO_PROBE_NAME=e16p ECO_FEED_TAP=0 ECO_REPAIR_SLEW_MARGIN=30`` lays out the ECO in ``build/eco/probe/e16p``, up to the incremental global route (137 s):
+
+===============================  ====================  ====================
+Figure (placement estimates)     e15                   e16p
+===============================  ====================  ====================
+Cells added (goal at most 1300)  1,138                 1,149
+Taps for new loads               174                   173
+Repair cells                     280                   291
+Feed buffer driven by            eco_tap_70            clkbuf_2_2_0
+Slew at the 64-load tap (ps)     254.3                 209.8
+Setup into response_value (ps)   +2.7                  +1.9
+Setup, hold into byte_mask (ps)  +344.9, +37.3         +340.0, +51.0
+Hold into mismatch_mask (ps)     +26.4                 +24.8
+Worst setup, hold (ps)           -33.97, -7.34         -33.97, -7.34
+===============================  ====================  ====================
+
+The slew row is read at ``eco_rectify_455_/A1``, a load of ``eco_tap_net_8``. The global route has no overflow. Both settings do what they are for on placement estimates, and the new logic's worst paths move by a few ps. The worst figures are start paths, which the route and the round settle. e16p is not routed. Its route from the guides, the round and a sign-off take about 2.5 hours, which did not fit before this landing. It is the next ECO run, and its settings become the defaults only once it is signed off.
