@@ -135,4 +135,4 @@ Hold into mismatch_mask (ps)     +26.4                 +24.8
 Worst setup, hold (ps)           -33.97, -7.34         -33.97, -7.34
 ===============================  ====================  ====================
 
-The slew row is read at ``eco_rectify_455_/A1``, a load of ``eco_tap_net_8``. The global route has no overflow. Both settings do what they are for on placement estimates, and the new logic's worst paths move by a few ps. The worst figures are start paths, which the route and the round settle. e16p is not routed. Its route from the guides, the round and a sign-off take about 2.5 hours, which did not fit before this landing. It is the next ECO run, and its settings become the defaults only once it is signed off.
+The slew row is read at ``eco_rectify_455_/A1``, a load of ``eco_tap_net_8``. The global route has no overflow. Both settings do what they are for on placement estimates, and the new logic's worst paths move by a few ps. The worst figures are start paths, which the route and the round settle. e16p is not routed. Its route from the guides, the round and a sign-off take about 2.5 hours, which did not fit before this landing. Run e16 then routed it and signed it off, and it was not kept (record e16_eco_feed_margin).

@@ -57,6 +57,7 @@ e14s  ECO slew split probe   4          n/a         n/a        n/a         n/a  
 e15   ECO placement, r28    4          -34.0       n/a        -7.3        0          n/a    n/a                     e15_eco_slew_watch
 e15v  ECO route, vt, eco6   4          +3.4        0.00       +2.9        n/a        0      15,683, 55.1%           e15_eco_slew_watch
 e16p  ECO placement probe   4          -34.0       n/a        -7.3        0          n/a    n/a                     e15_eco_slew_watch
+e16v  ECO route, vt, eco7   4          +3.3        0.00       +3.1        n/a        0      15,685, 55.1%           e16_eco_feed_margin
 ====  ====================  =========  ==========  =========  ==========  =========  =====  ======================  ======================
 
 Run r05 comes from commit 0919756 of the RTL with the flow of commit b88adf0.
@@ -69,7 +70,7 @@ Run r17 is the timing ECO stage on r16's routed database, with slack on r16's ex
 
 Run e01 is the byte-lane mask ECO placed on r12's routed database, from the patch at freeze, with slack on placement parasitics before the incremental route.
 
-Runs e11r, e13r and e13v are routed byte-lane mask ECOs on r28 with the figures of their sign-off runs (``eco1``, ``eco2``, ``eco3``): setup and TNS at SS, hold at FF, DRC as the routing check's markers. e13r includes the first threshold voltage round on e13's route, e13v the second. The hold column is the fast corner's; e13v's worst hold is -8.5 ps at SS. Runs e14r and e14v are e14's route with the figures of sign-off ``eco4`` and ``eco5``: e14r with the round as it ran for ``eco3``, e14v with the round's later capturing leaf and its mended slew step. The worst hold of both is +2.5 ps at FF. Probe e14s gives e14v's far loads of one start net a buffer of their own, routed among held wires; its DRC column is the held route check's markers after its fourth pass. Run e15 is e14's layout with the far loads of three start nets near the slew limit on a buffer of their own; e15v is its route after the threshold voltage round, with the figures of sign-off ``eco6`` (SIGNOFF PASS), worst hold +2.9 ps at FF. Probe e16p is e15's layout with the feed buffer's tap left out and a repair slew margin of 30%, placed and routed globally only. The placement figures of e13, e14, e15 and e16p are the layout's last report on placement estimates, and their worst paths are start paths (a control input into ``in_beat[16]`` for setup, ``u_arbiter.wr_data[481]`` for hold).
+Runs e11r, e13r and e13v are routed byte-lane mask ECOs on r28 with the figures of their sign-off runs (``eco1``, ``eco2``, ``eco3``): setup and TNS at SS, hold at FF, DRC as the routing check's markers. e13r includes the first threshold voltage round on e13's route, e13v the second. The hold column is the fast corner's; e13v's worst hold is -8.5 ps at SS. Runs e14r and e14v are e14's route with the figures of sign-off ``eco4`` and ``eco5``: e14r with the round as it ran for ``eco3``, e14v with the round's later capturing leaf and its mended slew step. The worst hold of both is +2.5 ps at FF. Probe e14s gives e14v's far loads of one start net a buffer of their own, routed among held wires; its DRC column is the held route check's markers after its fourth pass. Run e15 is e14's layout with the far loads of three start nets near the slew limit on a buffer of their own; e15v is its route after the threshold voltage round, with the figures of sign-off ``eco6`` (SIGNOFF PASS), worst hold +2.9 ps at FF. Probe e16p is e15's layout with the feed buffer's tap left out and a repair slew margin of 30%, placed and routed globally only; e16v is that layout routed, after its round, with the figures of sign-off ``eco7`` (SIGNOFF PASS, worst hold +2.4 ps at SS), not kept because DR-11 reads worse. The placement figures of e13, e14, e15 and e16p are the layout's last report on placement estimates, and their worst paths are start paths (a control input into ``in_beat[16]`` for setup, ``u_arbiter.wr_data[481]`` for hold).
 
 Run e02b is the byte-lane mask ECO on r16's routed database through the incremental global route, with slack on placement parasitics after repair. Its WNS is a start endpoint, and the new logic's worst is -5.9 ps at ``response_value``.
 
