@@ -293,7 +293,7 @@ The ECO keeps the outline and pins of the start, which ``make eco-boundary`` che
 RTL freeze
 ----------
 
-The RTL is frozen at commit 0919756, with ``NUM_STREAMS`` at 4 and the outline above. From freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and each such change is listed in this section with that reason. Four changes have been made since freeze, two in ``pex_control`` and two in ``pex_slice``.
+The RTL is frozen at commit 0919756, with ``NUM_STREAMS`` at 4 and the outline above. From freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and each such change is listed in this section with that reason. Five changes have been made since freeze, two in ``pex_control``, two in ``pex_slice`` and one in ``pex_id_tracker``.
 
 Drain end (model case M-1)
    The drain closed to new READYs one edge early and could end at the edge before the drain time was over, so a READY transferred in the drain's last cycles was either refused or still unanswered when the drain ended. Case M-1 of the model document failed on it in ``make drain-end``, and a READY one cycle earlier stopped the run on the tracker's assertion ``drain_ends_quiet``. ``drain_closing`` now rises at the edge ``drain_cycles`` after the logic leaves reset, and the drain ends at a later edge at which ``send_idle`` is high, so a READY transferred at the last edge of the drain time is answered and a later one is discarded. A drain therefore lasts two cycles longer than before for the same ``drain_cycles``.
@@ -312,5 +312,8 @@ Shadow write head (run full1)
 
 Write ECC parity bit (run full1)
    In run full1 at the slow corner, ``u_arbiter.wr_data`` misses ``out_ecc`` by up to 84 ps at the parity bits alone, which synthesis formed two to three gates deeper than the check bits. The parity bit of each write word's ECC byte is now formed straight from the 35 data bits it covers, which gives the same value.
+
+Drain flood (``make drain-flood``)
+   A device that sent a READY in every cycle held the drain open: on run r28's RTL the status bit ``draining`` still read set 197 cycles past the latest end that the interface document allows (section Reset and drain), and cleared only once the READYs stopped. The tracker's ``send_idle`` was low in every cycle with a READY in the drain, also one that the closing drain discards, and the control unit ends the drain only when ``send_idle`` is high. ``send_idle`` now waits only for a READY that the drain queues (``ready_drain_push``), which keeps the guard of model case M-1 for a READY taken in the drain's last cycle (record drain_flood_fix).
 
 The byte-lane mask of the late change is made outside the frozen files, as the patch of the byte-lane mask ECO. Its reason is the block implementation specification's late change, which adds the per-stream mask set by a configuration packet.

@@ -968,9 +968,10 @@ module pex_id_tracker
 
   // Report idle
 
-  // A READY of the drain still being taken keeps send_idle low, so the drain
-  // cannot end with the READY left behind
-  assign send_idle = !(rsp_ready_valid && rsp_drain) && !ready_queued && ready_count == '0 && send_count == '0 && sends_pending == '0;
+  // A READY that the drain queues keeps send_idle low, so the drain cannot end
+  // with that READY left behind. A READY that the closing drain discards does not,
+  // so a device that repeats READYs cannot hold the drain open.
+  assign send_idle = !ready_drain_push && !ready_queued && ready_count == '0 && send_count == '0 && sends_pending == '0;
   assign idle = send_idle && !cmd_fire && rd_outstanding == '0 && wr_outstanding == '0;
 
   // Check the invariants
