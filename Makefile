@@ -40,19 +40,31 @@ reset-xcheck:
 
 # Rebuild everything from a clean checkout to GDS, sign off, then run the project's own
 # checks; then build the byte-lane mask ECO on the signed database, sign it off and run
-# the project's checks on its layout.
+# the project's checks on its layout. The frozen block's sign-off and checks run beside
+# the ECO's synthesis and layout, and the ECO's detailed route starts only once they are
+# done, since it takes about 45 GB alone.
 # Every step runs, and the target fails if any one failed.
 SIGNOFF_CHECKS = floorplan-check reset-xcheck scan-flush cell-mix clock-report m7-reserved drain-end drain-flood
+SIGNOFF_FROZEN_LOG = $(SIGNOFF_OUT)/frozen_signoff.log
 
 signoff: $(SIGNED_RESULTS)/6_final.gds boundary-def final-picture
+	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	signoff run $(CONFIG) -j 8 --record || status=1; \
-	for check in $(SIGNOFF_CHECKS); do \
-	    echo "signoff: make $$check"; \
-	    $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
+	echo "signoff: the frozen block, logged in $(SIGNOFF_FROZEN_LOG)"; \
+	( frozen=0; \
+	  signoff run $(CONFIG) -j 8 --record || frozen=1; \
+	  for check in $(SIGNOFF_CHECKS); do \
+	      echo "signoff: make $$check"; \
+	      $(MAKE) --no-print-directory $$check || frozen=1; \
+	  done; \
+	  exit $$frozen ) > $(SIGNOFF_FROZEN_LOG) 2>&1 & frozen_job=$$!; \
+	echo "signoff: the byte-lane mask ECO's synthesis and layout"; \
+	layout=0; \
+	$(MAKE) --no-print-directory eco-synth && $(MAKE) --no-print-directory eco-layout || layout=1; \
+	wait $$frozen_job || status=1; \
+	cat $(SIGNOFF_FROZEN_LOG); \
 	echo "signoff: the byte-lane mask ECO"; \
-	if $(MAKE) --no-print-directory eco-synth && $(MAKE) --no-print-directory eco-final; then \
+	if [ $$layout -eq 0 ] && $(MAKE) --no-print-directory eco-final; then \
 	    signoff run $(ECO_CONFIG) -j 8 --record || status=1; \
 	    $(MAKE) --no-print-directory eco-checks || status=1; \
 	else \

@@ -114,7 +114,7 @@ The PHY adapter and the device may keep running through the block's reset. Write
 
 Set ``drain_cycles`` to cover the device's longest READY, completion and credit time plus ``send_latency``. A READY transferred at or before edge ``drain_cycles``, counted from the edge at which the logic leaves reset, is answered, and later ones are discarded.
 
-Note that the frozen block does not yet meet the last rule under a device that sends a READY in every cycle. Each READY that the drain takes, also one that it discards, keeps the drain open, so ``draining`` stays set until the READYs stop (197 cycles past the drain's latest end in the project's drain flood case). Keep the adapter from repeating READYs without a pause while ``draining`` is set. The case is an open item of the frozen block.
+Note that the signed database r28 does not meet the last rule under a device that sends a READY in every cycle. Each READY that the drain takes, also one that it discards, keeps the drain open, so ``draining`` stays set until the READYs stop (197 cycles past the drain's latest end in the project's drain flood case). The RTL has the fix, and a block built from it meets the rule. With r28, keep the adapter from repeating READYs without a pause while ``draining`` is set.
 
 Port timing
 -----------

@@ -63,8 +63,7 @@ clock-report:
 drain-end:
 	$(CHECKS_PROJECT)/scripts/drain_end.sh
 
-# Hold the drain's end to its bound while the device sends a READY in every cycle. The RTL
-# fails it: the READYs hold the drain open until they stop.
+# Hold the drain's end to its bound while the device sends a READY in every cycle
 drain-flood:
 	$(CHECKS_PROJECT)/scripts/drain_end.sh drain_flood
 

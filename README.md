@@ -10,7 +10,7 @@ The frozen block is **signed off**: its whole sign-off run `full6` on run r28 ga
 
 r28 is r23 (the frozen block built again and routed by the flow's own stages) with two rounds of the timing ECO on it. Round one (run r27, `flow/eco_mend.tcl`) sizes cells, moves register clock pins to nearer leaves, sizes the macro clock feeds and adds hold buffers on r23's own extraction at SS, FF and TT, and is then routed again from its guides (104 minutes at 45 GB). Round two (run r28, `flow/eco_vt_hold.tcl`) gives the two registers that launched the last FF hold misses (-0.4 ps at slice 0's bank 0, `wd_in[123]`, on r27) the RVT cell of the same outline and pins, which changes no wire. On the way, the flow gained three fixes, each at its cause: a clock net that the leaf split had spread over a whole gated branch is split in turn (420 ps of slew at the clock stage); a clock gate whose enable comes from a port gets up to two delay buffers on its clock pin after the repair (the slice skid gates); and the repair on the global routes reads the constraints again, because the port budgets' reference register had drifted 24.5 ps from the mean. A route that holds every untouched wire (runs r24 and r26) left markers of corner spacing and end-of-line rules between new and held wires, which the router does not check against special wires, and it did not converge, so every round and the byte-lane ECO route from their guides.
 
-A device that sends a READY in every cycle holds the drain open, which `make drain-flood` fails on (listed in `signoff/pending`). A one-line fix in the ID tracker passes that case, model case M-1 and the bench on a copy of the RTL, but it is not in the frozen block, since the signed database would have to be built and routed again (record drain_flood_fix).
+In r28, a device that sends a READY in every cycle holds the drain open, which `make drain-flood` fails on. The RTL now has the one-line fix in the ID tracker (commit 2432e28, the plan's section RTL freeze), with which that case, model case M-1 and the bench pass on the RTL (record drain_flood_fix). r28 and its sign-off predate the fix, so the block is being built again from synthesis with it (run r29), and the drain flood row stays in `signoff/pending` until that build is signed off.
 
 The byte-lane mask ECO is **signed off by the sign-off command**: its run `eco6` on run e15 gave `SIGNOFF PASS portofino_pex_eco: 29 passed`. Run e15 was routed from its guides (0 violations, 97 minutes), then put through one threshold voltage round with no wire changed. Setup (+3.4 ps at SS), hold (+2.9 ps at FF, +5.4 ps at TT, +9.1 ps at SS), electrical (worst slew 319.4 ps at SS), clocks, equivalence, the frozen outline, pins and placement, routing, drc and lvs pass (record e15_eco_slew_watch). Of the project's own checks on the ECO, scan flush, cell mix and reserved M7 pass. The clock report fails on DR-11 as the frozen block's does (3 of 16 shadow macro pins at SS, worst +31.4 ps), and it stands in `signoff/pending`. Release 1.0 is not made.
 
@@ -43,7 +43,7 @@ Run e14 fixed the hold misses of e13's sign-off `eco3` (-8.5 ps at SS on a contr
 
 The size estimate of about 50,000 cells is corrected, not met: at four streams, the fewest allowed, synthesis gives 89,303 cells, and the plan (section Size) shows where they go unit by unit.
 
-The RTL was frozen at commit 0919756, and the outline is fixed at 331 x 222 um (see the plan, sections Floorplan and RTL freeze). Four changes were made after freeze, each with its reason in the plan's section RTL freeze.
+The RTL was frozen at commit 0919756, and the outline is fixed at 331 x 222 um (see the plan, sections Floorplan and RTL freeze). Five changes were made after freeze, each with its reason in the plan's section RTL freeze.
 
 What is still open: DR-11 (the clock report) and the drain flood case on the frozen block, each in `signoff/pending`; on the byte-lane mask ECO, DR-11 in the project's clock report, in `signoff/pending` with its cause (the sign-off command passes the ECO, run `eco6`); and release 1.0. The hand-off views were built and checked for both layouts (r28 in `build/handoff/frozen`, e15 after its round in `build/handoff/eco`, HANDOFF CHECK PASSED each). Release 1.0 asks for `make signoff` from a clean checkout, which runs three whole-block detailed routes one after another (the flow's, about 110 minutes in run r12; the mend round's, 104 minutes in run r27; the ECO's, 91 and 97 minutes in runs e14 and e15) besides synthesis, placement, the clock tree, the rounds and the sign-off runs, more than a session holds, so it has not been run, and no release is tagged. In the drain flood case the drain time ends at edge 503 and the data of the drain's last SEND is due at edge 509, so the drain must end by edge 587 (64 SEND spacings and `send_latency` after the drain time). Status `draining` still reads set at edge 784 and clears at edge 796, only after the last READY at edge 790. The cause is the tracker's `send_idle` term, which counts every READY taken in the drain, also one that the closed drain discards. The case stands as a listed miss outside the sign-off bench.
 
@@ -59,9 +59,9 @@ You need the tools of this machine kind: `signoff` (the project's sign-off comma
 | `make bench` | `signoff run --only lock,design,bench` on the RTL |
 | `make place` | Synthesis, floorplan and placement in `build/flow` |
 | `make model` | The Murphi models of the protocol and the check pipeline (outside CI) |
-| `make signoff` | Everything from a clean checkout to the signed GDS and the boundary DEF (two detailed routes: the flow's and the mend round's, about 2 h each at 45 GB), then `signoff run` and the project's own checks; then the byte-lane mask ECO on the signed database (its synthesis, layout and a third detailed route of about 1.5 h) and `signoff run` on its own configuration |
+| `make signoff` | Everything from a clean checkout to the signed GDS and the boundary DEF (two detailed routes: the flow's and the mend round's, about 2 h each at 45 GB), then `signoff run` and the project's own checks, which run beside the byte-lane mask ECO's synthesis and layout on the signed database (their log is `build/signoff/frozen_signoff.log`); then the ECO's detailed route of about 1.5 h, its threshold voltage round, `signoff run` on its own configuration and its checks |
 | `make drain-end` | The model case M-1 alone (it also runs in the bench's reset run) |
-| `make drain-flood` | The drain under a READY in every cycle, which must end by its bound (fails on the frozen RTL) |
+| `make drain-flood` | The drain under a READY in every cycle, which must end by its bound (fails on r28, which predates the fix) |
 | `make mutant-proof` | The induction proof that mutant 95 changes no output, and its reversed invariant, which must fail |
 | `make eco-repair` | The timing ECO's mend rounds on the flow's routed database (variants `mend` and `mend2`): round one sizes cells, moves clock pins, sizes feeds and adds hold buffers on the routed block's own extraction at SS, FF and TT, then routes every net from its guide; round two swaps the threshold voltage of the registers that launch the last hold misses, with no wire changed; `make signoff` builds them as the signed database |
 | `make held-route-bad` | The held route's put-back comparison on the signed database, with one wire put back from another net, which it must name |
