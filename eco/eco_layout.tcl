@@ -63,6 +63,20 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Move the load pins to another net and return the mean of their cells' centres
+proc move_loads {iterms net} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [centre [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
 # Lock every start cell before the router starts to follow changes, so that only the nets
 # of new and reconnected cells are routed again
 set start_status [dict create]
@@ -690,17 +704,7 @@ dict for {gate_name trunk} $gate_buffers {
         set leaf [odb::dbNet_create $block "eco_clock_leaf_net_$leaf_index"]
         [$buffer findITerm A] connect $trunk
         [$buffer findITerm Y] connect $leaf
-        set xs {}
-        set ys {}
-        foreach iterm $group {
-            lassign [centre [$iterm getInst]] x y
-            lappend xs $x
-            lappend ys $y
-            $iterm disconnect
-            $iterm connect $leaf
-        }
-        dict set target $buffer [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-            [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] 1]
+        dict set target $buffer [list {*}[move_loads $group $leaf] 1]
         lappend new_insts $buffer
         lappend leaf_buffers $buffer
         net_changed $leaf
@@ -875,19 +879,9 @@ dict for {net_name far} $watch_nets {
     set index [expr {[llength $split_buffers] + 1}]
     set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] "eco_slew_split_$index"]
     set split [odb::dbNet_create $block "eco_slew_split_net_$index"]
-    set xs {}
-    set ys {}
-    foreach iterm $iterms {
-        lassign [centre [$iterm getInst]] x y
-        lappend xs $x
-        lappend ys $y
-        $iterm disconnect
-        $iterm connect $split
-    }
+    lassign [move_loads $iterms $split] x y
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $split
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     dict set target $buffer [list $x $y 1]
     net_changed $net
     net_changed $split
@@ -961,21 +955,11 @@ foreach net [$block getNets] {
     }
     set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_R] "eco_tap_[incr tap_index]"]
     set tap_net [odb::dbNet_create $block "eco_tap_net_$tap_index"]
-    set xs {}
-    set ys {}
-    foreach iterm $new_loads {
-        lassign [centre [$iterm getInst]] x y
-        lappend xs $x
-        lappend ys $y
-        $iterm disconnect
-        $iterm connect $tap_net
-    }
+    lassign [move_loads $new_loads $tap_net] mx my
     # The buffer goes beside the start pin nearest the new loads, so that the start net
     # gains one pin and no long wire. Placed at the new loads' mean (run e11), it took
     # the reset synchronizer's output from 1.6 to 11.2 fF, 48 ps more clock-to-output
     # at SS, and the setup of 55 endpoints behind that register and address[9] missed.
-    set mx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set my [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     set best_distance 1e18
     foreach iterm [$net getITerms] {
         if {[lsearch -exact $new_loads $iterm] >= 0} {
