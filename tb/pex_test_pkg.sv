@@ -1355,6 +1355,210 @@ package pex_test_pkg;
       clear_held_ids();
       quiesce();
       progress("held read IDs released while reads waited for an ID");
+      release_pairs_behind_link();
+    endtask
+
+    // Hold every read ID, then release two of them while the adapter holds the command link, so that the first is
+    // offered but cannot be taken. Once the link moves, consecutive reads take both IDs. The link is let go one edge
+    // later at each step, so that one step takes the second ID in the cycle after its release, where a repeated
+    // release would leave it free while its read is outstanding.
+    task automatic release_pairs_behind_link();
+      longint start_edge;
+      /* verilator unroll_disable */
+      for (int i = 0; i < NUM_IDS / 2; i++) device.read_faults.push_back('{READ_NO_READY, 0, '0, 0});
+      /* verilator unroll_disable */
+      for (int i = 0; i < NUM_IDS / 2; i++) device.read_faults.push_back('{READ_LOST_AT, 120, '0, 0});
+      start_streams();
+      start_edge = now;
+      while (model.held_ids(0) < NUM_IDS && now - start_edge < 4000) begin
+        run_cycles(8);
+      end
+      if (model.held_ids(0) != NUM_IDS) begin
+        fatal($sformatf("%0d read IDs held, expected all %0d", model.held_ids(0), NUM_IDS));
+      end
+
+      /* verilator unroll_disable */
+      for (int step = 0; step < 8; step++) begin
+        int first = 1 + 8 * step;
+        int second = first + 3;
+        longint header_edge;
+        longint link_edge;
+        int waited = 0;
+
+        // Hold the link until the output stage is full
+        device.hold_cmd = 1;
+        run_cycles(6);
+
+        // Lose the data of both new reads, so that their IDs are held again
+        device.read_faults.push_back('{READ_LOST_AT, 4, '0, 0});
+        device.read_faults.push_back('{READ_LOST_AT, 4, '0, 0});
+        clear_id_in_traffic(0, first);
+
+        // Release the second ID and let the link go a stepped number of edges after its header
+        @(tick);
+        driver.begin_request(CTL_CLEAR_ID, 16'(second), 0, '0);
+        while (driver.sent_beats == 0 && waited < 2000) begin
+          @(tick);
+          waited++;
+        end
+        model.clear_id(0, second);
+        header_edge = driver.response.header_edge;
+        run_cycles(step);
+        device.hold_cmd = 0;
+        link_edge = now;
+        while (!driver.response.done && waited < 2000) begin
+          @(tick);
+          waited++;
+        end
+        if (!driver.response.done) fatal($sformatf("control: no response to CLEAR_ID of read ID %0d", second));
+        void'(check_status($sformatf("CLEAR_ID read %0d", second), driver.response, STATUS_OK));
+
+        start_edge = now;
+        while (model.held_ids(0) < NUM_IDS && now - start_edge < 2000) begin
+          run_cycles(8);
+        end
+        if (model.held_ids(0) != NUM_IDS) begin
+          error($sformatf("%0d read IDs held after read IDs %0d and %0d were released and reused, expected all %0d",
+                          model.held_ids(0), first, second, NUM_IDS));
+        end
+        progress($sformatf("read IDs %0d and %0d released behind the held command link, link let go %0d edges after the second header (edge %0d)",
+                           first, second, link_edge - header_edge, header_edge));
+      end
+      stop_streams();
+      wait_device_quiet();
+      clear_held_ids();
+      quiesce();
+      progress("held read IDs released in pairs behind the held command link");
+      scan_meets_missing_returns();
+    endtask
+
+    // Run until a read with an ID is issued, and give its issue edge
+    task automatic wait_read_issued(string what, int id, output longint issue, input int limit = 200);
+      longint start_edge = now;
+      issue = -1;
+      while (issue < 0 && now - start_edge < limit) begin
+        @(tick);
+        if (model.reads[id].state == READ_WAITING) issue = model.reads[id].issue;
+      end
+      if (issue < 0) fatal($sformatf("%s: no XREAD with read ID %0d within %0d cycles", what, id, limit));
+    endtask
+
+    task automatic wait_until(longint target);
+      while (now < target) @(tick);
+    endtask
+
+    // The bench edge of a record's time stamp, taken as the latest one not after now
+    function automatic longint record_edge(logic [23:0] stamp);
+      return now - ((model.block_time(now) - longint'(stamp)) & TIME_MASK);
+    endfunction
+
+    // With every other read ID held, the scan visits each ID once in 64 cycles, so the edge of one timeout decision
+    // gives the edges of all later ones. Read IDs "leader" and "follower" are neighbours without READY. In every lap
+    // "leader" is overdue again and a lost read's missing return falls on the cycle of its timeout decision, so the
+    // decision for "follower" in the next cycle finds the port 2 record register full. Its timeout record must still
+    // come within ready_max + 256 cycles of its issue.
+    task automatic scan_meets_missing_returns();
+      int leader = 20;
+      int follower = 21;
+      int lost = 61;
+      int ready_max = 24;
+      int laps = 6;
+      longint issue;
+      longint send_edge;
+      longint ready_edge;
+      longint decision;
+      longint start_edge;
+      int send_delay;
+      int mark;
+
+      // Hold every read ID
+      write_register(REG_READY_WINDOW, 64'(ready_max) << 32);
+      /* verilator unroll_disable */
+      for (int i = 0; i < NUM_IDS; i++) device.read_faults.push_back('{READ_NO_READY, 0, '0, 0});
+      start_streams();
+      start_edge = now;
+      while (model.held_ids(0) < NUM_IDS && now - start_edge < 4000) begin
+        run_cycles(8);
+      end
+      if (model.held_ids(0) != NUM_IDS) begin
+        fatal($sformatf("%0d read IDs held, expected all %0d", model.held_ids(0), NUM_IDS));
+      end
+      read_log_all();
+
+      // Measure the edge of the scan's decision for "leader", and the delay from a READY to its SEND
+      device.read_faults.push_back('{READ_NO_READY, 0, '0, 0});
+      clear_id_in_traffic(0, leader);
+      wait_read_issued("scan phase", leader, issue);
+      device.read_faults.push_back('{READ_LOST_AT, 1 << 20, '0, 0});
+      clear_id_in_traffic(0, lost);
+      wait_read_issued("SEND delay", lost, issue);
+      give_ready(lost, now + 3);
+      wait_read_sent("SEND delay", lost, send_edge);
+      send_delay = int'(send_edge - device.reads[lost].ready_edge);
+      while (model.reads[leader].state != READ_HELD) @(tick);
+      mark = log_records.size();
+      read_log_all();
+      decision = -1;
+      /* verilator unroll_disable */
+      for (int i = mark; i < log_records.size(); i++) begin
+        if (log_records[i].source == SRC_READ_TIMEOUT && int'(log_records[i].id) == leader) decision = record_edge(log_records[i].stamp);
+      end
+      if (decision < 0) fatal($sformatf("no timeout record for read ID %0d", leader));
+      progress($sformatf("scan decided read ID %0d at edge %0d, a SEND follows its READY by %0d edges", leader, decision,
+                         send_delay));
+
+      // Place the first lap far enough ahead for three releases
+      decision += 64 * ((now + 150 - decision) / 64 + 1);
+
+      // Release both neighbours so that they are overdue first at the lap's visit
+      wait_until(decision - 84);
+      device.read_faults.push_back('{READ_NO_READY, 0, '0, 0});
+      clear_id_in_traffic(0, leader);
+      wait_read_issued("first lap", leader, issue);
+      device.read_faults.push_back('{READ_NO_READY, 0, '0, 0});
+      clear_id_in_traffic(0, follower);
+      wait_read_issued("first lap", follower, issue);
+      if (issue + ready_max + 63 < decision || issue + ready_max + 4 >= decision) begin
+        fatal($sformatf("read ID %0d issued at edge %0d, not overdue first at the visit of edge %0d", follower, issue,
+                        decision + 1));
+      end
+
+      /* verilator unroll_disable */
+      for (int lap = 0; lap < laps; lap++) begin
+        // Lose the data of a read whose deadline is the edge before the decision for "leader"
+        ready_edge = decision - 1 - longint'(registers.send_latency) - send_delay;
+        wait_until(ready_edge - ready_max - 4);
+        device.read_faults.push_back('{READ_LOST_AT, 1 << 20, '0, 0});
+        clear_id_in_traffic(0, lost);
+        wait_read_issued($sformatf("lap %0d", lap), lost, issue);
+        if (ready_edge - issue > ready_max || ready_edge < now + 2) begin
+          fatal($sformatf("lap %0d: read ID %0d issued at edge %0d, too late for a READY at edge %0d", lap, lost, issue,
+                          ready_edge));
+        end
+        give_ready(lost, ready_edge);
+        wait_read_sent($sformatf("lap %0d", lap), lost, send_edge);
+        if (send_edge + longint'(registers.send_latency) != decision - 1) begin
+          error($sformatf("lap %0d: SEND of read ID %0d at edge %0d, its deadline misses edge %0d", lap, lost, send_edge,
+                          decision - 1));
+        end
+
+        // Release "leader" after its timeout, so that it is overdue again at the next lap
+        wait_until(decision + 14);
+        note_read_timeout(leader);
+        if (lap + 1 < laps) begin
+          device.read_faults.push_back('{READ_NO_READY, 0, '0, 0});
+          clear_id_in_traffic(0, leader);
+          wait_read_issued($sformatf("lap %0d", lap), leader, issue);
+        end
+        progress($sformatf("lap %0d: timeout of read ID %0d at edge %0d beside a missing return", lap, leader, decision));
+        decision += 64;
+      end
+      stop_streams();
+      wait_device_quiet();
+      clear_held_ids();
+      quiesce();
+      write_register(REG_READY_WINDOW, 64'h0000_00c8_0000_0000);
+      progress($sformatf("read ID %0d timed out beside %0d laps of missing returns", follower, laps));
     endtask
 
     // The log fills, the record queue overflows, and the oldest records are kept
@@ -1682,6 +1886,15 @@ package pex_test_pkg;
       end
       if (issue < 0) fatal($sformatf("%s: no write with write ID %0d within %0d cycles", what, id, limit));
     endtask
+
+    // The block's read timeout for an ID that the model still takes as late, once the block has shown it
+    function automatic void note_read_timeout(int id);
+      if (model.reads[id].state != READ_LATE) return;
+      model.add_record(model.scan_record(SRC_READ_TIMEOUT, id, model.reads[id].line),
+                       model.reads[id].issue + registers.ready_max + 1, now, model.reads[id].issue, "read timeout");
+      model.counters[CNT_READ_TIMEOUT]++;
+      model.reads[id].state = READ_HELD;
+    endfunction
 
     // The block's write timeout for an ID that the model still takes as late, once the block has shown it
     function automatic void note_write_timeout(int id);
