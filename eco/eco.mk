@@ -225,7 +225,7 @@ ECO_VT_REPORTS = $(abspath $(ECO_FLOW))/reports/asap7/portofino_pex/vt
 ECO_SIGNED_RESULTS = $(ECO_VT_RESULTS)
 ECO_VT_SESSION = ECO_SPEF=$(ECO_RESULTS)/6_final.spef ECO_SHIFT_SDC_FILE=$(PROJECT)/constraints/portofino_pex_shift.sdc
 
-$(ECO_VT_RESULTS)/6_0_vt_setup.odb: $(ECO_RESULTS)/6_final.odb eco/eco_vt_setup.tcl flow/eco_session.tcl \
+$(ECO_VT_RESULTS)/6_0_vt_setup.odb: $(ECO_RESULTS)/6_final.odb eco/eco_vt_setup.tcl flow/vt_swap.tcl flow/eco_session.tcl \
     constraints/portofino_pex_func.sdc constraints/portofino_pex_shift.sdc
 	mkdir -p $(ECO_VT_RESULTS) $(ECO_VT_REPORTS)
 	ECO_SOURCE_DB=$(ECO_RESULTS)/6_final.odb $(ECO_VT_SESSION) ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) \
@@ -233,7 +233,7 @@ $(ECO_VT_RESULTS)/6_0_vt_setup.odb: $(ECO_RESULTS)/6_final.odb eco/eco_vt_setup.
 	    $(ECO_ORFS) FLOW_VARIANT=vt $(MEND_CORNERS) run RUN_SCRIPT=$(PROJECT)/eco/eco_vt_setup.tcl RUN_LOG_NAME_STEM=6_0_vt_setup
 
 # The cells' wires are unchanged, so the routed ECO's extraction still serves
-$(ECO_VT_RESULTS)/6_1_fill.odb: $(ECO_VT_RESULTS)/6_0_vt_setup.odb flow/eco_vt_hold.tcl
+$(ECO_VT_RESULTS)/6_1_fill.odb: $(ECO_VT_RESULTS)/6_0_vt_setup.odb flow/eco_vt_hold.tcl flow/vt_swap.tcl
 	ECO_SOURCE_DB=$(ECO_VT_RESULTS)/6_0_vt_setup.odb $(ECO_VT_SESSION) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) \
 	ECO_VT_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
 	    $(ECO_ORFS) FLOW_VARIANT=vt $(MEND_CORNERS) run RUN_SCRIPT=$(PROJECT)/flow/eco_vt_hold.tcl RUN_LOG_NAME_STEM=6_0_vt_hold

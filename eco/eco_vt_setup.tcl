@@ -10,54 +10,14 @@
 # registers keep their cells, since the register's clock-to-output and hold at the
 # capturing side are the register tree's. The database is written as ECO_VT_OUT, and
 # the frozen block's own threshold voltage round (flow/eco_vt_hold.tcl) then mends the
-# hold misses on it. The pin check and the search for the next threshold voltage repeat
-# that script's, which is left as it is, since the frozen block's signed database is
-# built by it.
+# hold misses on it.
 
 source [file join [file dirname [info script]] .. flow eco_session.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 report_eco_figures "vt setup before"
 lassign [snapshot $block] cells_before nets_before
 
-# The pin shapes of a master, by pin
-proc pin_shapes { master } {
-    set shapes {}
-    foreach mterm [$master getMTerms] {
-        set boxes {}
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-        lappend shapes [list [$mterm getName] [lsort $boxes]]
-    }
-    return [lsort $shapes]
-}
-
-# The same cell at the next threshold voltage in the order given, or NULL
-proc other_vt { master order } {
-    set name [$master getName]
-    foreach {from to} $order {
-        if {![string match *$from $name]} {
-            continue
-        }
-        set other [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
-        if {$other eq "NULL"} {
-            return NULL
-        }
-        foreach pattern $::env(DONT_USE_CELLS) {
-            if {[string match $pattern [$other getName]] && ![string match $pattern $name]} {
-                return NULL
-            }
-        }
-        if {[$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]
-            || [pin_shapes $other] ne [pin_shapes $master]} {
-            return NULL
-        }
-        return $other
-    }
-    return NULL
-}
+source [file join [file dirname [info script]] .. flow vt_swap.tcl]
 set faster_order {_75t_R _75t_L _75t_L _75t_SL}
 
 proc is_state { inst } {

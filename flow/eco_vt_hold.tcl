@@ -15,48 +15,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 report_eco_figures "vt before"
 lassign [snapshot $block] cells_before nets_before
 
-# The pin shapes of a master, by pin
-proc pin_shapes { master } {
-    set shapes {}
-    foreach mterm [$master getMTerms] {
-        set boxes {}
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-        lappend shapes [list [$mterm getName] [lsort $boxes]]
-    }
-    return [lsort $shapes]
-}
-
-# The same cell at the next slower threshold voltage, or NULL
-proc slower_master { master } {
-    set name [$master getName]
-    foreach {from to} {_75t_SL _75t_L _75t_L _75t_R} {
-        if {![string match *$from $name]} {
-            continue
-        }
-        set other [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
-        if {$other eq "NULL"} {
-            return NULL
-        }
-        # The dont-use list keeps families such as the scan flip-flops (SDF*) from
-        # synthesis and repair; a cell of such a family that the flow placed may take
-        # the same family's other threshold voltage.
-        foreach pattern $::env(DONT_USE_CELLS) {
-            if {[string match $pattern [$other getName]] && ![string match $pattern $name]} {
-                return NULL
-            }
-        }
-        if {[$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]
-            || [pin_shapes $other] ne [pin_shapes $master]} {
-            return NULL
-        }
-        return $other
-    }
-    return NULL
-}
+source [file join [file dirname [info script]] vt_swap.tcl]
 
 # Worst setup and hold slack of every scene
 proc vt_scene_worst {} {
@@ -96,7 +55,7 @@ foreach mode {func shift} {
             lassign [dict get $starts $name] inst endpoint slack scene
             dict set tried $name 1
             set master [$inst getMaster]
-            set slower [slower_master $master]
+            set slower [other_vt $master {_75t_SL _75t_L _75t_L _75t_R}]
             if {$slower eq "NULL"} {
                 puts [format "ECO vt hold: %s (%s) has no slower threshold voltage; %s left at %.1f ps" \
                     $name [$master getName] $endpoint $slack]

@@ -255,7 +255,7 @@ $(eval $(call mend_round,mend,$(FLOW_RESULTS),$(ECO_MEND_HOLD_MARGIN),fresh))
 # macro pin (run r27, sign-off full5).
 ECO_VT_HOLD_MARGIN = 2
 $(MEND2_RESULTS)/6_1_fill.odb: $(MEND_RESULTS)/6_final.odb $(MEND_RESULTS)/6_final.spef \
-    $(FLOW_PROJECT)/flow/eco_vt_hold.tcl $(FLOW_PROJECT)/flow/eco_session.tcl \
+    $(FLOW_PROJECT)/flow/eco_vt_hold.tcl $(FLOW_PROJECT)/flow/vt_swap.tcl $(FLOW_PROJECT)/flow/eco_session.tcl \
     $(FLOW_PROJECT)/constraints/portofino_pex_func.sdc $(FLOW_PROJECT)/constraints/portofino_pex_shift.sdc
 	ECO_SOURCE_DB=$(MEND_RESULTS)/6_final.odb ECO_SPEF=$(MEND_RESULTS)/6_final.spef \
 	ECO_SHIFT_SDC_FILE=$(FLOW_PROJECT)/constraints/portofino_pex_shift.sdc \
