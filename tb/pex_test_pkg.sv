@@ -1305,18 +1305,7 @@ package pex_test_pkg;
       device.read_fault_every = 1;
       /* verilator unroll_disable */
       for (int round = 0; round < 3; round++) begin
-        /* verilator unroll_disable */
-        for (int i = 0; i < NUM_IDS / 2; i++) device.read_faults.push_back('{READ_NO_READY, 0, '0, 0});
-        /* verilator unroll_disable */
-        for (int i = 0; i < NUM_IDS / 2; i++) device.read_faults.push_back('{READ_LOST_AT, 120, '0, 0});
-        start_streams();
-        start_edge = now;
-        while (model.held_ids(0) < NUM_IDS && now - start_edge < 4000) begin
-          run_cycles(8);
-        end
-        if (model.held_ids(0) != NUM_IDS) begin
-          error($sformatf("%0d read IDs held, expected all %0d", model.held_ids(0), NUM_IDS));
-        end
+        hold_every_read_id(NUM_IDS / 2);
         stop_streams();
         wait_device_quiet();
         clear_held_ids();
@@ -1326,18 +1315,7 @@ package pex_test_pkg;
 
       // Hold every read ID again, then release some while the streams still offer reads. The freed ID is then the
       // only one, so the next read takes it at once, and a late second release would let the ID be issued twice.
-      /* verilator unroll_disable */
-      for (int i = 0; i < NUM_IDS / 2; i++) device.read_faults.push_back('{READ_NO_READY, 0, '0, 0});
-      /* verilator unroll_disable */
-      for (int i = 0; i < NUM_IDS / 2; i++) device.read_faults.push_back('{READ_LOST_AT, 120, '0, 0});
-      start_streams();
-      start_edge = now;
-      while (model.held_ids(0) < NUM_IDS && now - start_edge < 4000) begin
-        run_cycles(8);
-      end
-      if (model.held_ids(0) != NUM_IDS) begin
-        error($sformatf("%0d read IDs held, expected all %0d", model.held_ids(0), NUM_IDS));
-      end
+      hold_every_read_id(NUM_IDS / 2);
       run_cycles(50);
 
       // Step the release by one cycle each time, because reads and writes take alternate command slots
@@ -1364,18 +1342,7 @@ package pex_test_pkg;
     // release would leave it free while its read is outstanding.
     task automatic release_pairs_behind_link();
       longint start_edge;
-      /* verilator unroll_disable */
-      for (int i = 0; i < NUM_IDS / 2; i++) device.read_faults.push_back('{READ_NO_READY, 0, '0, 0});
-      /* verilator unroll_disable */
-      for (int i = 0; i < NUM_IDS / 2; i++) device.read_faults.push_back('{READ_LOST_AT, 120, '0, 0});
-      start_streams();
-      start_edge = now;
-      while (model.held_ids(0) < NUM_IDS && now - start_edge < 4000) begin
-        run_cycles(8);
-      end
-      if (model.held_ids(0) != NUM_IDS) begin
-        fatal($sformatf("%0d read IDs held, expected all %0d", model.held_ids(0), NUM_IDS));
-      end
+      hold_every_read_id(NUM_IDS / 2);
 
       /* verilator unroll_disable */
       for (int step = 0; step < 8; step++) begin
@@ -1432,15 +1399,34 @@ package pex_test_pkg;
       scan_meets_missing_returns();
     endtask
 
+    // Hold every read ID, the last "lost" of them by lost data and the others by a READY that never comes
+    task automatic hold_every_read_id(int lost);
+      longint start_edge;
+      /* verilator unroll_disable */
+      for (int i = 0; i < NUM_IDS - lost; i++) device.read_faults.push_back('{READ_NO_READY, 0, '0, 0});
+      /* verilator unroll_disable */
+      for (int i = 0; i < lost; i++) device.read_faults.push_back('{READ_LOST_AT, 120, '0, 0});
+      start_streams();
+      start_edge = now;
+      while (model.held_ids(0) < NUM_IDS && now - start_edge < 4000) begin
+        run_cycles(8);
+      end
+      if (model.held_ids(0) != NUM_IDS) begin
+        fatal($sformatf("%0d read IDs held, expected all %0d", model.held_ids(0), NUM_IDS));
+      end
+    endtask
+
+    // Release a held read ID with a fault for its next read (lost data or no READY), and wait for that read
+    task automatic release_read_id(string what, int id, bit lose_data, output longint issue);
+      if (lose_data) device.read_faults.push_back('{READ_LOST_AT, 1 << 20, '0, 0});
+      else device.read_faults.push_back('{READ_NO_READY, 0, '0, 0});
+      clear_id_in_traffic(0, id);
+      wait_read_issued(what, id, issue);
+    endtask
+
     // Run until a read with an ID is issued, and give its issue edge
     task automatic wait_read_issued(string what, int id, output longint issue, input int limit = 200);
-      longint start_edge = now;
-      issue = -1;
-      while (issue < 0 && now - start_edge < limit) begin
-        @(tick);
-        if (model.reads[id].state == READ_WAITING) issue = model.reads[id].issue;
-      end
-      if (issue < 0) fatal($sformatf("%s: no XREAD with read ID %0d within %0d cycles", what, id, limit));
+      wait_id_issued(what, 0, id, -1, issue, limit);
     endtask
 
     task automatic wait_until(longint target);
@@ -1473,25 +1459,12 @@ package pex_test_pkg;
 
       // Hold every read ID
       write_register(REG_READY_WINDOW, 64'(ready_max) << 32);
-      /* verilator unroll_disable */
-      for (int i = 0; i < NUM_IDS; i++) device.read_faults.push_back('{READ_NO_READY, 0, '0, 0});
-      start_streams();
-      start_edge = now;
-      while (model.held_ids(0) < NUM_IDS && now - start_edge < 4000) begin
-        run_cycles(8);
-      end
-      if (model.held_ids(0) != NUM_IDS) begin
-        fatal($sformatf("%0d read IDs held, expected all %0d", model.held_ids(0), NUM_IDS));
-      end
+      hold_every_read_id(0);
       read_log_all();
 
       // Measure the edge of the scan's decision for "leader", and the delay from a READY to its SEND
-      device.read_faults.push_back('{READ_NO_READY, 0, '0, 0});
-      clear_id_in_traffic(0, leader);
-      wait_read_issued("scan phase", leader, issue);
-      device.read_faults.push_back('{READ_LOST_AT, 1 << 20, '0, 0});
-      clear_id_in_traffic(0, lost);
-      wait_read_issued("SEND delay", lost, issue);
+      release_read_id("scan phase", leader, 0, issue);
+      release_read_id("SEND delay", lost, 1, issue);
       give_ready(lost, now + 3);
       wait_read_sent("SEND delay", lost, send_edge);
       send_delay = int'(send_edge - device.reads[lost].ready_edge);
@@ -1512,12 +1485,8 @@ package pex_test_pkg;
 
       // Release both neighbours so that they are overdue first at the lap's visit
       wait_until(decision - 84);
-      device.read_faults.push_back('{READ_NO_READY, 0, '0, 0});
-      clear_id_in_traffic(0, leader);
-      wait_read_issued("first lap", leader, issue);
-      device.read_faults.push_back('{READ_NO_READY, 0, '0, 0});
-      clear_id_in_traffic(0, follower);
-      wait_read_issued("first lap", follower, issue);
+      release_read_id("first lap", leader, 0, issue);
+      release_read_id("first lap", follower, 0, issue);
       if (issue + ready_max + 63 < decision || issue + ready_max + 4 >= decision) begin
         fatal($sformatf("read ID %0d issued at edge %0d, not overdue first at the visit of edge %0d", follower, issue,
                         decision + 1));
@@ -1528,9 +1497,7 @@ package pex_test_pkg;
         // Lose the data of a read whose deadline is the edge before the decision for "leader"
         ready_edge = decision - 1 - longint'(registers.send_latency) - send_delay;
         wait_until(ready_edge - ready_max - 4);
-        device.read_faults.push_back('{READ_LOST_AT, 1 << 20, '0, 0});
-        clear_id_in_traffic(0, lost);
-        wait_read_issued($sformatf("lap %0d", lap), lost, issue);
+        release_read_id($sformatf("lap %0d", lap), lost, 1, issue);
         if (ready_edge - issue > ready_max || ready_edge < now + 2) begin
           fatal($sformatf("lap %0d: read ID %0d issued at edge %0d, too late for a READY at edge %0d", lap, lost, issue,
                           ready_edge));
@@ -1544,11 +1511,9 @@ package pex_test_pkg;
 
         // Release "leader" after its timeout, so that it is overdue again at the next lap
         wait_until(decision + 14);
-        note_read_timeout(leader);
+        note_timeout(0, leader);
         if (lap + 1 < laps) begin
-          device.read_faults.push_back('{READ_NO_READY, 0, '0, 0});
-          clear_id_in_traffic(0, leader);
-          wait_read_issued($sformatf("lap %0d", lap), leader, issue);
+          release_read_id($sformatf("lap %0d", lap), leader, 0, issue);
         end
         progress($sformatf("lap %0d: timeout of read ID %0d at edge %0d beside a missing return", lap, leader, decision));
         decision += 64;
@@ -1878,31 +1843,35 @@ package pex_test_pkg;
 
     // Run until a write with an ID is issued after an edge, and give its issue edge
     task automatic wait_write_issued(string what, int id, longint after, output longint issue, input int limit = 3000);
+      wait_id_issued(what, 1, id, after, issue, limit);
+    endtask
+
+    // Run until a read or write with an ID is issued after an edge, and give its issue edge
+    task automatic wait_id_issued(string what, bit write, int id, longint after, output longint issue, input int limit);
       longint start_edge = now;
       issue = -1;
       while (issue < 0 && now - start_edge < limit) begin
         @(tick);
-        if (model.writes[id].state == WRITE_WAITING && model.writes[id].issue > after) issue = model.writes[id].issue;
+        if (write && model.writes[id].state == WRITE_WAITING && model.writes[id].issue > after) issue = model.writes[id].issue;
+        if (!write && model.reads[id].state == READ_WAITING && model.reads[id].issue > after) issue = model.reads[id].issue;
       end
-      if (issue < 0) fatal($sformatf("%s: no write with write ID %0d within %0d cycles", what, id, limit));
+      if (issue < 0) begin
+        fatal($sformatf("%s: no %s with %s ID %0d within %0d cycles", what, write ? "write" : "XREAD", write ? "write" : "read",
+                        id, limit));
+      end
     endtask
 
-    // The block's read timeout for an ID that the model still takes as late, once the block has shown it
-    function automatic void note_read_timeout(int id);
-      if (model.reads[id].state != READ_LATE) return;
-      model.add_record(model.scan_record(SRC_READ_TIMEOUT, id, model.reads[id].line),
-                       model.reads[id].issue + registers.ready_max + 1, now, model.reads[id].issue, "read timeout");
-      model.counters[CNT_READ_TIMEOUT]++;
-      model.reads[id].state = READ_HELD;
-    endfunction
-
-    // The block's write timeout for an ID that the model still takes as late, once the block has shown it
-    function automatic void note_write_timeout(int id);
-      if (model.writes[id].state != WRITE_LATE) return;
-      model.add_record(model.scan_record(SRC_WRITE_TIMEOUT, id, model.writes[id].line),
-                       model.writes[id].issue + registers.done_max + 1, now, model.writes[id].issue, "write timeout");
-      model.counters[CNT_WRITE_TIMEOUT]++;
-      model.writes[id].state = WRITE_HELD;
+    // The block's read or write timeout for an ID that the model still takes as late, once the block has shown it
+    function automatic void note_timeout(bit write, int id);
+      longint issue = write ? model.writes[id].issue : model.reads[id].issue;
+      longint limit = write ? longint'(registers.done_max) : longint'(registers.ready_max);
+      if (write ? model.writes[id].state != WRITE_LATE : model.reads[id].state != READ_LATE) return;
+      model.add_record(model.scan_record(write ? SRC_WRITE_TIMEOUT : SRC_READ_TIMEOUT, id,
+                                         write ? model.writes[id].line : model.reads[id].line),
+                       issue + limit + 1, now, issue, write ? "write timeout" : "read timeout");
+      model.counters[write ? CNT_WRITE_TIMEOUT : CNT_READ_TIMEOUT]++;
+      if (write) model.writes[id].state = WRITE_HELD;
+      else model.reads[id].state = READ_HELD;
     endfunction
 
     // M-1: READY 5 in the last cycle of the drain time gets its SEND, READY 6 one cycle later none, and the drain
@@ -2196,7 +2165,7 @@ package pex_test_pkg;
       value = timeouts;
       while (value == timeouts && now - issue < 460) snapshot_value(CNT_WRITE_TIMEOUT, value);
       if (value == timeouts) fatal("M-3: no write timeout in the block for write ID 7");
-      note_write_timeout(7);
+      note_timeout(1, 7);
       clear_id_in_traffic(1, 7);
       cleared = now;
       late = issue + 400;

@@ -47,7 +47,7 @@ The RTL was frozen at commit 0919756, and the outline is fixed at 331 x 222 um (
 
 What is still open: DR-11 (the clock report) and the drain flood case on the frozen block, each in `signoff/pending`; on the byte-lane mask ECO, DR-11 in the project's clock report, in `signoff/pending` with its cause (the sign-off command passes the ECO, run `eco6`); and release 1.0. The hand-off views were built and checked for both layouts (r28 in `build/handoff/frozen`, e15 after its round in `build/handoff/eco`, HANDOFF CHECK PASSED each). Release 1.0 asks for `make signoff` from a clean checkout, which runs three whole-block detailed routes one after another (the flow's, about 110 minutes in run r12; the mend round's, 104 minutes in run r27; the ECO's, 91 and 97 minutes in runs e14 and e15) besides synthesis, placement, the clock tree, the rounds and the sign-off runs, more than a session holds, so it has not been run, and no release is tagged. In the drain flood case the drain time ends at edge 503 and the data of the drain's last SEND is due at edge 509, so the drain must end by edge 587 (64 SEND spacings and `send_latency` after the drain time). Status `draining` still reads set at edge 784 and clears at edge 796, only after the last READY at edge 790. The cause is the tracker's `send_idle` term, which counts every READY taken in the drain, also one that the closed drain discards. The case stands as a listed miss outside the sign-off bench.
 
-Known weaknesses: mutants 21 and 23 of the ID tracker are caught only by two directed cases at the end of the bench's timeouts run, each of which depends on the block's own timing. Mutant 21 repeats the tracker read of a CLEAR_ID, which releases the ID a second time in the cycle after its first release. The case holds the command link while two held read IDs are released and lets it go one edge later at each of eight steps, so that consecutive reads take both IDs and one step takes the second ID in that cycle. The mutant then issues read ID 36 twice. Mutant 23 leaves a read whose timeout decision found the port 2 record register full until the scan's next pass. With every other read ID held, the scan visits each ID once in 64 cycles, so the case measures the scan's phase from one timeout record and places a missing return on the leading neighbour's decision in six passes in a row. The design records the following read 40 cycles after `ready_max`, and the mutant 419 cycles after it, past the 256 that the interface document allows. If the scan's pass or the delay from a READY to its SEND changed, the cases would still pass but might no longer reach these cycles, and nothing in them reports that. Mutant 95 changes no output, which `make mutant-proof` proves. A detailed route of the whole block needs about 45 GB and two hours, and a route that keeps the frozen route's wires as ordinary wires is no faster and stops on pins without an access point (DRT-1231, runs r17 and r24). A route from the guides alone moved setup and hold by about 20 ps against the mend session's estimate (run r20). The held route keeps every other wire, but the router does not check its new wires against the held ones for corner spacing and end-of-line rules (run r24); checked and routed again pass by pass, r24's edits still left 24 markers after six passes (run r26), and on the byte-lane ECO's 1,624 nets the router's own violations did not converge. In r24 the hold buffers' split nets still moved 8 macro pins by about 10 ps once routed. The held route's put-back comparison was seen to fail on a wire put back from another net (`make held-route-bad`), and its check found the same markers as sign-off on r24's held route. `runs/signoff.csv` holds the figures of full6 (r28) and of the ECO's eco6 (e15). In an ECO session, a pin that joins a net, or rejoins it after a buffer is taken out, has no parasitics until routed, so its estimate has no wire: the mend round's DR-11 feed trials and its hold step's refused buffers read early for that reason. The flow repairs hold at SS and FF only, so r23's three TT misses went unseen until sign-off; the mend round times TT. The shadow macros' clocks come late against their own launching registers (71 ps at FF at slice 0's bank 1), which the flow's hold repair did not cover with margin once routed. The clock stage's macro feed placement is quantized to tree levels, and no level put slice 3's pins within 20 ps even on placement estimates. The last landing's CI took 899 s. A clean clone at commit 54fe9c0 with an empty HOME ran `.ci/run` in 808 s here, rc 0. The ECO's threshold voltage round repeats the pin check and the next-threshold-voltage search of the frozen block's own round (`flow/eco_vt_hold.tcl`), because that script builds the signed database and is left unchanged. The ECO layout's held-net rule counts a start net as a clock net only when a clock pin loads it, so the net above the new gates' trunk, which has only buffer inputs, also gave the gates' feed buffer a tap buffer (`eco_tap_70`, BUFx4f RVT). The gates' clock path thus has one stage more than planned; sign-off's clock checks pass with it (runs e14 and e15). The layout setting `ECO_FEED_TAP=0` leaves that tap out. Run e16 routed it with a 30% repair slew margin and signed off too (`eco7`, SIGNOFF PASS, worst slew 314.1 ps), but its worst hold fell to +2.4 ps at SS and DR-11 read worse at every corner (worst +35.8 ps), so e15 stays the signed ECO (record e16_eco_feed_margin). The ECO's route from the guides re-routes every start net, so a start net near a limit can land on either side of it: run e13's route put one tap net over the slew limit at SS, which the round mended, and e14's put one start net over it at FF, which no cell swap can mend. The layout's slew watch (run e15) covers start nets within 20 ps of the limit on the start's route, but not the ECO's own new nets, which the layout's repair sizes on placement estimates: on e15 the tap net `eco_tap_net_8` (64 loads) reads 319.4 ps at SS, 0.6 ps inside the limit, the narrowest margin that `eco6` passes with. Its estimate was 254.3 ps, 26% lower, under the repair's 15% slew margin; at 30% (`ECO_REPAIR_SLEW_MARGIN=30`, probe e16p) the estimate falls to 209.8 ps; that margin alone, with the tap kept, is not routed yet. The watch leaves a net with a single load over its level, such as `net15720` (a 137 um two-pin wire, 313.6 ps on the frozen route and 299.2 ps on e15's). In `eco/eco_layout.tcl` the split's loop over the far loads has the same shape as the held-net rule's tap loop; it was not merged, since the file builds the signed ECO database.
+Known weaknesses: mutants 21 and 23 of the ID tracker are caught only by two directed cases at the end of the bench's timeouts run, each of which depends on the block's own timing. Mutant 21 repeats the tracker read of a CLEAR_ID, which releases the ID a second time in the cycle after its first release. The case holds the command link while two held read IDs are released and lets it go one edge later at each of eight steps, so that consecutive reads take both IDs and one step takes the second ID in that cycle. The mutant then issues read ID 36 twice. Mutant 23 leaves a read whose timeout decision found the port 2 record register full until the scan's next pass. With every other read ID held, the scan visits each ID once in 64 cycles, so the case measures the scan's phase from one timeout record and places a missing return on the leading neighbour's decision in six passes in a row. The design records the following read 40 cycles after `ready_max`, and the mutant 419 cycles after it, past the 256 that the interface document allows. If the scan's pass or the delay from a READY to its SEND changed, the cases would still pass but might no longer reach these cycles, and nothing in them reports that. Mutant 95 changes no output, which `make mutant-proof` proves. A detailed route of the whole block needs about 45 GB and two hours, and a route that keeps the frozen route's wires as ordinary wires is no faster and stops on pins without an access point (DRT-1231, runs r17 and r24). A route from the guides alone moved setup and hold by about 20 ps against the mend session's estimate (run r20). The held route keeps every other wire, but the router does not check its new wires against the held ones for corner spacing and end-of-line rules (run r24); checked and routed again pass by pass, r24's edits still left 24 markers after six passes (run r26), and on the byte-lane ECO's 1,624 nets the router's own violations did not converge. In r24 the hold buffers' split nets still moved 8 macro pins by about 10 ps once routed. The held route's put-back comparison was seen to fail on a wire put back from another net (`make held-route-bad`), and its check found the same markers as sign-off on r24's held route. `runs/signoff.csv` holds the figures of full6 (r28) and of the ECO's eco6 (e15). In an ECO session, a pin that joins a net, or rejoins it after a buffer is taken out, has no parasitics until routed, so its estimate has no wire: the mend round's DR-11 feed trials and its hold step's refused buffers read early for that reason. The flow repairs hold at SS and FF only, so r23's three TT misses went unseen until sign-off; the mend round times TT. The shadow macros' clocks come late against their own launching registers (71 ps at FF at slice 0's bank 1), which the flow's hold repair did not cover with margin once routed. The clock stage's macro feed placement is quantized to tree levels, and no level put slice 3's pins within 20 ps even on placement estimates. The last landing's CI took 899 s. A clean clone at commit 54fe9c0 with an empty HOME ran `.ci/run` in 808 s here, rc 0. The ECO layout's held-net rule counts a start net as a clock net only when a clock pin loads it, so the net above the new gates' trunk, which has only buffer inputs, also gave the gates' feed buffer a tap buffer (`eco_tap_70`, BUFx4f RVT). The gates' clock path thus has one stage more than planned; sign-off's clock checks pass with it (runs e14 and e15). The layout setting `ECO_FEED_TAP=0` leaves that tap out. Run e16 routed it with a 30% repair slew margin and signed off too (`eco7`, SIGNOFF PASS, worst slew 314.1 ps), but its worst hold fell to +2.4 ps at SS and DR-11 read worse at every corner (worst +35.8 ps), so e15 stays the signed ECO (record e16_eco_feed_margin). The ECO's route from the guides re-routes every start net, so a start net near a limit can land on either side of it: run e13's route put one tap net over the slew limit at SS, which the round mended, and e14's put one start net over it at FF, which no cell swap can mend. The layout's slew watch (run e15) covers start nets within 20 ps of the limit on the start's route, but not the ECO's own new nets, which the layout's repair sizes on placement estimates: on e15 the tap net `eco_tap_net_8` (64 loads) reads 319.4 ps at SS, 0.6 ps inside the limit, the narrowest margin that `eco6` passes with. Its estimate was 254.3 ps, 26% lower, under the repair's 15% slew margin; at 30% (`ECO_REPAIR_SLEW_MARGIN=30`, probe e16p) the estimate falls to 209.8 ps; that margin alone, with the tap kept, is not routed yet. The watch leaves a net with a single load over its level, such as `net15720` (a 137 um two-pin wire, 313.6 ps on the frozen route and 299.2 ps on e15's).
 
 ## Using it
 
