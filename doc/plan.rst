@@ -281,7 +281,7 @@ The layout script (``eco/eco_layout.tcl``) then works on the routed database:
 #. A new flip-flop is joined to the nearest leaf of its clock gate's branch. A new clock gate takes its clock from a feed BUFx12f of its own, which the net above the trunk three buffer levels above the nearest register leaf drives and which stands beside the trunk's driver. The gate drives a BUFx12f of its own, which drives one BUFx12f leaf for each group of at most 16 of the gate's registers (groups halved at the median of their longer side), so that gate and buffers stand in for the tree levels of a start gate's branch and the mask registers are clocked with the registers that read them. On the clock net of a start gate they were clocked about 100 ps early, which cost 205 hold buffers (run e08), and one buffer for 64 registers read 116.8 ps of clock slew at TT (run e11). With all four gates on the trunk net itself (``clknet_2_2_1``), it went from 2 to 6 loads and made the registers below it later, so that one control link input path missed hold by up to 8.5 ps (run e13, sign-off ``eco3``). With the feed, the trunk keeps its two loads and that path holds with +5.7 ps at SS (run e14, sign-off ``eco5``). The net above the trunk has only buffer inputs, so the held-net rule below also gives the feed a BUFx4f tap, one stage more than planned. ``ECO_FEED_TAP=0`` counts that net as a clock net and leaves the tap out; run e16 routed it and was not kept, since DR-11 and the control input hold read worse (record e16_eco_feed_margin), so the signed ECO (run e15) is built with the tap.
 #. New flip-flops are created as SDFH cells and spliced into the chains, with ``SE`` from the scan enable net of their neighbour. A flip-flop on a start leaf goes in behind the nearest start flip-flop of that leaf. The flip-flops of a new clock gate are chained among themselves by nearest neighbour and go in as one segment behind the start flip-flop nearest to the first of them, so that only the links at the two ends cross between branches. The splices are listed in ``eco_scan.txt``.
 #. A start net with a load pin within 20 ps of the 320 ps slew limit on the start's own route and extraction (``make eco-slew-watch``, ``eco/eco_slew_watch.tcl``, every scene) gives its loads over that level a BUFx12f of their own at their mean, which the start net drives through one pin. The buffer and its net are held like start cells during repair, so the buffer takes no tap. A net with a single load over the level is a two-pin wire or has one far pin, and it is left as it is. The route from the guides routes every start net again, and in run e14 it put the far pins of ``net18459`` (132 loads) at 333.8 ps at FF, against 311.1 ps on the frozen route, where no cell of the driver's outline and pins could mend them. On r28 the watch lists five nets, and three of them are split (run e15).
-#. ``repair_design``, ``repair_timing -setup`` and ``repair_timing -hold`` work on the new logic only, and their cells are placed in the same way. ``repair_design`` keeps a slew margin of ``ECO_REPAIR_SLEW_MARGIN`` percent, 15 for run e15, where one new net read 26% more slew once routed than on placement estimates; probe e16p and run e16 took 30. Every start cell is set dont_touch, and so is every start net that still has a start load. Such a net that also feeds new cells first gets a BUFx4f of its own for them, because the resizer stops on ODB-0372 when it rebuffers a held net and on RSZ-3006 when it buffers a net with a held load. The BUFx4f goes beside the start pin nearest the new loads, so that the start net gains one pin and no long wire: placed at the new loads' mean (run e11), it took the reset synchronizer's output from 1.6 to 11.2 fF and 48 ps more clock-to-output at SS. A start net left with new loads only, such as an old next-state net, stays free. For the same reason each link from a new flip-flop back into a start chain goes through a BUFx2.
+#. ``repair_design``, ``repair_timing -setup`` and ``repair_timing -hold`` work on the new logic only, and their cells are placed in the same way. ``repair_design`` keeps a slew margin of ``ECO_REPAIR_SLEW_MARGIN`` percent, 30 by default. Run e15 took 15, and one new net then read 26% more slew once routed than on placement estimates, 0.6 ps inside the limit. Every start cell is set dont_touch, and so is every start net that still has a start load. Such a net that also feeds new cells first gets a BUFx4f of its own for them, because the resizer stops on ODB-0372 when it rebuffers a held net and on RSZ-3006 when it buffers a net with a held load. The BUFx4f goes beside the start pin nearest the new loads, so that the start net gains one pin and no long wire: placed at the new loads' mean (run e11), it took the reset synchronizer's output from 1.6 to 11.2 fF and 48 ps more clock-to-output at SS. A start net left with new loads only, such as an old next-state net, stays free. For the same reason each link from a new flip-flop back into a start chain goes through a BUFx2.
 #. The changed nets are routed again by ``global_route -end_incremental`` and ``detailed_route``. They keep their start wires until the global route, which takes them off and gives their tracks back. The router counts every wire that it finds at ``global_route -start_incremental`` as a blockage and frees the tracks only of the wires that it takes off itself, so a wire destroyed by the script would leave its tracks blocked. The script reports the changed nets that still carry start wires after the route, which must be none. The rows are filled again (cells named ``ECO_FILL_*``), and the result goes through the flow's final report and GDS steps.
 
 The routed ECO then gets a threshold voltage round (variant ``vt``, ``eco/eco_vt_setup.tcl``): on the routed database and its extraction, each setup path of the functional mode short of 3 ps gets faster cells of the same outline and pins on its data path (RVT to LVT, LVT to SLVT), each kept only if its endpoint gains and no scene's worst setup or hold slack falls below the lower of its value before and zero; a path still short with no faster cell left gives the leaf buffer that clocks its capturing register the next slower threshold voltage, under the same rule (run e14: a new register on a control input, clocked 84 ps ahead of the port budget's reference register, from -0.95 ps in sign-off ``eco4`` to a pass); the driver of each pin over the slew limit takes the next faster threshold voltage, judged at its worst pin over the functional scenes; then the frozen block's own round (``flow/eco_vt_hold.tcl``) mends hold. No wire changes, so the round needs no route, and the sign-off's ``frozen`` check counts such swaps as resized cells, not as placement changes (a probe on run e11). Its database (``build/eco/flow/results/asap7/portofino_pex/vt``) is the ECO's signed one, which ``make handoff``, ``make eco-checks`` and the boundary comparison read. The round is needed because the ECO's route from the guides moves every wire: run e11's read-back path into ``response_value`` read -5 ps of setup on placement estimates and -89 ps in sign-off.

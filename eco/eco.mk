@@ -90,13 +90,15 @@ ECO_ORFS_AT = OMP_NUM_THREADS=$(1) $(MAKE) --no-print-directory -j 1 -C $(FLOW_H
 	MAKE_TRACKS=$(PROJECT)/flow/tracks.tcl
 ECO_ORFS = $(call ECO_ORFS_AT,$(ECO_THREADS))
 
-# Two layout settings, at the values that built run e15: ECO_FEED_TAP at 1 lets the
-# held-net rule give the new gates' feed buffer a tap, and ECO_REPAIR_SLEW_MARGIN is the
-# new logic's repair slew margin (%). The layout database does not depend on them, so a
-# change needs a layout of its own. Probe e16p and run e16 ran 0 and 30, and e16 was not
-# kept (record e16_eco_feed_margin).
+# Two layout settings. ECO_FEED_TAP at 1 lets the held-net rule give the new gates' feed
+# buffer a tap, and ECO_REPAIR_SLEW_MARGIN is the new logic's repair slew margin (%). The
+# layout database does not depend on them, so a change needs a layout of its own. Run e15
+# took 1 and 15, and a new tap net read 26% more slew once routed than on the placement
+# estimates. Run e16 took 0 and 30: its slew margin grew, but without the tap its shadow
+# macro clocks and control input hold moved (record e16_eco_feed_margin). The margin of
+# 30 with the tap is the default from run e17 on.
 ECO_FEED_TAP ?= 1
-ECO_REPAIR_SLEW_MARGIN ?= 15
+ECO_REPAIR_SLEW_MARGIN ?= 30
 ECO_LAYOUT_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT)/eco/eco_layout.tcl \
 	ECO_START_DB=$(abspath $(ECO_START)) ECO_START_SDC=$(abspath $(ECO_START_SDC)) \
 	ECO_PLAN=$(ECO_MATCH)/plan.tcl ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
