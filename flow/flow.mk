@@ -249,15 +249,28 @@ endef
 # after four passes (run r26).
 $(eval $(call mend_round,mend,$(FLOW_RESULTS),$(ECO_MEND_HOLD_MARGIN),fresh))
 
-# Round two (run r28) on round one's routed database: only threshold voltage swaps of
-# the registers that launch hold misses under this margin (ps), which change no wire
-# and so need no route (flow/eco_vt_hold.tcl). Round one left hold at FF -0.4 ps at one
-# macro pin (run r27, sign-off full5).
+# Round two (run r28) on round one's routed database: only threshold voltage swaps, which
+# change no wire and so need no route. Faster cells of the same outline and pins go on
+# setup paths short of ECO_VT_SETUP_MARGIN (ps, eco/eco_vt_setup.tcl, as in the ECO's own
+# round), then the registers that launch hold misses under ECO_VT_HOLD_MARGIN (ps) take
+# slower ones (flow/eco_vt_hold.tcl). Round one left hold at FF -0.4 ps at one macro pin
+# (run r27, sign-off full5), and in run r31 setup at SS -3.8 ps on the arbiter's wr_data,
+# 12.5 ps below the session's reading.
 ECO_VT_HOLD_MARGIN = 2
-$(MEND2_RESULTS)/6_1_fill.odb: $(MEND_RESULTS)/6_final.odb $(MEND_RESULTS)/6_final.spef \
+$(MEND2_RESULTS)/6_0_vt_setup.odb: $(MEND_RESULTS)/6_final.odb $(MEND_RESULTS)/6_final.spef \
+    $(FLOW_PROJECT)/eco/eco_vt_setup.tcl $(FLOW_PROJECT)/flow/vt_swap.tcl $(FLOW_PROJECT)/flow/eco_session.tcl \
+    $(FLOW_PROJECT)/constraints/portofino_pex_func.sdc $(FLOW_PROJECT)/constraints/portofino_pex_shift.sdc
+	mkdir -p $(MEND2_RESULTS) $(SIGNED_REPORTS)
+	ECO_SOURCE_DB=$(MEND_RESULTS)/6_final.odb ECO_SPEF=$(MEND_RESULTS)/6_final.spef \
+	ECO_SHIFT_SDC_FILE=$(FLOW_PROJECT)/constraints/portofino_pex_shift.sdc \
+	ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) \
+	ECO_VT_OUT=$@ ECO_VT_LIST=$(SIGNED_REPORTS)/vt_setup_swapped.txt \
+	    $(ORFS) FLOW_VARIANT=mend2 $(MEND_CORNERS) run RUN_SCRIPT=$(FLOW_PROJECT)/eco/eco_vt_setup.tcl RUN_LOG_NAME_STEM=6_0_vt_setup
+
+$(MEND2_RESULTS)/6_1_fill.odb: $(MEND2_RESULTS)/6_0_vt_setup.odb $(MEND_RESULTS)/6_final.spef \
     $(FLOW_PROJECT)/flow/eco_vt_hold.tcl $(FLOW_PROJECT)/flow/vt_swap.tcl $(FLOW_PROJECT)/flow/eco_session.tcl \
     $(FLOW_PROJECT)/constraints/portofino_pex_func.sdc $(FLOW_PROJECT)/constraints/portofino_pex_shift.sdc
-	ECO_SOURCE_DB=$(MEND_RESULTS)/6_final.odb ECO_SPEF=$(MEND_RESULTS)/6_final.spef \
+	ECO_SOURCE_DB=$(MEND2_RESULTS)/6_0_vt_setup.odb ECO_SPEF=$(MEND_RESULTS)/6_final.spef \
 	ECO_SHIFT_SDC_FILE=$(FLOW_PROJECT)/constraints/portofino_pex_shift.sdc \
 	ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) ECO_VT_SDC=$(MEND_RESULTS)/6_final.sdc \
 	    $(ORFS) FLOW_VARIANT=mend2 $(MEND_CORNERS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_vt_hold.tcl RUN_LOG_NAME_STEM=6_0_vt
