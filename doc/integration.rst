@@ -3,7 +3,7 @@ Portofino-PEX integration notes
 
 Portofino-PEX is a hard block of 331 x 222 um in ASAP7, on one clock at 1.125 GHz. It connects to the PHY adapter on its south edge, to the instrument's control subsystem on its north edge and to the tester's scan ports on its west edge, and it takes its supply from straps on M9. These notes give what you need to place it, feed it, clock it and time it in the chip. The ports and their protocols are in the interface document, and the plan gives the reasons behind the floorplan and the clock tree.
 
-The figures here come from run r28, the frozen block after two rounds of the timing ECO (flow of commit dd86b23), and from its sign-off run ``full6``, unless a line names another run. Run r28 is signed off, and ``full6`` gave ``SIGNOFF PASS portofino_pex: 28 passed`` in both modes (func, shift) at every corner. ``make handoff`` built all nine views on r28 and checked them against each other (HANDOFF CHECK PASSED). Earlier builds, from run r12 (sign-off run ``full1``) to run r27 (``full5``), were not signed off, and the run table lists them.
+The figures here come from run r28, the frozen block after two rounds of the timing ECO (flow of commit dd86b23), and from its sign-off run ``full6``, unless a line names another run. Run r28 is signed off, and ``full6`` gave ``SIGNOFF PASS portofino_pex: 28 passed`` in both modes (func, shift) at every corner. ``make handoff`` built all nine views on r28 and checked them against each other (HANDOFF CHECK PASSED). Earlier builds, from run r12 (sign-off run ``full1``) to run r27 (``full5``), were not signed off, and the run table lists them. The block built again with the drain flood fix, run r32, is signed off too (``full7``, ``SIGNOFF PASS portofino_pex: 27 passed``), but its views have not been built yet, so these notes still describe r28. On r32 the port-register skew is 37.5 ps at SS, and the shadow macro clocks of slice 0 sit up to +48.2 ps from the flip-flop mean.
 
 Views
 -----

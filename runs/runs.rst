@@ -58,6 +58,10 @@ e15   ECO placement, r28    4          -34.0       n/a        -7.3        0     
 e15v  ECO route, vt, eco6   4          +3.4        0.00       +2.9        n/a        0      15,683, 55.1%           e15_eco_slew_watch
 e16p  ECO placement probe   4          -34.0       n/a        -7.3        0          n/a    n/a                     e15_eco_slew_watch
 e16v  ECO route, vt, eco7   4          +3.3        0.00       +3.1        n/a        0      15,685, 55.1%           e16_eco_feed_margin
+r29   clock tree, grt       4          -31.2       -0.09      +8.6        0          n/a    n/a                     r29_drain_fix_rebuild
+r30   routed (flow)         4          -20.8       -0.14      -18.9       n/a        0      n/a                     r29_drain_fix_rebuild
+r31   mend, guides          4          -3.8        -0.00      -0.1        n/a        0      n/a                     r29_drain_fix_rebuild
+r32   vt round, full7       4          +6.5        0.00       +3.0        n/a        0      15,573, 55.0%           r29_drain_fix_rebuild
 ====  ====================  =========  ==========  =========  ==========  =========  =====  ======================  ======================
 
 Run r05 comes from commit 0919756 of the RTL with the flow of commit b88adf0.
@@ -87,3 +91,5 @@ Run r24 is the mend round on r23's routed database and extraction, timing TT as 
 Run r26 routes r24's edits again with the held route in passes, each pass checked by the router's checker with every net ordinary; its DRC column is the check's count of markers after the sixth and last pass. It has no timing figures of its own, since its edits are r24's. Run r27 is the same edits routed from their guides, and its figures are those of the whole sign-off run ``full5``; ``runs/signoff.csv`` now holds them, and r27 was then the signed database. Run r28 is a round of threshold voltage swaps on r27 (flow of commit dd86b23) that changed no wire; its figures are those of the whole sign-off run ``full6`` (SIGNOFF PASS), ``runs/signoff.csv`` now holds them, and r28 is the signed database. Runs e07 and e08 are the byte-lane mask ECO's layout on r28's database through the incremental global route, with slack on placement parasitics after repair; their worst setup and hold are at start paths (``u_control.in_beat[16]`` and ``u_arbiter.wr_data[481]``) that sign-off passes on r28's extraction, and the paths into the ECO's changed registers read -11.0 ps (e07) and -0.8 ps (e08) of setup. e08 gives hold repair a setup margin of 15 ps.
 
 Run e08r is e08's detailed route from its guides, stopped in its tenth iteration because it did not converge; its DRC column is the router's own count after iteration 9. Runs e09 to e11 are the ECO's layout on r28 with the new clock gates hung two buffer levels above the nearest register leaf (e09), and with the new cells padded by two (e10) and four (e11 and e12) sites a side when legalized, e12 with a larger fill window; their worst slack is still at the start paths named above, and the paths into the changed registers read as in the record.
+
+Runs r29 to r32 are the frozen block built again from synthesis with the drain flood fix (RTL of commit 2432e28) in a fresh clone with an empty build folder, flow of commit e215fa5. Run r29 is the clock stage and global route, with the global route's slack after its repair; r30 is the flow's own detailed route with its final report; r31 is the mend round routed from its guides; r32 is round two (threshold voltage swaps for setup, then hold) with the figures of the whole sign-off run ``full7`` (SIGNOFF PASS), which ``runs/signoff.csv`` now holds for ``portofino_pex``. r32 is the signed database.

@@ -2,52 +2,65 @@
 
 Portofino-PEX is the host side of an NVDIMM-P exerciser for one DIMM slot of a memory validation instrument. Its traffic streams issue randomized XREAD, XWRITE and PWRITE commands to the PHY adapter, and every returned line is ECC-checked and compared against a shadow store of what was written, at one line each way every two cycles. It is a flat ASAP7 block at 1.125 GHz with 20 SRAM macros, built with OpenROAD-flow-scripts and the team's own Tcl hooks.
 
-![Routed block, runs r27 and r28](runs/routed.png)
+![Routed block, run r32](runs/routed.png)
 
 ![Byte-lane mask ECO routed on r28 (run e15 after its threshold voltage round), added cells in magenta](runs/eco_routed.png)
 
-The frozen block is **signed off**: its whole sign-off run `full6` on run r28 gave `SIGNOFF PASS portofino_pex: 28 passed` in both modes at every corner, with setup +8.6 ps at SS, hold +2.5 ps at FF, +8.2 ps at TT and +8.4 ps at SS, clock slew 45.5 ps, port-register skew 27.5 ps, IR drop 1.63%, and no drc marker beyond a stock block's (record r26_mend_route_passes). Of the project's own checks on r28, the floorplan, four-state reset, scan flush, cell mix, reserved M7 and drain end checks pass; two fail and stand in `signoff/pending` with their figures and causes: the clock report on DR-11 (2 to 3 of the 16 shadow macro clock pins more than 20 ps from the flip-flop mean, worst +29.1 ps at SS) and the drain flood case. So `make signoff` ends with a failure status on those two own checks although the sign-off command passes.
+## Status
 
-r28 is r23 (the frozen block built again and routed by the flow's own stages) with two rounds of the timing ECO on it. Round one (run r27, `flow/eco_mend.tcl`) sizes cells, moves register clock pins to nearer leaves, sizes the macro clock feeds and adds hold buffers on r23's own extraction at SS, FF and TT, and is then routed again from its guides (104 minutes at 45 GB). Round two (run r28, `flow/eco_vt_hold.tcl`) gives the two registers that launched the last FF hold misses (-0.4 ps at slice 0's bank 0, `wd_in[123]`, on r27) the RVT cell of the same outline and pins, which changes no wire. On the way, the flow gained three fixes, each at its cause: a clock net that the leaf split had spread over a whole gated branch is split in turn (420 ps of slew at the clock stage); a clock gate whose enable comes from a port gets up to two delay buffers on its clock pin after the repair (the slice skid gates); and the repair on the global routes reads the constraints again, because the port budgets' reference register had drifted 24.5 ps from the mean. A route that holds every untouched wire (runs r24 and r26) left markers of corner spacing and end-of-line rules between new and held wires, which the router does not check against special wires, and it did not converge, so every round and the byte-lane ECO route from their guides.
+The frozen block is **signed off** at this commit's RTL, with the drain flood fix: run r32, built from synthesis in a fresh clone with an empty build folder, gave `SIGNOFF PASS portofino_pex: 27 passed` in sign-off run `full7`, in both modes at every corner (record r29_drain_fix_rebuild). Setup is +6.5 ps at SS, hold +3.0 ps at FF, +9.4 ps at TT and +9.6 ps at SS, and the routing check and drc pass. The sign-off command found no `../shared` lock beside the clone and marked its lock check not applicable; the limits file is the locked one byte for byte, and the lock check passes in the development checkout. Of the project's own checks on r32, the floorplan, four-state reset, scan flush, cell mix, reserved M7, drain end and drain flood checks pass. The clock report fails on DR-11, worse than on r28: 8 of the 16 shadow macro clock pins are more than 20 ps from the flip-flop mean at SS, 6 at TT and 4 at FF, worst +48.2 ps at slice 0's bank 2. It stands in `signoff/pending`, so the frozen half of `make signoff` ends with a failure status on that one own check.
 
-In r28, a device that sends a READY in every cycle holds the drain open, which `make drain-flood` fails on. The RTL now has the one-line fix in the ID tracker (commit 2432e28, the plan's section RTL freeze), with which that case, model case M-1 and the bench pass on the RTL (record drain_flood_fix). r28 and its sign-off predate the fix, so the block is being built again from synthesis with it (run r29), and the drain flood row stays in `signoff/pending` until that build is signed off.
+r32 is the flow's own route of the block (run r30) with the two rounds of the timing ECO on it. Round one (run r31, `flow/eco_mend.tcl`) sizes cells, moves register clock pins to nearer leaves, sizes the macro clock feeds and adds hold buffers on the route's own extraction at SS, FF and TT, and is then routed again from its guides. Round two (run r32) changes no wire: it gives short setup paths faster threshold voltages of the same cells (`eco/eco_vt_setup.tcl`, new in this round because r31 read -3.8 ps at SS on `u_arbiter.wr_data[347]`) and then gives the registers that launch the last hold misses slower ones (`flow/eco_vt_hold.tcl`).
 
-The byte-lane mask ECO is **signed off by the sign-off command**: its run `eco6` on run e15 gave `SIGNOFF PASS portofino_pex_eco: 29 passed`. Run e15 was routed from its guides (0 violations, 97 minutes), then put through one threshold voltage round with no wire changed. Setup (+3.4 ps at SS), hold (+2.9 ps at FF, +5.4 ps at TT, +9.1 ps at SS), electrical (worst slew 319.4 ps at SS), clocks, equivalence, the frozen outline, pins and placement, routing, drc and lvs pass (record e15_eco_slew_watch). Of the project's own checks on the ECO, scan flush, cell mix and reserved M7 pass. The clock report fails on DR-11 as the frozen block's does (3 of 16 shadow macro pins at SS, worst +31.4 ps), and it stands in `signoff/pending`. Release 1.0 is not made.
+The earlier signed database r28 (sign-off `full6`, commit dd86b23) predates the drain flood fix: a device that sends a READY in every cycle holds its drain open, which `make drain-flood` fails on. Its hand-off views and the integration notes' figures are still those of r28.
 
-Run e15 fixed the one item that sign-off `eco5` on run e14 left open: the slew of one start net at FF (31 pins up to 333.8 ps against 320 ps). The ECO does not change that net (132 loads, one BUFx10 driver), but its route from the guides gave the far loads a more resistive path than the frozen route, where they read 311.1 ps. No driver cell of the same outline and pins could mend it, and a buffer routed among the held wires left markers that the router does not check against them (probe e14s). So the ECO layout now gives the far loads of every start net that comes within 20 ps of the slew limit on the start's own route a BUFx12f of their own (`make eco-slew-watch`). On r28 that splits three nets, and on e15's route no pin is over the limit at any scene.
+The byte-lane mask ECO is **signed off on r28** by the sign-off command: its run `eco6` on run e15 gave `SIGNOFF PASS portofino_pex_eco: 29 passed`, with setup +3.4 ps at SS, hold +2.9 ps at FF and worst slew 319.4 ps at SS (record e15_eco_slew_watch). The ECO on r32 (run e17, with the repair slew margin of 30% that run e16 pointed to) has not been laid out or routed yet, so `signoff/portofino_pex_eco.toml` still lists the cells that e15 removed from r28 under `[frozen] except`, and an ECO sign-off on r32 will fail its frozen check until `make eco-except` has listed e17's.
 
-Run e14 fixed the hold misses of e13's sign-off `eco3` (-8.5 ps at SS on a control link input) at their cause. The four new mask clock gates now take a feed buffer of their own, so the trunk net of the register tree that they had loaded keeps its two loads. The round's new step fixed a setup miss of 0.95 ps at a new register on a control input path: with no faster cell left on the path, it gives the register's clock leaf buffer the slower RVT cell. On the way there, run e11's route converged (0 violations) and its sign-off (`eco1`) found five classes of misses, each fixed at its cause: taps on raw port nets and a cell placed at the die's corner (slew), one buffer for 64 mask registers (clock slew), tap buffers at the new loads' mean that put long wires on start registers (setup), a fill entry that matched nothing (frozen), and the patched synthesis' reordered ECC trees that the equivalence check could not decide, which the ECO's own netlist (the start netlist with the plan applied) settles (record e11_eco_route_signoff).
+Release 1.0 is not tagged. It asks for one `make signoff` from a clean checkout. The frozen half of that run is the one recorded for r29 to r32 (about 5 h 20 min with its sign-off and checks), and the ECO half adds its layout, a detailed route of about 1.5 h, its round and its sign-off, so a whole run takes about 7 h.
 
-| Target (block implementation specification) | Frozen block, measured | Run (commit) | Byte-lane mask ECO, measured (run e15, sign-off eco6 and make eco-checks, commit 4daac05) |
-|---|---|---|---|
-| Core clock 1.125 GHz at SS, 0.63 V, 100 C | worst setup slack +8.6 ps (estimate: typical-only SRAM views) | r28, sign-off full6 (dd86b23) | worst setup slack +3.4 ps (`address[14]` to `response_value[8]`) |
-| Hold at every corner, both modes | +2.5 ps at FF, +8.2 ps at TT, +8.4 ps at SS (shift +10.5 ps at SS) | r28, full6 (dd86b23) | +2.9 ps at FF, +5.4 ps at TT, +9.1 ps at SS (shift +2.9 ps at FF) |
-| Clock slew at most 60 ps | passes, 45.5 ps | r28, full6 (dd86b23) | passes, 44.4 ps |
-| Port-register skew at most 44 ps | 27.5 ps (sign-off); the clock report reads 26.4 ps at SS | r28, full6 and clock report (dd86b23) | 27.9 ps (sign-off); the clock report reads -18.6 to +27.2 ps against the mean at SS |
-| Shadow macro clocks within 20 ps of the flip-flop mean (DR-11) | fails: 2 of 16 pins out at SS, 2 at TT, 3 at FF, worst +29.1 ps at SS (in `signoff/pending`) | r28, clock report on full6's SPEF (dd86b23) | fails: 3 of 16 pins out at SS and FF, 2 at TT, worst +31.4 ps at SS (in `signoff/pending`) |
-| Electrical slew at most 320 ps | passes, no pin over | r28, full6 (dd86b23) | passes: worst 319.4 ps at SS, 299.2 ps at TT, 291.6 ps at FF |
-| One return checked every two cycles | 2.000 cycles | full6 bench (dd86b23) | 2.000 cycles (masks set) |
-| One write issued every two cycles | 2.000 cycles | full6 bench (dd86b23) | 2.000 cycles (masks set) |
-| Pass/fail flag within 7 cycles | 6 cycles | full6 bench (dd86b23) | 6 cycles |
-| Outline aspect 1:1 to 1.5:1, long side south | 331 x 222 um, 1.491 | full6 goals (dd86b23) | unchanged (boundary comparison passes) |
-| Starting utilization 52% | 52.6% at the floorplan, 54.8% routed | r28 floorplan check, full6 (dd86b23) | 55.1% routed |
-| Every third M7 track empty | 1,724 tracks blocked, no shape on them | r28 reserved M7 check (dd86b23) | 1,724 tracks, no shape on them |
-| SLVT at most 32% of cells | 3.5% of 100,236 logic cells | r28 cell mix (dd86b23) | 3.5% of 101,342 |
-| Static IR drop at most 3% per rail | 1.63% | r28, full6 (dd86b23) | 1.63% |
-| About 50,000 cells | 89,303 cells synthesized (the plan's corrected estimate, section Size), 100,236 cells placed and routed | full6 (dd86b23) | 1,138 cells added (ECO goal at most 1,300), 32 removed, 30 swapped in threshold voltage |
-| Coverage at least 90% of lines and branches | 99.6% and 99.2% | full6 (dd86b23) | 99.6% and 99.2% |
-| Mutants caught: 26 of 30, 14 of 20 in control | 28 of 30 (93%), 19 of 20 (95%), survivors 21, 23 and 95 | full6 (dd86b23) | 28 of 30, 19 of 20 |
-| DRC with no class of error beyond a stock block's | no marker beyond a stock block's; routing check passes | r28, full6 (dd86b23) | passes; routing check 0 markers |
-| LVS, gate-level simulation, equivalence, rtl | passed | r28, full6 (dd86b23) | passed (equivalence against the ECO's netlist) |
-| Scan chains flush, 16 chains | 19,154 flip-flops flushed | r28 scan flush (dd86b23) | 19,417 flip-flops flushed |
+| Target (block implementation specification) | Frozen block r32, measured (sign-off full7, commit e215fa5) | Byte-lane mask ECO on r28, measured (run e15, sign-off eco6 and make eco-checks, commit 4daac05) |
+|---|---|---|
+| Core clock 1.125 GHz at SS, 0.63 V, 100 C | worst setup slack +6.5 ps (estimate: typical-only SRAM views) | worst setup slack +3.4 ps (`address[14]` to `response_value[8]`) |
+| Hold at every corner, both modes | +3.0 ps at FF, +9.4 ps at TT, +9.6 ps at SS (shift the same) | +2.9 ps at FF, +5.4 ps at TT, +9.1 ps at SS (shift +2.9 ps at FF) |
+| Clock slew at most 60 ps | passes, 43.5 ps | passes, 44.4 ps |
+| Port-register skew at most 44 ps | 37.5 ps at SS, 32.1 ps at TT, 29.7 ps at FF | 27.9 ps (sign-off); the clock report reads -18.6 to +27.2 ps against the mean at SS |
+| Shadow macro clocks within 20 ps of the flip-flop mean (DR-11) | fails: 8 of 16 pins out at SS, 6 at TT, 4 at FF, worst +48.2 ps at SS, slice 0's bank 2 (in `signoff/pending`) | fails: 3 of 16 pins out at SS and FF, 2 at TT, worst +31.4 ps at SS (in `signoff/pending`) |
+| Electrical slew at most 320 ps | passes: worst 303.6 ps at SS, 293.7 ps at TT, 308.1 ps at FF | passes: worst 319.4 ps at SS, 299.2 ps at TT, 291.6 ps at FF |
+| One return checked every two cycles | 2.000 cycles | 2.000 cycles (masks set) |
+| One write issued every two cycles | 2.000 cycles | 2.000 cycles (masks set) |
+| Pass/fail flag within 7 cycles | 6 cycles | 6 cycles |
+| Outline aspect 1:1 to 1.5:1, long side south | 331 x 222 um, 1.491 | unchanged (boundary comparison passes) |
+| Starting utilization 52% | 52.7% at the floorplan, 55.0% routed | 55.1% routed |
+| Every third M7 track empty | 1,724 tracks blocked, no shape on them | 1,724 tracks, no shape on them |
+| SLVT at most 32% of cells | 3.4% of 100,883 logic cells | 3.5% of 101,342 |
+| Static IR drop at most 3% per rail | 1.63% | 1.63% |
+| About 50,000 cells | 89,586 cells synthesized as sign-off counts them (the plan's corrected estimate, section Size), 100,883 placed and routed | 1,138 cells added (ECO goal at most 1,300), 32 removed, 30 swapped in threshold voltage |
+| Coverage at least 90% of lines and branches | 99.6% and 99.2% | 99.6% and 99.2% |
+| Mutants caught: 26 of 30, 14 of 20 in control | 30 of 30 (100%), 19 of 20 (95%), survivor 95 | 28 of 30, 19 of 20 (bench before the new timeouts cases) |
+| DRC with no class of error beyond a stock block's | no marker beyond a stock block's; routing check 0 markers | passes; routing check 0 markers |
+| LVS, gate-level simulation, equivalence, rtl | passed | passed (equivalence against the ECO's netlist) |
+| Scan chains flush, 16 chains | 19,154 flip-flops flushed | 19,417 flip-flops flushed |
 
-The size estimate of about 50,000 cells is corrected, not met: at four streams, the fewest allowed, synthesis gives 89,303 cells, and the plan (section Size) shows where they go unit by unit.
+The size estimate of about 50,000 cells is corrected, not met: at four streams, the fewest allowed, synthesis gives about 89,600 cells, and the plan (section Size) shows where they go unit by unit.
 
 The RTL was frozen at commit 0919756, and the outline is fixed at 331 x 222 um (see the plan, sections Floorplan and RTL freeze). Five changes were made after freeze, each with its reason in the plan's section RTL freeze.
 
-What is still open: DR-11 (the clock report) and the drain flood case on the frozen block, each in `signoff/pending`; on the byte-lane mask ECO, DR-11 in the project's clock report, in `signoff/pending` with its cause (the sign-off command passes the ECO, run `eco6`); and release 1.0. The hand-off views were built and checked for both layouts (r28 in `build/handoff/frozen`, e15 after its round in `build/handoff/eco`, HANDOFF CHECK PASSED each). Release 1.0 asks for `make signoff` from a clean checkout, which runs three whole-block detailed routes one after another (the flow's, about 110 minutes in run r12; the mend round's, 104 minutes in run r27; the ECO's, 91 and 97 minutes in runs e14 and e15) besides synthesis, placement, the clock tree, the rounds and the sign-off runs, more than a session holds, so it has not been run, and no release is tagged. In the drain flood case the drain time ends at edge 503 and the data of the drain's last SEND is due at edge 509, so the drain must end by edge 587 (64 SEND spacings and `send_latency` after the drain time). Status `draining` still reads set at edge 784 and clears at edge 796, only after the last READY at edge 790. The cause is the tracker's `send_idle` term, which counts every READY taken in the drain, also one that the closed drain discards. The case stands as a listed miss outside the sign-off bench.
+## Open items
 
-Known weaknesses: mutants 21 and 23 of the ID tracker are caught only by two directed cases at the end of the bench's timeouts run, each of which depends on the block's own timing. Mutant 21 repeats the tracker read of a CLEAR_ID, which releases the ID a second time in the cycle after its first release. The case holds the command link while two held read IDs are released and lets it go one edge later at each of eight steps, so that consecutive reads take both IDs and one step takes the second ID in that cycle. The mutant then issues read ID 36 twice. Mutant 23 leaves a read whose timeout decision found the port 2 record register full until the scan's next pass. With every other read ID held, the scan visits each ID once in 64 cycles, so the case measures the scan's phase from one timeout record and places a missing return on the leading neighbour's decision in six passes in a row. The design records the following read 40 cycles after `ready_max`, and the mutant 419 cycles after it, past the 256 that the interface document allows. If the scan's pass or the delay from a READY to its SEND changed, the cases would still pass but might no longer reach these cycles, and nothing in them reports that. Mutant 95 changes no output, which `make mutant-proof` proves. A detailed route of the whole block needs about 45 GB and two hours, and a route that keeps the frozen route's wires as ordinary wires is no faster and stops on pins without an access point (DRT-1231, runs r17 and r24). A route from the guides alone moved setup and hold by about 20 ps against the mend session's estimate (run r20). The held route keeps every other wire, but the router does not check its new wires against the held ones for corner spacing and end-of-line rules (run r24); checked and routed again pass by pass, r24's edits still left 24 markers after six passes (run r26), and on the byte-lane ECO's 1,624 nets the router's own violations did not converge. In r24 the hold buffers' split nets still moved 8 macro pins by about 10 ps once routed. The held route's put-back comparison was seen to fail on a wire put back from another net (`make held-route-bad`), and its check found the same markers as sign-off on r24's held route. `runs/signoff.csv` holds the figures of full6 (r28) and of the ECO's eco6 (e15). In an ECO session, a pin that joins a net, or rejoins it after a buffer is taken out, has no parasitics until routed, so its estimate has no wire: the mend round's DR-11 feed trials and its hold step's refused buffers read early for that reason. The flow repairs hold at SS and FF only, so r23's three TT misses went unseen until sign-off; the mend round times TT. The shadow macros' clocks come late against their own launching registers (71 ps at FF at slice 0's bank 1), which the flow's hold repair did not cover with margin once routed. The clock stage's macro feed placement is quantized to tree levels, and no level put slice 3's pins within 20 ps even on placement estimates. The last landing's CI took 899 s. A clean clone at commit 54fe9c0 with an empty HOME ran `.ci/run` in 808 s here, rc 0. The ECO layout's held-net rule counts a start net as a clock net only when a clock pin loads it, so the net above the new gates' trunk, which has only buffer inputs, also gave the gates' feed buffer a tap buffer (`eco_tap_70`, BUFx4f RVT). The gates' clock path thus has one stage more than planned; sign-off's clock checks pass with it (runs e14 and e15). The layout setting `ECO_FEED_TAP=0` leaves that tap out. Run e16 routed it with a 30% repair slew margin and signed off too (`eco7`, SIGNOFF PASS, worst slew 314.1 ps), but its worst hold fell to +2.4 ps at SS and DR-11 read worse at every corner (worst +35.8 ps), so e15 stays the signed ECO (record e16_eco_feed_margin). The ECO's route from the guides re-routes every start net, so a start net near a limit can land on either side of it: run e13's route put one tap net over the slew limit at SS, which the round mended, and e14's put one start net over it at FF, which no cell swap can mend. The layout's slew watch (run e15) covers start nets within 20 ps of the limit on the start's route, but not the ECO's own new nets, which the layout's repair sizes on placement estimates: on e15 the tap net `eco_tap_net_8` (64 loads) reads 319.4 ps at SS, 0.6 ps inside the limit, the narrowest margin that `eco6` passes with. Its estimate was 254.3 ps, 26% lower, under the repair's 15% slew margin; at 30% (`ECO_REPAIR_SLEW_MARGIN=30`, probe e16p) the estimate falls to 209.8 ps; that margin alone, with the tap kept, is not routed yet. The watch leaves a net with a single load over its level, such as `net15720` (a 137 um two-pin wire, 313.6 ps on the frozen route and 299.2 ps on e15's).
+- DR-11 on the frozen block and on the ECO, in `signoff/pending` with their figures and the three attempts (the project's clock report; the sign-off command's clock checks pass).
+- The byte-lane mask ECO on r32 (run e17), its sign-off and the ECO's hand-off views.
+- The frozen block's hand-off views from r32, and the integration notes' figures, which are still r28's.
+- Release 1.0: the clean-checkout `make signoff` with both halves in one run.
+
+## Known weaknesses
+
+- Mutants 21 and 23 of the ID tracker are caught only by two directed cases at the end of the bench's timeouts run, and each depends on the block's own timing. Mutant 21 repeats the tracker read of a CLEAR_ID, which releases the ID a second time in the cycle after its first release. The case holds the command link while two held read IDs are released and lets it go one edge later at each of eight steps, so that one step takes the second ID in that cycle, and the mutant then issues read ID 36 twice. Mutant 23 leaves a read whose timeout decision found the port 2 record register full until the scan's next pass. With every other read ID held, the scan visits each ID once in 64 cycles, so the case places a missing return on the leading neighbour's decision in six passes in a row, and the mutant records the following read 419 cycles after `ready_max`, past the 256 that the interface document allows (the design: 40). If the scan's pass or the delay from a READY to its SEND changed, the cases would still pass but might no longer reach these cycles, and nothing in them reports that. Mutant 95 changes no output, which `make mutant-proof` proves.
+- Each whole-block detailed route needs about 45 GB and 1.5 to 2 hours. A route that keeps the untouched wires as ordinary wires stops on pins without an access point (DRT-1231, runs r17 and r24), and the held route leaves corner spacing and end-of-line markers against held wires, which the router does not check (runs r24 and r26). So every round and the ECO route every net from its guides, which moves setup and hold by 10 to 20 ps against the session's estimate: r31 read setup 12.5 ps below its session, which round two now mends.
+- In an ECO session, a pin that joins a net has no parasitics until routed, so the mend round's DR-11 feed trials and its refused hold buffers read early.
+- The shadow macros' clocks come late against their own launching registers, and the clock stage's macro feed placement is quantized to tree levels, so no level puts every macro within 20 ps of the mean even on placement estimates.
+- The ECO's weaknesses on r28 are in its record (e15_eco_slew_watch): the new tap net `eco_tap_net_8` read 319.4 ps at SS, 0.6 ps inside the slew limit, under the repair's 15% margin (30% from e17 on); the slew watch covers start nets only and leaves a net with a single far load as it is; and the new gates' feed buffer has a tap, one clock stage more than planned.
+- `runs/signoff.csv` holds full7's figures for `portofino_pex` and eco6's (e15 on r28) for `portofino_pex_eco`.
+- A clean clone at commit e215fa5 with an empty HOME ran `.ci/run` in 850 s here, rc 0.
 
 ## Using it
 
