@@ -16,7 +16,7 @@ The earlier signed database r28 (sign-off `full6`, commit dd86b23) predates the 
 
 The byte-lane mask ECO is **signed off on r28** by the sign-off command: its run `eco6` on run e15 gave `SIGNOFF PASS portofino_pex_eco: 29 passed`, with setup +3.4 ps at SS, hold +2.9 ps at FF and worst slew 319.4 ps at SS (record e15_eco_slew_watch). The ECO on r32 (run e17, with the repair slew margin of 30% that run e16 pointed to) has not been laid out or routed yet, so `signoff/portofino_pex_eco.toml` still lists the cells that e15 removed from r28 under `[frozen] except`, and an ECO sign-off on r32 will fail its frozen check until `make eco-except` has listed e17's.
 
-Release 1.0 is not tagged. It asks for one `make signoff` from a clean checkout. The frozen half of that run is the one recorded for r29 to r32 (about 5 h 20 min with its sign-off and checks), and the ECO half adds its layout, a detailed route of about 1.5 h, its round and its sign-off, so a whole run takes about 7 h.
+Release 1.0 is not tagged. It asks for one `make signoff` from a clean checkout, which has not been run. The frozen half, built stage by stage from an empty build folder for runs r29 to r32, took about 5 h 20 min with its sign-off and checks, and round two's setup step was added during that build. The ECO half adds its layout, a detailed route of about 1.5 h, its round and its sign-off, so one whole run takes about 7 to 8 hours.
 
 | Target (block implementation specification) | Frozen block r32, measured (sign-off full7, commit e215fa5) | Byte-lane mask ECO on r28, measured (run e15, sign-off eco6 and make eco-checks, commit 4daac05) |
 |---|---|---|
