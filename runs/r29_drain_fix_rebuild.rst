@@ -85,4 +85,10 @@ Drain flood                          FAIL                    PASS
 
 DR-11 reads worse because slice 0's four macro feeds came out 17.7 to 46.1 ps late at SS already in the mend session, at their largest cell, so the band depends on where the clock stage's quantized feed placement lands in each build from synthesis. The row in ``signoff/pending`` has the new figures.
 
-Not run on r32: the hand-off views (``make handoff``), the held route's failing case and the byte-lane mask ECO. The ECO's ``[frozen] except`` list still names the cells that run e15 removed from r28.
+Not run on r32: the hand-off views (``make handoff``), the held route's failing case, and the byte-lane mask ECO's route, round and sign-off. The ECO's synthesis and layout on r32 (run e17, repair slew margin 30%) ran in the clone::
+
+   eco: 2 slew watch nets split
+   eco: repair added 302 cells
+   eco: 1167 cells added, 29 removed, 19004 fill cells cleared, 123 s in all
+
+``make eco-except`` listed its 29 removed cells in the ECO's sign-off file.

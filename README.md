@@ -14,7 +14,7 @@ r32 is the flow's own route of the block (run r30) with the two rounds of the ti
 
 The earlier signed database r28 (sign-off `full6`, commit dd86b23) predates the drain flood fix: a device that sends a READY in every cycle holds its drain open, which `make drain-flood` fails on. Its hand-off views and the integration notes' figures are still those of r28.
 
-The byte-lane mask ECO is **signed off on r28** by the sign-off command: its run `eco6` on run e15 gave `SIGNOFF PASS portofino_pex_eco: 29 passed`, with setup +3.4 ps at SS, hold +2.9 ps at FF and worst slew 319.4 ps at SS (record e15_eco_slew_watch). The ECO on r32 (run e17, with the repair slew margin of 30% that run e16 pointed to) has not been laid out or routed yet, so `signoff/portofino_pex_eco.toml` still lists the cells that e15 removed from r28 under `[frozen] except`, and an ECO sign-off on r32 will fail its frozen check until `make eco-except` has listed e17's.
+The byte-lane mask ECO is **signed off on r28** by the sign-off command: its run `eco6` on run e15 gave `SIGNOFF PASS portofino_pex_eco: 29 passed`, with setup +3.4 ps at SS, hold +2.9 ps at FF and worst slew 319.4 ps at SS (record e15_eco_slew_watch). The ECO on r32 (run e17, with the repair slew margin of 30% that run e16 pointed to) is laid out but not yet routed: 1,167 cells added and 29 removed, two slew watch nets split. `signoff/portofino_pex_eco.toml` now lists e17's removed cells under `[frozen] except` (`make eco-except`), so it no longer matches e15 on r28.
 
 Release 1.0 is not tagged. It asks for one `make signoff` from a clean checkout, which has not been run. The frozen half, built stage by stage from an empty build folder for runs r29 to r32, took about 5 h 20 min with its sign-off and checks, and round two's setup step was added during that build. The ECO half adds its layout, a detailed route of about 1.5 h, its round and its sign-off, so one whole run takes about 7 to 8 hours.
 
