@@ -20,11 +20,12 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
     set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
 }
 
-# Hold the test controls
-# Shift holds scan_mode and scan_en high: every flip-flop is in its chain, every
-# clock gate is open and the reset synchronizer is bypassed.
+# Hold the test mode
+# scan_mode is high through the whole test: the reset synchronizer is bypassed. It
+# does not change during a test, so it is held. scan_en is left free, because it
+# changes at every shift and capture boundary: high, every flip-flop is in its chain
+# and every clock gate is open; low, the flip-flops capture.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # Set drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -35,8 +36,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Budget the west edge, scan, at half the shift period
-set_input_delay {*}$outside -max 5000 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+# scan_en reaches the SE pin of every scan flip-flop and clock gate, and gets the
+# same budget as scan_in.
+set_input_delay {*}$outside -max 5000 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 5000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 

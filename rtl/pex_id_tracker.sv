@@ -669,10 +669,11 @@ module pex_id_tracker
 
   // Load the record on the expiry alone, which keeps the ID state lookup off
   // its enable. A load without a timeout leaves timeout_pending low, so the
-  // record is never sent.
+  // record is never sent. The record's time is the edge of the beat whose READY
+  // the decision looks at, so a READY on that edge wins.
   always_ff @(posedge clk) begin
     if (read_scan3 && read_scan3_expired && timeout_store) begin
-      timeout_record <= record(SRC_READ_TIMEOUT, 8'd0, read_scan3_id, read_scan3_offset, cycle_now, 64'(read_scan3_issue));
+      timeout_record <= record(SRC_READ_TIMEOUT, 8'd0, read_scan3_id, read_scan3_offset, cycle_last, 64'(read_scan3_issue));
     end
   end
 
@@ -840,8 +841,10 @@ module pex_id_tracker
     write_scan3_offset <= write_scan2_offset;
   end
 
+  // The record's time is the edge of the beat whose completion the decision
+  // looks at, so a completion on that edge wins
   always_ff @(posedge clk) begin
-    write_rec <= record(SRC_WRITE_TIMEOUT, 8'd0, write_scan3_id, write_scan3_offset, cycle_now, 64'(write_scan3_issue));
+    write_rec <= record(SRC_WRITE_TIMEOUT, 8'd0, write_scan3_id, write_scan3_offset, cycle_last, 64'(write_scan3_issue));
   end
 
   // Update the read ID state
