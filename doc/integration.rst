@@ -96,16 +96,16 @@ Mean of the registers (sign-off)         472.5         290.0
 
 The first two rows are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the hand-off models of run r28, without derates. The mean is the register arrival that the port budgets count from, as sign-off run ``full6`` measured it with 5% derates (355.2 ps at TT). Balance the chip's registers that talk to the block against the mean.
 
-``rst_n`` is active low and asynchronous to ``clk``. It can be driven from any domain, but it is not an asynchronous reset: the block samples it in two flip-flops for assertion and release, and the clock must run while it is low. Take E1 as the first edge at which ``rst_n`` is sampled low. Every ready and valid output is low from edge E1 + 2, and the logic enters reset at edge E1 + 3. Take R1 as the first edge at which it is sampled high again. The logic leaves reset at edge R1 + 3, and ``ctl_in_ready``, ``phy_rd_ready`` and ``phy_rsp_ready`` are high in the following cycle. The wire from the pin to the first flip-flop is bounded to one period, and hold is not checked on it.
+``rst_n`` is active low and asynchronous to ``clk``. It can be driven from any domain, but it is not an asynchronous reset: the block samples it in two flip-flops for assertion and release, and the clock must run while it is low. Take E1 as the first edge at which ``rst_n`` is sampled low. Every ready and valid output is low from edge E1 + 2, and the logic enters reset at edge E1 + 3. Take R1 as the first edge at which it is sampled high again. The logic leaves reset at edge R1 + 3, and ``ctl_in_ready``, ``phy_rd_ready`` and ``phy_rsp_ready`` are high in the following cycle. In functional mode ``rst_n`` must be sampled low at two or more consecutive edges, so hold it low for at least three ``clk`` periods. After a single low sample, ``phy_cmd_valid``, ``phy_wr_valid`` and ``ctl_out_valid`` can rise again in the cycle that ends at R1 + 3 with beats that the logic, reset at E1 + 3, no longer holds, among them an all-zero response beat on the control link. The wire from the pin to the first flip-flop is bounded to one period, and hold is not checked on it.
 
-With ``scan_mode`` high, the two flip-flops are bypassed and ``rst_n`` resets the logic directly, from edge E1 to edge R1.
+With ``scan_mode`` high, the two flip-flops are bypassed and ``rst_n`` resets the logic directly, from edge E1 to edge R1, and a single low sample is enough.
 
 Reset and PEER_CLEAN sequence
 -----------------------------
 
 The PHY adapter and the device may keep running through the block's reset. Write lines in the block's output stage and READYs that the block accepted before the reset are lost with it, so the adapter's side must be cleared as follows:
 
-#. Assert ``rst_n``. A transfer that completes at or before edge E1 + 2 is taken as usual, and none completes later while reset lasts.
+#. Assert ``rst_n`` for at least three ``clk`` periods. A transfer that completes at or before edge E1 + 2 is taken as usual, and none completes later while reset lasts.
 #. Release ``rst_n``. From edge R1 + 4 the block takes every response beat and every return, because ``phy_rsp_ready`` and ``phy_rd_ready`` stay high in every cycle outside reset.
 #. The block drains for ``drain_cycles`` cycles (8,192 after reset). It answers every READY with a SEND under the usual spacing, discards and counts stale events and data, issues no main command and refuses START. The adapter must return the data of every SEND at its usual latency during the drain. The drain ends only once the READY queue and the SEND FIFO are empty.
 #. Once the ``draining`` bit of the ``status`` register has cleared, flush or reset the adapter and the device.

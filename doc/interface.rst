@@ -51,7 +51,7 @@ Every 64-bit data word k (bits [64k+63:64k]) has an ECC byte at bits [512+8k+7:5
 * Check bit ci is the XOR of the data bits whose position has bit i set.
 * Bit 7 of the ECC byte is the XOR of all 64 data bits and c0 to c6. Bits 6:0 are c6 to c0.
 
-On a return, a word with a non-zero Hamming syndrome and odd overall parity has a single-bit error, which is corrected. A non-zero syndrome with even parity, or a syndrome that points outside positions 1 to 71, is a double error. A zero syndrome with odd parity is a single error in bit 7 of the ECC byte. Write lines carry the same code.
+On a return, a word with a non-zero Hamming syndrome and odd overall parity has a single-bit error, which is corrected. A non-zero syndrome with even parity, or a syndrome that points outside positions 1 to 71, is a double error, and such a word is not corrected but compared as received. A zero syndrome with odd parity is a single error in bit 7 of the ECC byte. Write lines carry the same code.
 
 Command beat
 ------------
@@ -121,7 +121,7 @@ A compared line is ECC-checked and corrected word by word, and compared byte by 
 
 READY for an ID that is not outstanding, or that already had its READY, is logged (``unexpected_ready``) and otherwise ignored: it gets no SEND.
 
-The block scans its outstanding reads in the background. A read without READY whose age exceeds ``ready_max`` is logged as a read timeout. The scan visits each ID within 256 cycles, so the record comes between ``ready_max`` + 1 and ``ready_max`` + 256 cycles after issue.
+The block scans its outstanding reads in the background. A read without READY whose age exceeds ``ready_max`` is logged as a read timeout. The scan visits each ID within 256 cycles, so the record's time lies between ``ready_max`` + 1 and ``ready_max`` + 256 cycles after issue.
 
 Write transaction
 -----------------
@@ -137,7 +137,7 @@ Held IDs
 
 A read or write ID that timed out, or a read whose return went missing, is held out of use. Its late events are then unexpected, so late data can never be matched with a newer transaction. The control link releases a held ID with CLEAR_ID. Releasing a read ID also releases its line, so that the stream can write it again. Send CLEAR_ID only once the device can no longer answer that ID, because a late event after the release is taken for the next transaction with that ID.
 
-A READY that arrives on the same edge as the scan's timeout decision for that ID wins. The ID is not held, and its return then reports ``ready_late``.
+The scan decides each timeout on the response beat of one edge, the decision edge, and the timeout record carries that edge as its time. A READY for the ID on the decision edge wins. No timeout record is logged, the ID is not held, the READY gets its SEND and the return reports ``ready_late``. A completion on the decision edge wins in the same way. No timeout record is logged, the ID is freed and the completion is logged as ``done_late``.
 
 Requests on one line or one resource
 ------------------------------------
@@ -156,10 +156,11 @@ READY twice for one ID                                  the second is ``unexpect
 data without SEND                                       ``no_send``, no shadow access
 data at the wrong latency                               early: ``latency`` and compared; late: missing return, then ``no_send``
 return for an unknown ID                                ``bad_id`` if bits [7:6] are set, else ``no_send``
-two error sources in one cycle                          The return's record takes edge 7. Other records wait in a four-entry
-                                                        queue in the order of their sources (response, completion window,
-                                                        read scan, write scan). Records that find the queue full are dropped
-                                                        and counted.
+two error sources in one cycle                          The return's record is written at its edge 7, ahead of the queue.
+                                                        Other records enter a four-entry queue a fixed number of edges
+                                                        after their time (see Error record), so the log is in time order
+                                                        only within each kind of record. Records that find the queue full
+                                                        are dropped and counted.
 error log full                                          new records are dropped and counted, the oldest are kept
 shadow read and shadow write in one cycle               served together when they are in different banks; a write to the
                                                         bank being read waits in its queue, so the order is free to the user
@@ -221,12 +222,16 @@ Start, stop and idle
 
 START is accepted when the block is stopped and idle, the drain has ended and PEER_CLEAN has been received since the last reset. Otherwise the status is ``not ready``. START marks every line unwritten and reloads the stream LFSRs. A line held by a timed-out read stays blocked until its ID is released.
 
-STOP is always accepted. The streams issue no new main command after it, although up to two beats already formed can still transfer, and READYs still get their SENDs. The block is idle when no read or write is outstanding (held IDs aside), no SEND waits for data, and no line is in an output stage, a write queue or the check pipeline.
+STOP is always accepted. The streams issue no new main command after it, although up to two beats already formed can still transfer, and READYs still get their SENDs.
+
+The block is idle in a cycle when no read or write is outstanding (held IDs aside), no SEND waits for data, no line is in an output stage or a write queue, no return is in the check pipeline and no response beat was taken at the edge that begins the cycle. A return stays in the check pipeline from its edge 0 to its edge 6, or to its edge 7 when it fails. Any response beat counts, also one that carries only an alert, a credit, or an unexpected READY or completion.
+
+The block judges idle in the cycle before the edge of the request's transfer: for START the edge of its header, for a test-register WRITE the edge of its data beat, and for the ``idle`` bit that a READ of ``status`` returns the edge of its header. A response beat that transfers at edge X therefore makes a START whose header transfers at X + 1 get ``not ready``, and a test-register WRITE whose data beat transfers at X + 1 get ``refused``. The same request one edge later is accepted. A return that arrives while the block is stopped and idle has no SEND and fails, so a test-register WRITE whose data beat transfers 1 to 7 edges after it is refused.
 
 Registers
 ---------
 
-Registers are 64 bits. A register marked *test* defines a test and can be written only while the block is stopped and idle. A write at other times gets status ``refused`` and leaves the register unchanged. A write to a read-only or unused address gets ``bad address``. Unused bits read as zero.
+Registers are 64 bits. A register marked *test* defines a test and can be written only while the block is stopped and idle (see Start, stop and idle). A write at other times gets status ``refused`` and leaves the register unchanged. The drain alone does not make the block busy. While no READY or SEND of the drain waits, ``idle`` reads 1 and a test-register WRITE is taken. A write to a read-only or unused address gets ``bad address``, and a READ of an unused address gets ``bad address`` and no data beat. Unused bits read as zero.
 
 =========  ======================  =====  =====================================================  ==============
 Address    Name                    Kind   Fields                                                 Reset
@@ -258,34 +263,34 @@ A value outside a field's range is taken at the nearest end of the range and rea
 Operation mix
 ^^^^^^^^^^^^^
 
-Each enabled stream draws an 8-bit number in every cycle while the block runs. A number below the stream's read threshold is a read, and any other number is a write, which is a PWRITE when a second number is below the PWRITE threshold. The stream keeps one read candidate and one write candidate, each with one pending draw behind it, and a draw of a kind that already has a pending draw is discarded. A candidate issues a burst of consecutive lines of the stream's part of the window, wrapping inside the part. A candidate whose line has a read outstanding is given up with the rest of its burst.
+Each enabled stream draws an 8-bit number in every cycle while the block runs. A number below the stream's read threshold is a read, and any other number is a write, which is a PWRITE when a second number is below the PWRITE threshold. The stream keeps one read candidate and one write candidate, each with one pending draw behind it, and a draw of a kind that already has a pending draw is discarded. A candidate issues a burst of consecutive lines of the stream's part of the window, wrapping inside the part. A candidate whose line has a read outstanding is given up with the rest of its burst. A read candidate on a line that has not been written since START is offered as the stream's write, ahead of its write candidate, and each such conversion takes one line of the read burst.
 
-The arbiter gives alternate command slots to reads and writes, so in sustained operation the block issues exactly one read and one write every two cycles whatever the thresholds, as long as the enabled streams together offer both kinds. A slot that finds no candidate of its kind goes to the other kind, and the kind that lost it takes the following slots until the counts are even again (at most three slots are made up). The read threshold therefore sets how often a stream offers each kind. Threshold 0 makes a write-only stream. With threshold 255 the stream offers a write about once in 256 cycles, and its lines are written mostly by converted reads. Exact throughput needs at least three streams offering each kind.
+The arbiter gives alternate command slots to reads and writes, and among the streams with an eligible candidate of a slot's kind the slot goes round robin. In sustained operation the block therefore issues exactly one read and one write every two cycles whatever the thresholds, as long as the enabled streams together offer both kinds. A slot that finds no candidate of its kind goes to the other kind, and the kind that lost it takes the following slots until the counts are even again (at most three slots are made up). The read threshold therefore sets how often a stream offers each kind. Threshold 0 makes a write-only stream. With threshold 255 the stream offers a write about once in 256 cycles, and its lines are written mostly by converted reads. Exact throughput needs at least three streams offering each kind.
 
 The address LFSR is a 32-bit xorshift (x ^= x << 13, x ^= x >> 17, x ^= x << 5) and the data LFSR a 64-bit xorshift (x ^= x << 13, x ^= x >> 7, x ^= x << 17), stepped once per issued write, converted reads included. The first write line after START carries the seed. Word 0 of a write line is the data LFSR state and word k is the state XOR the state rotated left by 8k+1. START reloads both LFSRs from their seeds. The address LFSR steps once in each cycle in which the stream is enabled and the block runs, and each step is one draw: bits [15:8] are the number compared with the read threshold, bits [23:16] the one compared with the PWRITE threshold, and bits [k-1:0] the offset in the stream's part of 2^k lines (see Test window) at which a burst starts. The first draw after START is therefore the seed itself.
 
 Counters count from reset and wrap at 2^32:
 
-====  ==================================
+====  ====================================================================
 n     Counts
-====  ==================================
+====  ====================================================================
 0     XREAD commands transferred
 1     XWRITE commands transferred
 2     PWRITE commands transferred
 3     SENDs transferred
 4     returns checked (strobes)
 5     returns failed
-6     reads converted to writes
-7     READYs accepted
+6     reads converted to writes, counted when the write is formed
+7     READYs accepted outside the drain
 8     completions accepted
 9     records logged
 10    records dropped
 11    read timeouts
 12    write timeouts
 13    missing returns
-14    response beats discarded in the drain
+14    response beats taken in the drain, whether or not their READY is answered
 15    returns discarded in the drain
-====  ==================================
+====  ====================================================================
 
 Test window
 -----------
@@ -338,9 +343,9 @@ Bits        Field        Meaning
 
 Records carry these contents by source:
 
-* Return: the return's edge as time and the tracker's line offset. The ECC fields and flags are given only for compared returns.
+* Return: the return's edge as time and the tracker's line offset. The ECC fields and flags are given only for compared returns, and a ``no_send`` or ``bad_id`` return carries offset 0.
 * Response beat: the beat's edge as time. A completion-window record carries the write's line offset. When one beat has both an unexpected READY and an unexpected completion, the record carries the completion's ID, and it carries ID 0 when only the credit or alert flag is set.
-* Read and write timeouts: the scan's decision edge as time, the line offset, and the issue time in the detail.
+* Read and write timeouts: the scan's decision edge (see Held IDs) as time, the line offset, and the issue time in the detail.
 * Missing return: the head's deadline edge (S + ``send_latency``) as time, the line offset, and the SEND time in the detail.
 
 Return flags: [0] ``miscompare``, [1] ``ecc_single``, [2] ``ecc_double``, [3] ``latency``, [4] ``ready_early``, [5] ``ready_late``, [6] ``no_send``, [7] ``bad_id``.
@@ -349,10 +354,27 @@ Response flags: [0] ``unexpected_ready``, [1] ``unexpected_done``, [2] ``done_ea
 
 The cycle counter is a free-running count of clock edges since reset.
 
+A return's record is written to the log at the return's edge 7. Every other record first enters a four-entry queue, a fixed number of edges after the edge in its time field, and the queue head is written in the next cycle in which no return's record is written:
+
+=====================  ==================================================================
+Record                 Edges from its time to the queue
+=====================  ==================================================================
+response beat          2
+write timeout          2
+read timeout           3, plus one for each missing-return record that goes ahead of it
+                       through the register that the two share
+missing return         3
+completion window      5
+=====================  ==================================================================
+
+Records that enter the queue in one cycle are queued in the order response beat, completion window, read scan (read timeout or missing return), write scan. For events at one edge, a response-beat record is therefore logged ahead of a write-timeout record, and both ahead of a completion-window record. A return's record can follow younger records that were queued before its edge 7, and it goes ahead of older ones still waiting. The log is therefore in time order only among the records of one kind (returns, response beats, completion windows, read timeouts, write timeouts and missing returns). Sort on the time field when you need the order of events across kinds.
+
 Reset and drain
 ---------------
 
 ``rst_n`` is synchronized to ``clk`` for assertion and release, so every output changes only at a clock edge. Take E1 as the first edge at which ``rst_n`` is sampled low. Every ready and valid output is low from edge E1 + 2 on, and the logic behind the ports enters reset at edge E1 + 3. A transfer that completes at or before E1 + 2 is taken by the block as usual, and none can complete later while reset lasts. Take R1 as the first edge at which ``rst_n`` is sampled high again. The logic leaves reset at edge R1 + 3, and ``ctl_in_ready``, ``phy_rd_ready`` and ``phy_rsp_ready`` are high in the cycle that follows, so a packet, a response beat or a return can be taken in the first cycle after reset.
+
+In functional mode ``rst_n`` must be sampled low at two or more consecutive edges, so hold it low for at least three ``clk`` periods. After a single low sample (R1 = E1 + 1), ``phy_cmd_valid``, ``phy_wr_valid`` and ``ctl_out_valid`` can be high again in the cycle that ends at R1 + 3 and offer beats that the logic, reset at E1 + 3, no longer holds. ``ctl_out_valid`` then offers an all-zero response beat that answers no request. The reset in scan mode has no such limit.
 
 Reset clears the log, the counters, the registers and all transactions. The PHY adapter and device may keep running through it. After reset the block drains for ``drain_cycles`` cycles: it takes every response beat and return, answers every READY with a SEND under the usual spacing, discards events and data without logging them, counts them (counters 14 and 15), issues no main command and refuses START. You can write ``drain_cycles`` during the drain to shorten it. The drain lasts at least one cycle and ends only once the READY queue and the SEND FIFO are empty, so every SEND it issued has had its data time. During the drain a READY is queued only if its ID has no READY queued and no SEND waiting, and READYs that arrive after ``drain_cycles`` are discarded, so a device that repeats READYs cannot hold the drain open. Counting from the edge at which the logic leaves reset, a READY transferred at edge ``drain_cycles`` or earlier is answered, and a READY at any later edge is discarded. Credits returned during the drain are ignored. Set ``drain_cycles`` to cover the device's longest READY, completion and credit time plus ``send_latency``. When the drain ends, the write credits are set to ``credit_full`` and all 128 IDs are free.
 

@@ -259,4 +259,4 @@ The specification did not settle the following when the models were written, and
 5. PEER_CLEAN is accepted only after the drain has ended, and otherwise gets status ``not ready``. You flush the adapter and device after status ``draining`` clears.
 6. ``drain_cycles`` must cover the device's longest READY, completion and credit time and ``send_latency``. The reset value of 8,192 covers the reset values of ``ready_max`` and ``done_max`` (4,096) and the largest ``send_latency``.
 7. The arbiter's check one cycle ahead counts the command it chose in the previous cycle: that command's read ID, its line's read-outstanding bit and its queue slot are taken as used.
-8. A READY that arrives at the edge at which the scan registers a timeout for its ID wins. The timeout is not registered, and the return reports ``ready_late``.
+8. The scan decides a read timeout on the response beat of one edge, and a READY for that ID on that edge wins. The edge is the time that the timeout record would carry, one edge before the timeout would be registered. No timeout is registered, the READY gets its SEND, and the return reports ``ready_late``.

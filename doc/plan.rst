@@ -134,7 +134,7 @@ Registers that define a test are written only while the block is stopped and idl
 
 ``rst_n`` is synchronized for both assertion and release by ``pex_reset_sync``. Its second stage gates the next state of every ready and valid output register, and a third register gives the synchronous reset of all logic one edge later. The outputs therefore fall at a clock edge, one edge before the logic behind them enters reset, and the running PHY adapter never sees a change outside its sampling window. No flip-flop has an asynchronous reset, so that every one can become a scan flip-flop. Clock gates are enabled while reset is asserted, so gated registers see it.
 
-After reset the block drains for ``drain_cycles``. It answers every READY with a SEND, discards and counts stale events and data, treats all 128 IDs as busy and refuses START. START also waits for PEER_CLEAN, because write lines in the output stage and READYs accepted before the reset are lost with the reset, and only a reset or flush of the adapter and device clears their side.
+After reset the block drains for ``drain_cycles``. It answers every READY with a SEND, discards and counts stale events and data, offers no ID and refuses START. START also waits for PEER_CLEAN, because write lines in the output stage and READYs accepted before the reset are lost with the reset, and only a reset or flush of the adapter and device clears their side.
 
 Sizes and margins
 -----------------
@@ -293,7 +293,7 @@ The ECO keeps the outline and pins of the start, which ``make eco-boundary`` che
 RTL freeze
 ----------
 
-The RTL is frozen at commit 0919756, with ``NUM_STREAMS`` at 4 and the outline above. From freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and each such change is listed in this section with that reason. Five changes have been made since freeze, two in ``pex_control``, two in ``pex_slice`` and one in ``pex_id_tracker``.
+The RTL is frozen at commit 0919756, with ``NUM_STREAMS`` at 4 and the outline above. From freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and each such change is listed in this section with that reason. Six changes have been made since freeze, two in ``pex_control``, two in ``pex_slice`` and two in ``pex_id_tracker``.
 
 Drain end (model case M-1)
    The drain closed to new READYs one edge early and could end at the edge before the drain time was over, so a READY transferred in the drain's last cycles was either refused or still unanswered when the drain ended. Case M-1 of the model document failed on it in ``make drain-end``, and a READY one cycle earlier stopped the run on the tracker's assertion ``drain_ends_quiet``. ``drain_closing`` now rises at the edge ``drain_cycles`` after the logic leaves reset, and the drain ends at a later edge at which ``send_idle`` is high, so a READY transferred at the last edge of the drain time is answered and a later one is discarded. A drain therefore lasts two cycles longer than before for the same ``drain_cycles``.
@@ -315,5 +315,8 @@ Write ECC parity bit (run full1)
 
 Drain flood (``make drain-flood``)
    A device that sent a READY in every cycle held the drain open: on run r28's RTL the status bit ``draining`` still read set 197 cycles past the latest end that the interface document allows (section Reset and drain), and cleared only once the READYs stopped. The tracker's ``send_idle`` was low in every cycle with a READY in the drain, also one that the closing drain discards, and the control unit ends the drain only when ``send_idle`` is high. ``send_idle`` now waits only for a READY that the drain queues (``ready_drain_push``), which keeps the guard of model case M-1 for a READY taken in the drain's last cycle (record drain_flood_fix).
+
+Timeout record time (interface document, section Held IDs)
+   The read and write scans decide a timeout on the response beat of one edge, but their records carried the next edge as their time, so a READY or completion on the edge that a record named lost to the timeout, against the rule that the interface document gives. Both records now take ``cycle_last``, the edge of the beat whose READY or completion the decision looks at, and a READY or completion on that edge wins. A scan record still enters the error log queue at the same edge, now one edge later relative to its time field.
 
 The byte-lane mask of the late change is made outside the frozen files, as the patch of the byte-lane mask ECO. Its reason is the block implementation specification's late change, which adds the per-stream mask set by a configuration packet.
