@@ -144,7 +144,7 @@ Arc, run r28 models, 4 fF load             SS (ps)             FF (ps)
 ``phy_cmd_valid`` clock to output          779.3               477.3
 =========================================  ==================  ==================
 
-The setup and hold arcs of the models are single values, and the table gives the larger of the rise and fall constraint. The clock-to-output arcs depend on the load alone, and the table gives them at 4 fF, interpolated between the 2.88 and 5.76 fF points of the load index, as the later of the rising and falling output (the earlier in the earliest row). The models hold no derate. Each was written in a session of its own, at one corner, from the functional constraints without a driving cell on the inputs, so that the clock pin's driver is not counted into every arc. Apply the chip's own on-chip variation derates to them. ``scan_en`` and ``scan_mode`` have no arcs, because the functional constraints hold both low. The scan ports keep the arcs of the functional mode, which are only bounds.
+The setup and hold arcs of the models are single values, and the table gives the larger of the rise and fall constraint. The clock-to-output arcs depend on the load alone, and the table gives them at 4 fF, interpolated between the 2.88 and 5.76 fF points of the load index, as the later of the rising and falling output (the earlier in the earliest row). The models hold no derate. Each was written in a session of its own, at one corner, from the functional constraints without a driving cell on the inputs, so that the clock pin's driver is not counted into every arc. Apply the chip's own on-chip variation derates to them. The models are written with ``scan_en`` free, launched at the clock edge as the flow times it, so ``scan_en`` has a setup and a hold arc to ``clk``, and ``scan_in`` and ``scan_out`` have the arcs of the same paths. ``scan_mode`` has no arcs, because it is held low. Time ``scan_en`` at the chip with its setup and hold arcs, because it changes at every shift and capture boundary.
 
 Scan and test modes
 -------------------
@@ -160,7 +160,7 @@ Shift          1               1             every flip-flop in its chain, every
 Capture        1               0             functional paths, reset straight from ``rst_n``
 =============  ==============  ============  =================================================
 
-Shift runs at 100 MHz. Sign-off times the functional and shift modes, and capture is not timed as a mode of its own. ``scan_out`` is tied low in the RTL and is driven only in the routed netlist.
+Shift runs at 100 MHz. Sign-off times the functional and shift modes. The shift mode holds ``scan_mode`` high and leaves ``scan_en`` free with the scan budget of 0 to 5.0 ns, so the shift and capture paths and ``scan_en`` itself, at the SE pin of every scan flip-flop and clock gate, are timed at the shift clock. The hand-off shift SDC gives ``scan_en`` the same budget. ``scan_out`` is tied low in the RTL and is driven only in the routed netlist.
 
 Estimates
 ---------

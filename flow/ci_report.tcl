@@ -10,9 +10,9 @@ set project [file dirname [file dirname [file normalize [info script]]]]
 # Read each mode's own SDC again, so that a name that matches nothing is reported
 # against the committed file. List the unconstrained endpoints in the flow's view of
 # the functional mode, in which scan_en is free and the shift paths are timed too.
-# The shift mode is left to signoff's early run: with scan_en held high, OpenSTA
-# passes no clock edge through the clock gates, so check_setup would list every
-# register behind them. Its SDC is read last, because its case analysis would stay.
+# The shift mode's endpoints are left to signoff's early run, because its SDC is
+# read into the same session on top of the functional one. It is read last, because
+# its case analysis on scan_mode would stay.
 puts "== section sdc func"
 read_sdc $project/constraints/portofino_pex_func.sdc
 puts "== section check_setup func"

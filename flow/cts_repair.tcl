@@ -14,7 +14,7 @@ estimate_parasitics -placement
 # Drop the setup check from scan_en in the flow
 # With SCAN_ENABLE_FREE the constraints launch scan_en at the registers' mean clock
 # arrival and bound it to one period at every scan flip-flop, which leaves too little
-# for a 14,000-pin net. scan_en is held low in functional use and high through shift,
+# for a 14,000-pin net. scan_en is held low in functional use and has 5 ns in shift,
 # so the check is a flow artifact. Its hold check, and every shift path from QN to SI,
 # stay timed.
 set_false_path -setup -from [get_ports scan_en]

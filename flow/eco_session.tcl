@@ -51,8 +51,9 @@ source $::env(TREE_SDC_FILE)
 
 # Drop the setup check from scan_en, as after the tree
 # The flow leaves scan_en free so that shift paths get hold repair. Sign-off holds it
-# by case analysis in both modes, so its setup check to 14,000 scan pins is a flow
-# artifact. Its hold check stays.
+# low in the functional mode and times it in shift at the scan budget of 5 ns, so its
+# setup check at the functional period to 14,000 scan pins is a flow artifact. Its
+# hold check stays, and the shift mode keeps its own setup check.
 set_false_path -setup -from [get_ports scan_en]
 
 # Read the extracted parasitics at each scene again

@@ -69,7 +69,9 @@ handoff-spef: handoff-inputs
 	    cp $(HANDOFF_PARASITICS)/FF.spef $(HANDOFF_OUT)/portofino_pex_fast.spef
 
 # Each corner's model is written in a session of its own, from the functional
-# constraints without set_driving_cell.
+# constraints without set_driving_cell. SCAN_ENABLE_FREE leaves scan_en free and
+# launches it and the scan ports from the clock edge, as in the flow, so that the
+# model has scan_en's setup and hold arcs, which shift and capture depend on.
 handoff-liberty: handoff-inputs
 	sed '/^[[:space:]]*set_driving_cell/d' $(HANDOFF_PROJECT)/constraints/portofino_pex_func.sdc \
 	    > $(HANDOFF_WORK)/portofino_pex_func_undriven.sdc
@@ -80,11 +82,11 @@ handoff-liberty: handoff-inputs
 	    case $$corner in slow) libs="$(call handoff_libs,SLOW_LIB_FILES)"; spef=SS;; \
 	                     fast) libs="$(call handoff_libs,FAST_LIB_FILES)"; spef=FF;; esac; \
 	    test -n "$$libs" || { echo "FAIL handoff: the flow gave no $$corner libraries"; exit 1; }; \
-	    HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libs" HANDOFF_DB=$(HANDOFF_DB) \
+	    SCAN_ENABLE_FREE=1 HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libs" HANDOFF_DB=$(HANDOFF_DB) \
 	        HANDOFF_SPEF=$(HANDOFF_PARASITICS)/$$spef.spef \
 	        HANDOFF_SDC=$(HANDOFF_WORK)/portofino_pex_func_undriven.sdc \
 	        HANDOFF_LIB=$(HANDOFF_OUT)/portofino_pex_$$corner.lib \
-	        $(HANDOFF_OPENROAD) $(HANDOFF_PROJECT)/scripts/handoff_liberty.tcl \
+	        openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS) $(HANDOFF_PROJECT)/scripts/handoff_liberty.tcl \
 	        2>&1 | tee $(HANDOFF_WORK)/liberty_$$corner.log || exit 1; \
 	done
 
@@ -110,7 +112,8 @@ handoff-check:
 	$(PYTHON_EXE) $(HANDOFF_PROJECT)/scripts/handoff_check.py $(HANDOFF_OUT)
 
 # A fast model no faster than the slow one, an abstract that covers the reserved
-# tracks and constraints left unresolved must each fail the check
+# tracks, constraints left unresolved, a model without scan_en's arcs and shift
+# constraints that hold scan_en must each fail the check
 define handoff_case
 if $(PYTHON_EXE) $(HANDOFF_PROJECT)/scripts/handoff_check.py $(HANDOFF_WORK)/bad/$(1) \
     > $(HANDOFF_WORK)/bad/$(1).log 2>&1; \
@@ -125,4 +128,6 @@ handoff-check-bad:
 	$(call handoff_case,corners,^FAIL liberty corners: fast clock-to-output below slow on 0 of)
 	$(call handoff_case,tracks,^FAIL lef reserved tracks: 0 of)
 	$(call handoff_case,unresolved,^FAIL sdc func: unresolved)
+	$(call handoff_case,scan_arcs,^FAIL liberty slow scan_en: no setup)
+	$(call handoff_case,scan_held,^FAIL sdc shift scan_en: held)
 	@echo "handoff-check-bad: the check failed every bad case as expected"

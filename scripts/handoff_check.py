@@ -8,6 +8,7 @@ import tkinter
 
 DESIGN = "portofino_pex"
 CLOCK = "clk"
+SCAN_ENABLE = "scan_en"
 LOAD_FF = 4.0
 SDC_COMMANDS = (
     "current_design create_clock create_generated_clock set_clock_uncertainty set_propagated_clock "
@@ -137,6 +138,11 @@ def check_liberty(paths, pins):
         check(not unchecked, f"liberty {corner} phy_ ports",
               f"{len(outputs)} outputs with clock-to-output, {len(inputs) - len(unchecked)} inputs with setup and hold"
               + (f", none on {' '.join(sorted(unchecked)[:5])}" if unchecked else ""))
+        scan_enable = lib_pins.get(SCAN_ENABLE, {})
+        check("setup_rising" in scan_enable and "hold_rising" in scan_enable, f"liberty {corner} {SCAN_ENABLE}",
+              f"setup {scan_enable['setup_rising']:.1f} ps, hold {scan_enable['hold_rising']:.1f} ps"
+              if "setup_rising" in scan_enable and "hold_rising" in scan_enable else
+              f"no setup or no hold arc ({', '.join(sorted(scan_enable)) or 'no arcs'})")
         tree = lib_pins.get(CLOCK, {})
         print(f"INFO liberty {corner}: clock insertion, rising edge, {tree.get('min_clock_tree_path', 0):.1f} to "
               f"{tree.get('max_clock_tree_path', 0):.1f} ps; phy_rd_data[0] setup "
@@ -176,6 +182,19 @@ def check_sdc(path, mode):
           f"({', '.join(f'{v} {k}' for k, v in sorted(counts.items()) if k not in SDC_OBJECTS)})")
 
 
+# Shift constraints time scan_en at its budget
+def check_scan_enable(path):
+    lines = [line for line in read(path).splitlines() if re.search(rf"\b{SCAN_ENABLE}\b", line)]
+    held = [line for line in lines if line.startswith("set_case_analysis")]
+    delays = [line for line in lines if line.startswith("set_input_delay")]
+    bounds = {bound for line in delays for bound in ("-min", "-max") if bound in line.split()}
+    if held:
+        check(False, f"sdc shift {SCAN_ENABLE}", f"held by {held[0]}")
+    else:
+        check(bounds == {"-min", "-max"}, f"sdc shift {SCAN_ENABLE}",
+              f"{len(delays)} input delays, bounds {' '.join(sorted(bounds)) or 'none'}")
+
+
 def main():
     folder = sys.argv[1]
     views = {
@@ -199,6 +218,7 @@ def main():
     check_liberty({"slow": paths["slow"], "fast": paths["fast"]}, pins)
     for mode in ("func", "shift"):
         check_sdc(paths[mode], mode)
+    check_scan_enable(paths["shift"])
 
     # Netlist and parasitics name the design
     netlist = read(paths["netlist"])

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # Bad hand-off cases
 
-# Make three copies of a hand-off folder, each with one bad view, for
+# Make copies of a hand-off folder, each with one bad view, for
 # scripts/handoff_check.py to fail: the slow model given as the fast one, an abstract
-# whose M7 obstruction covers the whole layer, and the functional constraints as
-# written, with their variables and expressions.
+# whose M7 obstruction covers the whole layer, the functional constraints as written,
+# with their variables and expressions, a slow model without scan_en's arcs and shift
+# constraints that hold scan_en high.
 
 import os
 import re
@@ -42,3 +43,15 @@ copy_folder("tracks", {f"{DESIGN}.lef": whole})
 
 with open(constraints) as stream:
     copy_folder("unresolved", {f"{DESIGN}_func.sdc": stream.read()})
+
+with open(os.path.join(good, f"{DESIGN}_slow.lib")) as stream:
+    liberty = stream.read()
+pin = re.search(r'\n( +)pin\("scan_en"\) \{(.*?)\n\1\}', liberty, re.S)
+if not pin or "timing()" not in pin.group(2):
+    sys.exit("handoff_bad: no scan_en arcs in the slow model")
+body = re.sub(r"\n( +)timing\(\) \{.*?\n\1\}", "", pin.group(2), flags=re.S)
+copy_folder("scan_arcs", {f"{DESIGN}_slow.lib": liberty[:pin.start(2)] + body + liberty[pin.end(2):]})
+
+with open(os.path.join(good, f"{DESIGN}_shift.sdc")) as stream:
+    shift = stream.read()
+copy_folder("scan_held", {f"{DESIGN}_shift.sdc": shift + "set_case_analysis 1 [get_ports {scan_en}]\n"})
