@@ -1334,6 +1334,8 @@ package pex_test_pkg;
       quiesce();
       progress("held read IDs released while reads waited for an ID");
       release_pairs_behind_link();
+      event_at_decision(0);
+      event_at_decision(1);
     endtask
 
     // Hold every read ID, then release two of them while the adapter holds the command link, so that the first is
@@ -1442,7 +1444,8 @@ package pex_test_pkg;
     // gives the edges of all later ones. Read IDs "leader" and "follower" are neighbours without READY. In every lap
     // "leader" is overdue again and a lost read's missing return falls on the cycle of its timeout decision, so the
     // decision for "follower" in the next cycle finds the port 2 record register full. Its timeout record must still
-    // come within ready_max + 256 cycles of its issue.
+    // come within ready_max + 256 cycles of its issue, and a record on the edge of its first overdue visit shows that
+    // the case no longer reaches the full register.
     task automatic scan_meets_missing_returns();
       int leader = 20;
       int follower = 21;
@@ -1453,6 +1456,8 @@ package pex_test_pkg;
       longint send_edge;
       longint ready_edge;
       longint decision;
+      longint first_visit;
+      longint follower_edge;
       longint start_edge;
       int send_delay;
       int mark;
@@ -1485,6 +1490,8 @@ package pex_test_pkg;
 
       // Release both neighbours so that they are overdue first at the lap's visit
       wait_until(decision - 84);
+      mark = log_records.size();
+      first_visit = decision + 1;
       release_read_id("first lap", leader, 0, issue);
       release_read_id("first lap", follower, 0, issue);
       if (issue + ready_max + 63 < decision || issue + ready_max + 4 >= decision) begin
@@ -1494,8 +1501,10 @@ package pex_test_pkg;
 
       /* verilator unroll_disable */
       for (int lap = 0; lap < laps; lap++) begin
-        // Lose the data of a read whose deadline is the edge before the decision for "leader"
-        ready_edge = decision - 1 - longint'(registers.send_latency) - send_delay;
+        // Lose the data of a read whose deadline is the edge of the decision for "leader". The timeout record names
+        // the edge whose beats the decision looks at, and the missing return of that edge fills the record register
+        // in the cycle after it.
+        ready_edge = decision - longint'(registers.send_latency) - send_delay;
         wait_until(ready_edge - ready_max - 4);
         release_read_id($sformatf("lap %0d", lap), lost, 1, issue);
         if (ready_edge - issue > ready_max || ready_edge < now + 2) begin
@@ -1504,9 +1513,9 @@ package pex_test_pkg;
         end
         give_ready(lost, ready_edge);
         wait_read_sent($sformatf("lap %0d", lap), lost, send_edge);
-        if (send_edge + longint'(registers.send_latency) != decision - 1) begin
+        if (send_edge + longint'(registers.send_latency) != decision) begin
           error($sformatf("lap %0d: SEND of read ID %0d at edge %0d, its deadline misses edge %0d", lap, lost, send_edge,
-                          decision - 1));
+                          decision));
         end
 
         // Release "leader" after its timeout, so that it is overdue again at the next lap
@@ -1522,8 +1531,305 @@ package pex_test_pkg;
       wait_device_quiet();
       clear_held_ids();
       quiesce();
+
+      // Check that the full record register turned "follower" away at its first overdue visit
+      follower_edge = -1;
+      /* verilator unroll_disable */
+      for (int i = mark; i < log_records.size(); i++) begin
+        if (log_records[i].source == SRC_READ_TIMEOUT && int'(log_records[i].id) == follower && follower_edge < 0) begin
+          follower_edge = record_edge(log_records[i].stamp);
+        end
+      end
+      if (follower_edge < 0) begin
+        error($sformatf("no timeout record for read ID %0d", follower));
+      end else if (follower_edge == first_visit) begin
+        error($sformatf("read ID %0d timed out at edge %0d, its first overdue visit, so the missing return did not meet its decision",
+                        follower, follower_edge));
+      end
       write_register(REG_READY_WINDOW, 64'h0000_00c8_0000_0000);
-      progress($sformatf("read ID %0d timed out beside %0d laps of missing returns", follower, laps));
+      progress($sformatf("read ID %0d timed out at edge %0d, after its first overdue visit at edge %0d, beside %0d laps of missing returns",
+                         follower, follower_edge, first_visit, laps));
+    endtask
+
+    // Hold every write ID by a completion that never comes. The device returns each credit with its write, because
+    // a held write never returns its own.
+    task automatic hold_every_write_id();
+      longint start_edge;
+      device.credit_apart = 1;
+      device.write_fault_every = 1;
+      /* verilator unroll_disable */
+      for (int i = 0; i < NUM_IDS; i++) device.write_faults.push_back('{WRITE_NO_DONE, 0});
+      start_streams();
+      start_edge = now;
+      while (model.held_ids(1) < NUM_IDS && now - start_edge < 4000) begin
+        run_cycles(8);
+      end
+      if (model.held_ids(1) != NUM_IDS) begin
+        fatal($sformatf("%0d write IDs held, expected all %0d", model.held_ids(1), NUM_IDS));
+      end
+    endtask
+
+    // The device forgets a read or write, so that it sends no READY, completion or data for it
+    function automatic void forget_at_device(bit write, int id);
+      if (write) device.writes[id].valid = 0;
+      else device.reads[id].valid = 0;
+    endfunction
+
+    // Run until the scan times out a read or write that gets no READY or completion, and give the edge that its
+    // record names
+    task automatic wait_scan_timeout(string what, bit write, int id, longint issue, output longint decision);
+      int counter = write ? CNT_WRITE_TIMEOUT : CNT_READ_TIMEOUT;
+      logic [3:0] source = write ? SRC_WRITE_TIMEOUT : SRC_READ_TIMEOUT;
+      longint limit = write ? longint'(registers.done_max) : longint'(registers.ready_max);
+      string kind = write ? "write" : "read";
+      longint value;
+      int mark;
+      snapshot_value(counter, value);
+      while (value <= model.counters[counter] && now - issue < limit + 300) snapshot_value(counter, value);
+      if (value <= model.counters[counter]) begin
+        fatal($sformatf("%s: no timeout in the block for %s ID %0d issued at edge %0d", what, kind, id, issue));
+      end
+      note_timeout(write, id);
+      mark = log_records.size();
+      read_log_all();
+      decision = -1;
+      /* verilator unroll_disable */
+      for (int i = mark; i < log_records.size(); i++) begin
+        if (log_records[i].source == source && int'(log_records[i].id) == id
+            && log_records[i].detail[23:0] == 24'(model.block_time(issue))) begin
+          decision = record_edge(log_records[i].stamp);
+        end
+      end
+      if (decision < 0) begin
+        fatal($sformatf("%s: no timeout record for %s ID %0d issued at edge %0d", what, kind, id, issue));
+      end
+    endtask
+
+    // A READY or completion on the edge that a timeout record names wins over the timeout, so no unexpected_ready or
+    // unexpected_done record may carry the edge and ID of a timeout record. The READY's ID comes from the beat in
+    // the detail, because a record with both flags carries the completion's ID.
+    function automatic int timeout_races(string what, int from);
+      int found = 0;
+      response_beat_t beat;
+      /* verilator unroll_disable */
+      for (int i = from; i < log_records.size(); i++) begin
+        if (log_records[i].source != SRC_RESPONSE) continue;
+        beat = log_records[i].detail[15:0];
+        /* verilator unroll_disable */
+        for (int j = from; j < log_records.size(); j++) begin
+          if (log_records[j].stamp != log_records[i].stamp) continue;
+          if (log_records[i].flags[FLAG_UNEXPECTED_READY] && log_records[j].source == SRC_READ_TIMEOUT
+              && log_records[j].id == 8'(beat.ready_id)) begin
+            error($sformatf("%s: READY of read ID %0d at edge %0d lost to a read timeout that names the same edge",
+                            what, beat.ready_id, record_edge(log_records[i].stamp)));
+            found++;
+          end
+          if (log_records[i].flags[FLAG_UNEXPECTED_DONE] && log_records[j].source == SRC_WRITE_TIMEOUT
+              && log_records[j].id == 8'(beat.done_id)) begin
+            error($sformatf("%s: completion of write ID %0d at edge %0d lost to a write timeout that names the same edge",
+                            what, beat.done_id, record_edge(log_records[i].stamp)));
+            found++;
+          end
+        end
+      end
+      return found;
+    endfunction
+
+    // READY or completion swept across the scan's timeout decision (the Portofino-PEX interface document, sections
+    // Held IDs and Error record). With every other ID of its kind held, the scan visits the target once in 64
+    // cycles, so the last timeout record of the target gives the edge of its next decision, the first whose age
+    // exceeds the window. A READY (completion) on that edge wins: no timeout record, a SEND and ready_late (the ID
+    // freed and done_late). One edge later it loses: a timeout record on the decision edge and unexpected_ready
+    // (unexpected_done) on its own edge.
+    task automatic event_at_decision(bit write);
+      string kind = write ? "write" : "read";
+      string name = write ? "completion" : "READY";
+      string what = write ? "completion at the decision" : "READY at the decision";
+      string unexpected_flag = write ? "unexpected_done" : "unexpected_ready";
+      string late_flag = write ? "done_late" : "ready_late";
+      string answer_kept = write ? "the ID freed" : "a SEND";
+      string answer_lost = write ? "the ID held" : "no SEND";
+      string answer;
+      string outcome;
+      logic [3:0] source = write ? SRC_WRITE_TIMEOUT : SRC_READ_TIMEOUT;
+      int target = write ? 14 : 16;
+      int window = 64;
+      int ages[$];
+      int first = log_records.size();
+      int landed = 0;
+      int after = 0;
+      int answered = 0;
+      int timeouts = 0;
+      longint phase;
+      longint issue;
+      longint cleared;
+      longint decision;
+      longint event_edge;
+      longint ready_edge;
+      longint reissue;
+      longint sends;
+      longint timeout_edge;
+      longint probe_edge;
+      int trials = 0;
+      int age;
+      longint latency;
+      int slot = 0;
+      int mark;
+      int unexpected;
+      int late;
+      int want_late;
+      bit freed;
+      response_beat_t beat;
+
+      // Hold every other ID of the kind, and stop the device answering the target by itself
+      if (write) begin
+        write_register(REG_DONE_WINDOW, 64'(window) << 32);
+        hold_every_write_id();
+        device.hold_done = 1;
+      end else begin
+        write_register(REG_READY_WINDOW, 64'(window) << 32);
+        hold_every_read_id(0);
+        device.hold_ready = 1;
+      end
+      read_log_all();
+
+      // Measure the edge of one decision for the target
+      cleared = now;
+      clear_id_in_traffic(write, target);
+      wait_id_issued(what, write, target, cleared, issue, 2000);
+      forget_at_device(write, target);
+      wait_scan_timeout(what, write, target, issue, phase);
+      progress($sformatf("%s: scan decided %s ID %0d at edge %0d", what, kind, target, phase));
+
+      // Sweep every second age from window - 2 to window + 72. Inside the scan's pass the releases are timed in turn
+      // so that the event falls on the decision edge or one edge after it, from the delay of the last CLEAR_ID to
+      // its issue, and every third is released at once, so that its event falls anywhere in the pass.
+      /* verilator unroll_disable */
+      for (int a = window - 2; a <= window + 72; a += 2) ages.push_back(a);
+      latency = issue - cleared;
+      while (ages.size() > 0) begin
+        // Release the target and place its event
+        age = ages.pop_front();
+        forget_at_device(write, target);
+        if (age > window + 1 && age <= window + NUM_IDS) begin
+          if (slot < 2) wait_until(now + 1 + ((phase - age + slot - latency - now - 1) % NUM_IDS + NUM_IDS) % NUM_IDS);
+          slot = (slot + 1) % 3;
+        end
+        cleared = now;
+        clear_id_in_traffic(write, target);
+        wait_id_issued(what, write, target, cleared, issue, 2000);
+        latency = issue - cleared;
+        if (write) forget_at_device(write, target);
+        decision = phase + NUM_IDS * ((issue + window + 1 - phase + NUM_IDS - 1) / NUM_IDS);
+        event_edge = issue + age;
+        if (event_edge == decision) landed++;
+        if (event_edge == decision + 1) after++;
+        trials++;
+        sends = model.counters[CNT_SEND];
+        mark = log_records.size();
+        if (write) begin
+          beat = '0;
+          beat.done_valid = 1;
+          beat.done_id = 6'(target);
+          device.inject_beat(beat, event_edge);
+        end else begin
+          give_ready(target, event_edge);
+        end
+
+        // Run past the event, and keep the device from answering a new read or write of the target. A new one
+        // ends the wait, because its own timeout can come before the log is read. A READY that lost is settled
+        // by the model 80 cycles after it.
+        reissue = -1;
+        ready_edge = -1;
+        probe_edge = -1;
+        while (now < event_edge + (write ? 40 : 66) && reissue < 0) begin
+          @(tick);
+          if (!write && ready_edge < 0 && device.reads[target].issue == issue && device.reads[target].ready_given) begin
+            ready_edge = device.reads[target].ready_edge;
+          end
+          if (reissue < 0 && (write ? model.writes[target].state == WRITE_WAITING && model.writes[target].issue > issue
+                                    : model.reads[target].state == READ_WAITING && model.reads[target].issue > issue)) begin
+            reissue = write ? model.writes[target].issue : model.reads[target].issue;
+            if (write) forget_at_device(write, target);
+          end
+        end
+        if (reissue < 0 && !write && model.counters[CNT_SEND] > sends) begin
+          wait_id_issued(what, write, target, issue, reissue, 2000);
+        end
+        if (reissue >= 0) wait_scan_timeout(what, write, target, reissue, probe_edge);
+        else read_log_all();
+
+        // Sort the target's records
+        timeout_edge = -1;
+        unexpected = 0;
+        late = 0;
+        /* verilator unroll_disable */
+        for (int i = mark; i < log_records.size(); i++) begin
+          beat = log_records[i].detail[15:0];
+          if (log_records[i].source == source && int'(log_records[i].id) == target
+              && log_records[i].detail[23:0] == 24'(model.block_time(issue))) begin
+            timeout_edge = record_edge(log_records[i].stamp);
+          end
+          if (log_records[i].source == SRC_RESPONSE && log_records[i].stamp == 24'(model.block_time(event_edge))) begin
+            if (write ? log_records[i].flags[FLAG_UNEXPECTED_DONE] && int'(beat.done_id) == target
+                      : log_records[i].flags[FLAG_UNEXPECTED_READY] && int'(beat.ready_id) == target) begin
+              unexpected++;
+            end
+            if (write && log_records[i].flags[FLAG_DONE_LATE] && int'(log_records[i].id) == target) late++;
+          end
+          if (!write && log_records[i].source == SRC_RETURN && log_records[i].flags[FLAG_READY_LATE]
+              && int'(log_records[i].id) == target) begin
+            late++;
+          end
+        end
+        freed = write ? reissue >= 0 : model.counters[CNT_SEND] > sends;
+        answer = freed ? answer_kept : answer_lost;
+        outcome = timeout_edge >= 0 ? $sformatf("at edge %0d", timeout_edge) : "none";
+        want_late = age > window ? 1 : 0;
+        if (freed) answered++;
+        if (timeout_edge >= 0) timeouts++;
+        $display("[%0d] %s: %s: %s ID %0d issued at edge %0d, %s at age %0d (edge %0d), decision edge %0d: %s, timeout record %s", now, test,
+                 what, kind, target, issue, name, age, event_edge, decision, answer, outcome);
+
+        // Judge the outcome by the rule
+        if (!write && ready_edge != event_edge) begin
+          error($sformatf("%s: READY of read ID %0d at edge %0d, expected %0d", what, target, ready_edge, event_edge));
+        end
+        if (event_edge <= decision
+            && (timeout_edge >= 0 || unexpected != 0 || !freed || late != want_late)) begin
+          error($sformatf("%s: %s of %s ID %0d at edge %0d (age %0d), decision edge %0d: timeout record %s, %0d %s, %s and %0d %s; expected no timeout record, %s and %0d %s",
+                          what, name, kind, target, event_edge, age, decision, outcome, unexpected, unexpected_flag,
+                          answer, late, late_flag, answer_kept, want_late, late_flag));
+        end
+        if (event_edge > decision && (timeout_edge != decision || unexpected != 1 || freed || late != 0)) begin
+          error($sformatf("%s: %s of %s ID %0d at edge %0d (age %0d), decision edge %0d: timeout record %s, %0d %s and %s; expected a timeout record at edge %0d, 1 %s and %s",
+                          what, name, kind, target, event_edge, age, decision, outcome, unexpected, unexpected_flag,
+                          answer, decision, unexpected_flag, answer_lost));
+        end
+
+        // Take the edge of the next decision from this timeout, or from the new read or write that got no event
+        if (timeout_edge >= 0) phase = timeout_edge;
+        else if (probe_edge >= 0) phase = probe_edge;
+        else fatal($sformatf("%s: %s ID %0d neither timed out nor was issued again", what, kind, target));
+      end
+
+      // Hold every record of the sweep to the rule, and make sure the sweep met the decision edge
+      void'(timeout_races(what, first));
+      if (landed < 4) begin
+        error($sformatf("%s: %0d %ss landed on the decision edge, expected at least 4, so the sweep no longer reaches it",
+                        what, landed, name));
+      end
+      stop_streams();
+      forget_at_device(write, target);
+      device.hold_ready = 0;
+      device.hold_done = 0;
+      wait_device_quiet();
+      clear_held_ids();
+      quiesce();
+      device.credit_apart = 0;
+      write_register(write ? REG_DONE_WINDOW : REG_READY_WINDOW, write ? 64'h0000_012c_0000_0000 : 64'h0000_00c8_0000_0000);
+      progress($sformatf("%s: %0d %ss at ages %0d to %0d, %0d on the decision edge and %0d one edge after it, %0d answered, %0d timed out",
+                         what, trials, name, window - 2, window + 72, landed, after, answered, timeouts));
     endtask
 
     // The log fills, the record queue overflows, and the oldest records are kept
@@ -2783,6 +3089,7 @@ package pex_test_pkg;
         foreach (late_by_id[id]) begin
           if (!sent_by_id.exists(id)) error($sformatf("M-10: return of read ID %0d with ready_late, which had no late READY", id));
         end
+        void'(timeout_races("M-10", mark));
         clear_held_ids();
         progress($sformatf("M-10: READY ages %0d to %0d applied", reads[first].age, reads[reads.size() - 1].age));
       end
