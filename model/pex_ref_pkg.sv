@@ -852,8 +852,9 @@ package pex_ref_pkg;
             next_group = next_group + 1;
             add_record(response_record(8'(1 << FLAG_DONE_LATE), 8'(wid), offset, beat), cycle, cycle, -1,
                        "done_late", group, 0);
+            // A completion on the decision edge wins, so a timeout it lost to is stamped before its edge
             add_record(scan_record(SRC_WRITE_TIMEOUT, wid, writes[wid].line), writes[wid].issue + registers.done_max + 1,
-                       cycle, writes[wid].issue, "write timeout", group, 1);
+                       cycle - 1, writes[wid].issue, "write timeout", group, 1);
             add_record(response_record(8'(1 << FLAG_UNEXPECTED_DONE), 8'(wid), '0, beat), cycle, cycle, -1,
                        "unexpected_done", group, 1);
             count_event(CNT_DONE, group, 0);
@@ -893,8 +894,9 @@ package pex_ref_pkg;
         reads[rid].state = READ_READY;
         return;
       end
+      // A READY on the decision edge wins, so a timeout it lost to is stamped before its edge
       add_record(scan_record(SRC_READ_TIMEOUT, rid, reads[rid].line), reads[rid].issue + registers.ready_max + 1,
-                 reads[rid].ready, reads[rid].issue, "read timeout");
+                 reads[rid].ready - 1, reads[rid].issue, "read timeout");
       add_record(response_record(8'(1 << FLAG_UNEXPECTED_READY), 8'(rid), '0, reads[rid].ready_beat),
                  reads[rid].ready, reads[rid].ready, -1, "unexpected_ready");
       counters[CNT_READ_TIMEOUT]++;

@@ -1403,18 +1403,22 @@ package pex_test_pkg;
 
     // Hold every read ID, the last "lost" of them by lost data and the others by a READY that never comes
     task automatic hold_every_read_id(int lost);
-      longint start_edge;
       /* verilator unroll_disable */
       for (int i = 0; i < NUM_IDS - lost; i++) device.read_faults.push_back('{READ_NO_READY, 0, '0, 0});
       /* verilator unroll_disable */
       for (int i = 0; i < lost; i++) device.read_faults.push_back('{READ_LOST_AT, 120, '0, 0});
       start_streams();
-      start_edge = now;
-      while (model.held_ids(0) < NUM_IDS && now - start_edge < 4000) begin
+      wait_every_id_held(0);
+    endtask
+
+    // Run until every read or write ID is held
+    task automatic wait_every_id_held(bit write);
+      longint start_edge = now;
+      while (model.held_ids(write) < NUM_IDS && now - start_edge < 4000) begin
         run_cycles(8);
       end
-      if (model.held_ids(0) != NUM_IDS) begin
-        fatal($sformatf("%0d read IDs held, expected all %0d", model.held_ids(0), NUM_IDS));
+      if (model.held_ids(write) != NUM_IDS) begin
+        fatal($sformatf("%0d %s IDs held, expected all %0d", model.held_ids(write), write ? "write" : "read", NUM_IDS));
       end
     endtask
 
@@ -1554,19 +1558,12 @@ package pex_test_pkg;
     // Hold every write ID by a completion that never comes. The device returns each credit with its write, because
     // a held write never returns its own.
     task automatic hold_every_write_id();
-      longint start_edge;
       device.credit_apart = 1;
       device.write_fault_every = 1;
       /* verilator unroll_disable */
       for (int i = 0; i < NUM_IDS; i++) device.write_faults.push_back('{WRITE_NO_DONE, 0});
       start_streams();
-      start_edge = now;
-      while (model.held_ids(1) < NUM_IDS && now - start_edge < 4000) begin
-        run_cycles(8);
-      end
-      if (model.held_ids(1) != NUM_IDS) begin
-        fatal($sformatf("%0d write IDs held, expected all %0d", model.held_ids(1), NUM_IDS));
-      end
+      wait_every_id_held(1);
     endtask
 
     // The device forgets a read or write, so that it sends no READY, completion or data for it
