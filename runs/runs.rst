@@ -62,6 +62,10 @@ r29   clock tree, grt       4          -31.2       -0.09      +8.6        0     
 r30   routed (flow)         4          -20.8       -0.14      -18.9       n/a        0      n/a                     r29_drain_fix_rebuild
 r31   mend, guides          4          -3.8        -0.00      -0.1        n/a        0      n/a                     r29_drain_fix_rebuild
 r32   vt round, full7       4          +6.5        0.00       +3.0        n/a        0      15,573, 55.0%           r29_drain_fix_rebuild
+r33   clock tree, grt       4          -1.9        -0.00      +9.5        0          n/a    n/a                     r33_timeout_edge_rebuild
+r34   routed (flow)         4          -4.3        -0.01      -6.8        n/a        0      n/a                     r33_timeout_edge_rebuild
+r34v  vt round alone        4          +7.2        0.00       -3.6        n/a        n/a    n/a                     r33_timeout_edge_rebuild
+r35   mend session          4          +11.4       0.00       -38.0       n/a        n/a    n/a                     r33_timeout_edge_rebuild
 ====  ====================  =========  ==========  =========  ==========  =========  =====  ======================  ======================
 
 Run r05 comes from commit 0919756 of the RTL with the flow of commit b88adf0.
@@ -93,3 +97,5 @@ Run r26 routes r24's edits again with the held route in passes, each pass checke
 Run e08r is e08's detailed route from its guides, stopped in its tenth iteration because it did not converge; its DRC column is the router's own count after iteration 9. Runs e09 to e11 are the ECO's layout on r28 with the new clock gates hung two buffer levels above the nearest register leaf (e09), and with the new cells padded by two (e10) and four (e11 and e12) sites a side when legalized, e12 with a larger fill window; their worst slack is still at the start paths named above, and the paths into the changed registers read as in the record.
 
 Runs r29 to r32 are the frozen block built again from synthesis with the drain flood fix (RTL of commit 2432e28) in a fresh clone with an empty build folder, flow of commit e215fa5. Run r29 is the clock stage and global route, with the global route's slack after its repair; r30 is the flow's own detailed route with its final report; r31 is the mend round routed from its guides; r32 is round two (threshold voltage swaps for setup, then hold) with the figures of the whole sign-off run ``full7`` (SIGNOFF PASS), which ``runs/signoff.csv`` now holds for ``portofino_pex``. r32 is the signed database.
+
+Runs r33 to r35 are the frozen block built again from synthesis by one ``make signoff`` in a fresh clone with an empty build folder, from the RTL and constraints of commit 7213a3c (timeout records stamped with the edge that the decision looks at, ``scan_en`` free in shift). Run r33 is the clock stage and global route, with the global route's slack after its repair; r34 is the flow's own detailed route with its final report; probe r34v is round two alone on r34, with its session's figures at SS and FF (its worst hold is -8.9 ps at SS); r35 is the mend round's session on r34, with its figures after its hold buffers and before any route. The mend route was stopped after a few minutes to measure the router's memory, so no run of this build is signed off, and r32 stays the last signed database.

@@ -1,0 +1,106 @@
+Frozen block built again with the timeout record change and scan_en timed: runs r33 to r35
+==========================================================================================
+
+Two faults needed a new layout. The ID tracker's read and write scans decided a timeout on the response beat of one edge and stamped the record with the next edge, so a READY or completion on the edge that the record named lost to the timeout, against the interface document's section Held IDs. Both records now take ``cycle_last`` (the plan, section RTL freeze). The shift mode held ``scan_en`` at 1 by case analysis, so no signed mode timed it, although it drives the SE pin of every scan flip-flop and clock gate. It is now free in shift with the scan budget of 0 to 5.0 ns, like ``scan_in``, and the hand-off models carry its arcs.
+
+The block was built with one ``make signoff`` in a fresh clone of commit 7213a3c with an empty build folder, at 8 threads. The later commits of this landing change the testbench, the reference model, documents, comments of flow scripts and the hand-off scripts, which no layout stage reads.
+
+Tests of the timeout change
+---------------------------
+
+The bench's timeouts run sweeps a READY, and then a completion, across the scan's decision (ages 62 to 136, 38 trials a side) and checks each against the rule. On the tracker before the change it fails::
+
+   READY at the decision: READY of read ID 16 at edge 28469 (age 66), decision edge 28469: timeout record at edge 28469,
+   1 unexpected_ready, no SEND and 0 ready_late; expected no timeout record, a SEND and 1 ready_late
+
+The write sweep alone fails the same way on write ID 14 (edge 1756). On the changed tracker every run passes, with 11 READYs and 11 completions on the decision edge. The reference model now also ends a timeout record's window one edge before the READY or completion that lost to it, and on the old tracker it reports 11 read and 11 write timeout records that it did not expect. The mend keeps the decision where it was and stamps the record one edge earlier, so a READY one edge after the record's edge still loses, which the rule allows. Mutants: 30 of 30 caught, 19 of 20 in control, survivor 95 as before (and the same on the ECO's patched copy).
+
+The case ``scan_meets_missing_returns`` placed its lost read's deadline one edge before the decision, which was right only for the old stamp. On the changed tracker it still passed but no longer filled the record register, and mutant 23 survived it. It now places the deadline on the decision edge and fails if read ID 21 times out at its first overdue visit.
+
+Synthesis, clock stage and global route (run r33)
+-------------------------------------------------
+
+Synthesis gives 89,615 cells (r29: 89,606). The floorplan check of the CI run on the same RTL reads::
+
+   PASS utilization: 52.7% (99596 cells 14197 um2, macros 24344 um2, core 73180 um2); at most 62% once placed
+   PASS scan chains: 16 chains, 19154 flip-flops, 1197 to 1198 long
+
+An early sign-off run on the global placement passed its sdc, constrained and exceptions checks with ``scan_en`` free in shift. The clock stage put 105 delay buffers on the tree and left no slew, capacitance or fanout violation::
+
+   cts after repair slow: setup worst -15.5 ps total -41.8 ps, hold worst -4.1 ps total -4.5 ps
+   cts after repair fast: setup worst 156.8 ps total 0.0 ps, hold worst -3.2 ps total -5.5 ps
+
+The global route has no overflow on any layer (M3 at 37.2% of its resource, M7 at 0.4%). Its repair inserted 640 hold buffers::
+
+   global route constraints read again slow: setup worst -60.0 ps total -1649.9 ps, hold worst -4.7 ps total -10.7 ps
+   global route slow: setup worst -1.9 ps total -1.9 ps, hold worst 11.2 ps total 0.0 ps
+   global route fast: setup worst 168.0 ps total 0.0 ps, hold worst 9.5 ps total 0.0 ps
+
+Flow's detailed route (run r34)
+-------------------------------
+
+The detailed route reached 0 violations in 2 h 14 min at a peak of 44.8 GB (r30: 1 h 37 min on the machine of that build, 44.4 GB). Its first iteration alone took 35.5 min and left 32,939 violations. The flow's final report on its extraction::
+
+   final slow: setup worst -4.3 ps total -10.7 ps, hold worst -3.2 ps total -3.7 ps
+   final fast: setup worst 178.9 ps total 0.0 ps, hold worst -6.8 ps total -13.5 ps
+
+This route is much nearer closure than r30's (-20.8 ps and -18.9 ps). With ``scan_en`` free, the shift mode's worst setup path at SS is ``scan_en`` to the clock gating check of a tracker clock gate, with 4,103 ps to spare, and its worst hold is -6.8 ps at FF.
+
+Round two alone (probe r34v)
+----------------------------
+
+Round two changes no wire, so it was tried on r34 directly to see whether the routed round one could be left out of this build. Its setup step brought setup at SS from -4.3 to +7.2 ps with three faster cells, and its port and register hold steps swapped ten cells to slower threshold voltages, but hold stayed short, on input port paths that only a hold buffer mends::
+
+   vt after func_slow: setup worst 7.2 ps total 0.0 ps, hold worst -8.9 ps total -9.9 ps
+   vt after func_fast: setup worst 183.2 ps total 0.0 ps, hold worst -3.6 ps total -5.7 ps
+   vt after shift_fast: setup worst 4379.8 ps total 0.0 ps, hold worst -0.6 ps total -0.6 ps
+
+The session times SS, FF and TT in both modes with the tree's constraints read again, so its SS hold differs from the flow's report. The probe was stopped before its final report, and it is not part of ``make signoff``.
+
+Mend round (run r35)
+--------------------
+
+The mend round's session moved one register clock pin to a nearer leaf, sized seven macro clock feeds and swapped seven cells for setup, and added 25 hold buffers, then took six of them out again where setup would have gone below its margin (``u_control.in_beat[16]`` would have read -39.0 ps). It then read hold much worse than before its buffers, which has not been seen in earlier rounds::
+
+   mend before func_slow: setup worst -4.3 ps total -10.7 ps, hold worst -8.9 ps total -13.1 ps
+   mend after hold func_slow: setup worst 11.4 ps total 0.0 ps, hold worst -45.4 ps total -99.6 ps
+   mend after hold func_fast: setup worst 175.7 ps total 0.0 ps, hold worst -38.0 ps total -132.9 ps
+   ECO cells: 25 added, 10 resized, 0 removed, 35 new, resized or moved
+
+Nets that a buffer joins or leaves have no extracted parasitics until they are routed, so part of this is the session's estimate, but the size of the drop was not explained before the route began, and no routed figure exists yet.
+
+The route from the guides was started by ``make signoff`` at 8 threads and stopped after 4 min of its first iteration, at 31.4 GB, to measure the allocator (next section). So ``make signoff`` did not finish in this build.
+
+Router memory
+-------------
+
+Every whole-block route has needed about 45 GB, which keeps any other large job off the machine while it runs, and two such routes take about 4.5 hours of the frozen build on this machine. The same route was started again twice with the same inputs and 8 threads:
+
+=======================================  ============  ==================  ==================================
+Allocator                                Pin access    First iteration     Memory in the first iteration
+=======================================  ============  ==================  ==================================
+glibc (as the flow runs it)              4 min 15 s    20% in 3 min 54 s   31.4 GB at 20% (r34: 41.2 GB peak)
+glibc, ``MALLOC_ARENA_MAX=2``            over 10 min   not reached         stopped
+jemalloc (``LD_PRELOAD``)                3 min 10 s    20% in 4 min 5 s    29.8 GB at 20%, 7 to 8 GB after
+=======================================  ============  ==================  ==================================
+
+With two glibc arenas the threads wait on the allocator (427% of 800% CPU), so that run was stopped. With jemalloc the route's memory returns to 7 to 8 GB once the first workers finish, against a steady 39 GB with glibc, and its pin access is faster. Only the first part of that route had run at landing, so its total time, its peak and its result are not known.
+
+Hand-off views of r34 (probe)
+-----------------------------
+
+``make handoff-one`` and ``make handoff-check-bad`` ran on r34's database with its own extraction as both corners' parasitics (r34 is not signed off, so these views are not handed off). The models now have ``scan_en``'s arcs, the shift SDC gives ``scan_en`` its budget, and the two new bad cases fail as they must::
+
+   PASS liberty slow scan_en: setup 369.3 ps, hold 332.3 ps
+   PASS liberty fast scan_en: setup 270.8 ps, hold 217.8 ps
+   PASS sdc shift scan_en: 2 input delays, bounds -max -min
+   HANDOFF CHECK PASSED
+   FAIL liberty slow scan_en: no setup or no hold arc (no arcs)
+   FAIL sdc shift scan_en: held by set_case_analysis 1 [get_ports {scan_en}]
+   handoff-check-bad: the check failed every bad case as expected
+
+Not done
+--------
+
+- The mend route, round two, sign-off and the project's checks of the new block, and the byte-lane mask ECO on it. The block at this commit's RTL and constraints is therefore not signed off. r32 (sign-off ``full7``) predates both changes.
+- On this machine the two whole-block routes took about 2 h 15 min each, so the frozen half of ``make signoff`` takes about 7 hours, longer than a session's landing window.

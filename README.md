@@ -8,17 +8,20 @@ Portofino-PEX is the host side of an NVDIMM-P exerciser for one DIMM slot of a m
 
 ## Status
 
-The frozen block is **signed off** at this commit's RTL, with the drain flood fix: run r32, built from synthesis in a fresh clone with an empty build folder, gave `SIGNOFF PASS portofino_pex: 27 passed` in sign-off run `full7`, in both modes at every corner (record r29_drain_fix_rebuild). Setup is +6.5 ps at SS, hold +3.0 ps at FF, +9.4 ps at TT and +9.6 ps at SS, and the routing check and drc pass. The sign-off command found no `../shared` lock beside the clone and marked its lock check not applicable; the limits file is the locked one byte for byte, and the lock check passes in the development checkout. Of the project's own checks on r32, the floorplan, four-state reset, scan flush, cell mix, reserved M7, drain end and drain flood checks pass. The clock report fails on DR-11, worse than on r28: 8 of the 16 shadow macro clock pins are more than 20 ps from the flip-flop mean at SS, 6 at TT and 4 at FF, worst +48.2 ps at slice 0's bank 2. It stands in `signoff/pending`, so the frozen half of `make signoff` ends with a failure status on that one own check.
+The block at this commit is **not signed off**. Two faults changed the RTL and the constraints after the last sign-off:
 
-r32 is the flow's own route of the block (run r30) with the two rounds of the timing ECO on it. Round one (run r31, `flow/eco_mend.tcl`) sizes cells, moves register clock pins to nearer leaves, sizes the macro clock feeds and adds hold buffers on the route's own extraction at SS, FF and TT, and is then routed again from its guides. Round two (run r32) changes no wire: it gives short setup paths faster threshold voltages of the same cells (`eco/eco_vt_setup.tcl`, new in this round because r31 read -3.8 ps at SS on `u_arbiter.wr_data[347]`) and then gives the registers that launch the last hold misses slower ones (`flow/eco_vt_hold.tcl`).
+- A READY or completion on the edge that a timeout record named lost to the timeout. The read and write scans now stamp their records with the edge whose READY or completion the decision looks at, so such a READY or completion wins, as the interface document's section Held IDs requires (the plan's section RTL freeze lists it as the sixth change after freeze). The bench's timeouts run sweeps a READY and a completion across the decision and fails on the tracker before the change, and so does the reference model.
+- The shift mode held `scan_en` at 1, so no signed mode timed it. It is now free in shift with the scan budget of 0 to 5.0 ns, like `scan_in`, and the hand-off models and shift SDC carry it (see the integration notes, section Scan and test modes).
 
-The earlier signed database r28 (sign-off `full6`, commit dd86b23) predates the drain flood fix: a device that sends a READY in every cycle holds its drain open, which `make drain-flood` fails on. Its hand-off views and the integration notes' figures are still those of r28.
+The frozen block was built again with one `make signoff` in a fresh clone with an empty build folder (record r33_timeout_edge_rebuild). Global route had no overflow (run r33), and the flow's own detailed route (run r34) read setup -4.3 ps at SS and hold -6.8 ps at FF on its extraction. Round two alone on r34 (probe r34v) left hold at -8.9 ps, so the routed mend round is still needed. The mend round's session (run r35) read hold at -45.4 ps after its buffers, which the route was to settle. Its route was stopped after a few minutes to measure the router's memory, so the new block has no mend route, no sign-off and no checks yet. On this machine each whole-block route took about 2 h 15 min, so the frozen half of `make signoff` takes about 7 hours. The hand-off views and checks ran on r34 as a probe and pass, with `scan_en`'s arcs in both models.
 
-The byte-lane mask ECO is **signed off on r28** by the sign-off command: its run `eco6` on run e15 gave `SIGNOFF PASS portofino_pex_eco: 29 passed`, with setup +3.4 ps at SS, hold +2.9 ps at FF and worst slew 319.4 ps at SS (record e15_eco_slew_watch). The ECO on r32 (run e17, with the repair slew margin of 30% that run e16 pointed to) is laid out but not yet routed: 1,167 cells added and 29 removed, two slew watch nets split. `signoff/portofino_pex_eco.toml` now lists e17's removed cells under `[frozen] except` (`make eco-except`), so it no longer matches e15 on r28.
+The last signed database is r32 (sign-off `full7`: `SIGNOFF PASS portofino_pex: 27 passed`, record r29_drain_fix_rebuild). It predates both changes, and its figures are in the table below. The project's clock report failed on it on DR-11 (8 of the 16 shadow macro clock pins out of the band at SS), which stands in `signoff/pending`. The hand-off views and the integration notes' figures are still those of r28.
 
-Release 1.0 is not tagged. It asks for one `make signoff` from a clean checkout, which has not been run. The frozen half, built stage by stage from an empty build folder for runs r29 to r32, took about 5 h 20 min with its sign-off and checks, and round two's setup step was added during that build. The ECO half adds its layout, a detailed route of about 1.5 h, its round and its sign-off, so one whole run takes about 7 to 8 hours.
+The byte-lane mask ECO is signed off only on r28 (sign-off `eco6` on run e15, `SIGNOFF PASS portofino_pex_eco: 29 passed`, record e15_eco_slew_watch), which predates the drain flood fix and both changes above. Its patch applies to this commit's RTL, and its bench, coverage and mutant checks pass on the patched copy (30 of 30, 19 of 20 in control). `signoff/portofino_pex_eco.toml` lists the removed cells of run e17, the ECO's layout on r32, under `[frozen] except`.
 
-| Target (block implementation specification) | Frozen block r32, measured (sign-off full7, commit e215fa5) | Byte-lane mask ECO on r28, measured (run e15, sign-off eco6 and make eco-checks, commit 4daac05) |
+Release 1.0 is not tagged. It asks for one `make signoff` from a clean checkout that runs to the end, which has not happened.
+
+| Target (block implementation specification) | Frozen block r32, measured (sign-off full7, commit e215fa5, before the timeout record change and with `scan_en` held in shift) | Byte-lane mask ECO on r28, measured (run e15, sign-off eco6 and make eco-checks, commit 4daac05) |
 |---|---|---|
 | Core clock 1.125 GHz at SS, 0.63 V, 100 C | worst setup slack +6.5 ps (estimate: typical-only SRAM views) | worst setup slack +3.4 ps (`address[14]` to `response_value[8]`) |
 | Hold at every corner, both modes | +3.0 ps at FF, +9.4 ps at TT, +9.6 ps at SS (shift the same) | +2.9 ps at FF, +5.4 ps at TT, +9.1 ps at SS (shift +2.9 ps at FF) |
@@ -43,20 +46,23 @@ Release 1.0 is not tagged. It asks for one `make signoff` from a clean checkout,
 
 The size estimate of about 50,000 cells is corrected, not met: at four streams, the fewest allowed, synthesis gives about 89,600 cells, and the plan (section Size) shows where they go unit by unit.
 
-The RTL was frozen at commit 0919756, and the outline is fixed at 331 x 222 um (see the plan, sections Floorplan and RTL freeze). Five changes were made after freeze, each with its reason in the plan's section RTL freeze.
+The RTL was frozen at commit 0919756, and the outline is fixed at 331 x 222 um (see the plan, sections Floorplan and RTL freeze). Six changes were made after freeze, each with its reason in the plan's section RTL freeze.
 
 ## Open items
 
+- The frozen block at this commit's RTL and constraints: the mend round's route, round two, `signoff run` and the project's checks. The build of record r33_timeout_edge_rebuild stopped after the mend round's session.
+- The byte-lane mask ECO on that block, its sign-off and its hand-off views.
+- Hand-off views from a signed database with `scan_en`'s arcs (the probe on r34 passes), and the integration notes' figures, which are still r28's.
 - DR-11 on the frozen block and on the ECO, in `signoff/pending` with their figures and the three attempts (the project's clock report; the sign-off command's clock checks pass).
-- The byte-lane mask ECO on r32 (run e17), its sign-off and the ECO's hand-off views.
-- The frozen block's hand-off views from r32, and the integration notes' figures, which are still r28's.
-- Release 1.0: the clean-checkout `make signoff` with both halves in one run.
+- Release 1.0: the clean-checkout `make signoff` with both halves in one run. On this machine the frozen half alone takes about 7 hours, so the chain must become shorter first (the router's memory and time are in record r33_timeout_edge_rebuild).
 
 ## Known weaknesses
 
 - Mutants 21 and 23 of the ID tracker are caught only by two directed cases at the end of the bench's timeouts run, and each depends on the block's own timing. Mutant 21 repeats the tracker read of a CLEAR_ID, which releases the ID a second time in the cycle after its first release. The case holds the command link while two held read IDs are released and lets it go one edge later at each of eight steps, so that one step takes the second ID in that cycle, and the mutant then issues read ID 36 twice. Mutant 23 leaves a read whose timeout decision found the port 2 record register full until the scan's next pass. With every other read ID held, the scan visits each ID once in 64 cycles, so the case places a missing return on the leading neighbour's decision in six passes in a row, and the mutant records the following read 419 cycles after `ready_max`, past the 256 that the interface document allows (the design: 40). If the scan's pass or the delay from a READY to its SEND changed, the cases would still pass but might no longer reach these cycles, and nothing in them reports that. Mutant 95 changes no output, which `make mutant-proof` proves.
-- Each whole-block detailed route needs about 45 GB and 1.5 to 2 hours. A route that keeps the untouched wires as ordinary wires stops on pins without an access point (DRT-1231, runs r17 and r24), and the held route leaves corner spacing and end-of-line markers against held wires, which the router does not check (runs r24 and r26). So every round and the ECO route every net from its guides, which moves setup and hold by 10 to 20 ps against the session's estimate: r31 read setup 12.5 ps below its session, which round two now mends.
-- In an ECO session, a pin that joins a net has no parasitics until routed, so the mend round's DR-11 feed trials and its refused hold buffers read early.
+- Each whole-block detailed route needs about 45 GB with the system allocator and 1.5 to 2.25 hours at 8 threads. With jemalloc the first iteration's memory fell to 7 to 8 GB after a peak near 30 GB (record r33_timeout_edge_rebuild), but no whole route has run with it. A route that keeps the untouched wires as ordinary wires stops on pins without an access point (DRT-1231, runs r17 and r24), and the held route leaves corner spacing and end-of-line markers against held wires, which the router does not check (runs r24 and r26). So every round and the ECO route every net from its guides, which moves setup and hold by 10 to 20 ps against the session's estimate: r31 read setup 12.5 ps below its session, which round two now mends.
+- In an ECO session, a pin that joins a net has no parasitics until routed, so the mend round's DR-11 feed trials and its refused hold buffers read early. In run r35 the session read hold at -45.4 ps at SS after its buffers, from -8.9 ps before them, and the cause is not known.
+- The bench's sweep of a READY and a completion across the timeout decision relies on the scan visiting an ID every 64 cycles with every other ID held, and on the measured delay from CLEAR_ID to the next issue. It fails if fewer than four events land on the decision edge, so it reports when it stops reaching the case. The timeouts run now ends at 51,672 cycles, against its watchdog of 60,000.
+- The reference model rejects a timeout record on the edge of a READY or completion that lost to it, but it accepts a timeout without a READY anywhere in its window, so a record stamped one edge off is caught only by the bench's own sweep.
 - The shadow macros' clocks come late against their own launching registers, and the clock stage's macro feed placement is quantized to tree levels, so no level puts every macro within 20 ps of the mean even on placement estimates.
 - The ECO's weaknesses on r28 are in its record (e15_eco_slew_watch): the new tap net `eco_tap_net_8` read 319.4 ps at SS, 0.6 ps inside the slew limit, under the repair's 15% margin (30% from e17 on); the slew watch covers start nets only and leaves a net with a single far load as it is; and the new gates' feed buffer has a tap, one clock stage more than planned.
 - `runs/signoff.csv` holds full7's figures for `portofino_pex` and eco6's (e15 on r28) for `portofino_pex_eco`.
