@@ -74,17 +74,18 @@ The route from the guides was started by ``make signoff`` at 8 threads and stopp
 Router memory
 -------------
 
-Every whole-block route has needed about 45 GB, which keeps any other large job off the machine while it runs, and two such routes take about 4.5 hours of the frozen build on this machine. The same route was started again twice with the same inputs and 8 threads:
+Every whole-block route has needed about 45 GB, which keeps any other large job off the machine while it runs, and two such routes take about 4.5 hours of the frozen build on this machine. The mend route was started again twice with the same inputs and 8 threads, and is compared here with r34's route, the flow's route of the same block, which ran to the end with glibc. The mend route's own glibc start matched r34's (pin access 4 min 15 s, 31.4 GB at 20% of the first iteration in 3 min 54 s).
 
-=======================================  ============  ==================  ==================================
-Allocator                                Pin access    First iteration     Memory in the first iteration
-=======================================  ============  ==================  ==================================
-glibc (as the flow runs it)              4 min 15 s    20% in 3 min 54 s   31.4 GB at 20% (r34: 41.2 GB peak)
-glibc, ``MALLOC_ARENA_MAX=2``            over 10 min   not reached         stopped
-jemalloc (``LD_PRELOAD``)                3 min 10 s    20% in 4 min 5 s    29.8 GB at 20%, 7 to 8 GB after
-=======================================  ============  ==================  ==================================
+=======================================  ============  =====================  ============================================
+Allocator                                Pin access    First iteration, 70%   Memory in the first iteration
+=======================================  ============  =====================  ============================================
+glibc (r34's route)                      4 min 11 s    22 min 41 s            15.6 GB at 10%, 31.2 GB at 20%, 38.1 at 70%
+glibc, ``MALLOC_ARENA_MAX=2``            over 10 min   not reached            stopped
+jemalloc (``LD_PRELOAD``)                3 min 10 s    21 min 29 s            29.8 GB at 20%, 7 to 8 GB between bursts,
+                                                                              peak 37.9 GB by 70%
+=======================================  ============  =====================  ============================================
 
-With two glibc arenas the threads wait on the allocator (427% of 800% CPU), so that run was stopped. With jemalloc the route's memory returns to 7 to 8 GB once the first workers finish, against a steady 39 GB with glibc, and its pin access is faster. Only the first part of that route had run at landing, so its total time, its peak and its result are not known.
+With two glibc arenas the threads wait on the allocator (427% of 800% CPU), so that run was stopped. jemalloc gives the memory back between bursts and is about 5% faster, but its peak is about the same, so it does not let a second large job share the machine, and the flow keeps the system allocator. Most of the memory is taken in the first fifth of the first iteration, which is where to look next. Only the first iteration of the jemalloc route had run at landing, so its total time and result are not known.
 
 Hand-off views of r34 (probe)
 -----------------------------
