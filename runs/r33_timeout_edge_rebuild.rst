@@ -67,7 +67,14 @@ The mend round's session moved one register clock pin to a nearer leaf, sized se
    mend after hold func_fast: setup worst 175.7 ps total 0.0 ps, hold worst -38.0 ps total -132.9 ps
    ECO cells: 25 added, 10 resized, 0 removed, 35 new, resized or moved
 
-Nets that a buffer joins or leaves have no extracted parasitics until they are routed, so part of this is the session's estimate, but the size of the drop was not explained before the route began, and no routed figure exists yet.
+A fresh session on the database that the round saved, with r34's extraction (the 85 changed nets then have no parasitics), reads much better, so the drop is in the round's own session state after it takes buffers out again, not in the database::
+
+   probe func_slow: setup worst 3.4 ps total 0.0 ps, hold worst -1.0 ps total -1.0 ps
+   probe func_fast: setup worst 163.7 ps total 0.0 ps, hold worst 1.4 ps total 0.0 ps
+   probe func_typ: setup worst 102.4 ps total 0.0 ps, hold worst 4.3 ps total 0.0 ps
+   probe shift_fast: setup worst 4379.8 ps total 0.0 ps, hold worst 4.2 ps total 0.0 ps
+
+Its worst hold paths are control link inputs into ``u_control.in_beat[*]``, whose registers are clocked 82 ps after the register that the port budget counts from at SS (488.8 against 406.7 ps) and are reached through a long wire (127 ps of slew at D). Setup is short on the same registers, which is why the round took their hold buffers out again. No routed figure of the round exists yet.
 
 The route from the guides was started by ``make signoff`` at 8 threads and stopped after 4 min of its first iteration, at 31.4 GB, to measure the allocator (next section). So ``make signoff`` did not finish in this build.
 
@@ -85,7 +92,7 @@ jemalloc (``LD_PRELOAD``)                3 min 10 s    21 min 29 s            29
                                                                               peak 37.9 GB by 70%
 =======================================  ============  =====================  ============================================
 
-With two glibc arenas the threads wait on the allocator (427% of 800% CPU), so that run was stopped. jemalloc gives the memory back between bursts and is about 5% faster, but its peak is about the same, so it does not let a second large job share the machine, and the flow keeps the system allocator. Most of the memory is taken in the first fifth of the first iteration, which is where to look next. Only the first iteration of the jemalloc route had run at landing, so its total time and result are not known.
+With two glibc arenas the threads wait on the allocator (427% of 800% CPU), so that run was stopped. jemalloc gives the memory back between bursts and is about 5% faster, but its peak is about the same, so it does not let a second large job share the machine, and the flow keeps the system allocator. Most of the memory is taken in the first fifth of the first iteration, which is where to look next. The jemalloc route's first iteration took 34 min 40 s (r34's 35 min 34 s), with a peak of 38.9 GB and 5.5 GB at its end (r34: 41.2 GB and 39.1 GB). The memory guard stopped it 4 min into its second iteration, when a timing session beside it took the free memory, so its total time and result are not known.
 
 Hand-off views of r34 (probe)
 -----------------------------
