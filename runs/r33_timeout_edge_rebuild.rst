@@ -46,6 +46,14 @@ The detailed route reached 0 violations in 2 h 14 min at a peak of 44.8 GB (r30:
 
 This route is much nearer closure than r30's (-20.8 ps and -18.9 ps). With ``scan_en`` free, the shift mode's worst setup path at SS is ``scan_en`` to the clock gating check of a tracker clock gate, with 4,103 ps to spare, and its worst hold is -6.8 ps at FF.
 
+A sign-off run on r34 of its parasitics, slack and clocks checks alone (a probe, not a sign-off of the block) read hold -6.8 ps at FF in both modes and one clock pin over the slew limit, which the mend round moves to a nearer leaf. Port-register skew passes. In shift, ``scan_en`` makes every scan flip-flop a port register::
+
+   FAIL  slack        29 of 36 items passed
+   FAIL  clocks       8 of 10 items passed
+   slew/func/TT: 61.186 ps (at most 60), g_slice[0].u_slice.g_entry[0].entry_data[101]$_DFF_P_/CLK; 1 of 19157 pins over
+   port_skew/func/SS/clk: 0.03541 ns (at most 0.04444), u_response.credit_return$_SDFF_PP0_/CLK; 0 of 1486 port registers over
+   port_skew/shift/SS/clk: 0.051157 ns (at most 0.5), g_slice[0].u_slice.mismatch_mask[2]$_SDFF_PP0_/CLK; 0 of 19154 port registers over
+
 Round two alone (probe r34v)
 ----------------------------
 
