@@ -13,7 +13,7 @@ The block at this commit is **not signed off**. Two faults changed the RTL and t
 - A READY or completion on the edge that a timeout record named lost to the timeout. The read and write scans now stamp their records with the edge whose READY or completion the decision looks at, so such a READY or completion wins, as the interface document's section Held IDs requires (the plan's section RTL freeze lists it as the sixth change after freeze). The bench's timeouts run sweeps a READY and a completion across the decision and fails on the tracker before the change, and so does the reference model.
 - The shift mode held `scan_en` at 1, so no signed mode timed it. It is now free in shift with the scan budget of 0 to 5.0 ns, like `scan_in`, and the hand-off models and shift SDC carry it (see the integration notes, section Scan and test modes).
 
-The frozen block was built again with one `make signoff` in a fresh clone with an empty build folder (record r33_timeout_edge_rebuild). Global route had no overflow (run r33), and the flow's own detailed route (run r34) read setup -4.3 ps at SS and hold -6.8 ps at FF on its extraction. Round two alone on r34 (probe r34v) left hold at -8.9 ps, so the routed mend round is still needed. The mend round's session (run r35) read hold at -45.4 ps after its buffers, which the route was to settle. Its route was stopped after a few minutes to measure the router's memory, so the new block has no mend route, no sign-off and no checks yet. On this machine each whole-block route took about 2 h 15 min, so the frozen half of `make signoff` takes about 7 hours. The hand-off views and checks ran on r34 as a probe and pass, with `scan_en`'s arcs in both models.
+The frozen block was built again with one `make signoff` in a fresh clone with an empty build folder (record r33_timeout_edge_rebuild). Global route had no overflow (run r33), and the flow's own detailed route (run r34) read setup -4.3 ps at SS and hold -6.8 ps at FF on its extraction. Round two alone on r34 (probe r34v) left hold at -8.9 ps, so the routed mend round is still needed. The mend round's session (run r35) read hold at -45.4 ps after its buffers, but a fresh session on the database that it saved reads -1.0 ps at SS and +1.4 ps at FF before its route. Its route was stopped after a few minutes to measure the router's memory, so the new block has no mend route, no sign-off and no checks yet. On this machine each whole-block route took about 2 h 15 min, so the frozen half of `make signoff` takes about 7 hours. The hand-off views and checks ran on r34 as a probe and pass, with `scan_en`'s arcs in both models.
 
 The last signed database is r32 (sign-off `full7`: `SIGNOFF PASS portofino_pex: 27 passed`, record r29_drain_fix_rebuild). It predates both changes, and its figures are in the table below. The project's clock report failed on it on DR-11 (8 of the 16 shadow macro clock pins out of the band at SS), which stands in `signoff/pending`. The hand-off views and the integration notes' figures are still those of r28.
 
