@@ -96,6 +96,14 @@ proc short_paths { delay scene margin } {
 # With capture set, the capturing register is tried after the path's cells; with
 # from_port set, only paths that start at an input port count. Each trial times every
 # scene again, so at most max_trials cells are tried.
+# With ECO_VT_RETRY at 1 (the byte-lane mask ECO's round), a cell is tried once for each
+# endpoint and each of its threshold voltages instead of once in the whole round: in run
+# e18v a cell that one endpoint had not gained from was never tried for another, and a
+# cell made faster never took the next faster voltage, so the round stopped with two
+# clock gate enables at -3.6 and -3.4 ps at SS and RVT cells still on their paths. The
+# frozen block's round two (variant mend2) leaves it at 0, the search that r37 was
+# signed with.
+set ::vt_retry [expr {[info exists ::env(ECO_VT_RETRY)] && $::env(ECO_VT_RETRY)}]
 proc swap_paths { mode delay margin order from_port capture max_trials label } {
     global block
     set property [expr {$delay eq "max" ? "slack_max" : "slack_min"}]
@@ -124,16 +132,20 @@ proc swap_paths { mode delay margin order from_port capture max_trials label } {
                 lappend cells [[[sta::sta_to_db_pin [get_pins $endpoint]] getInst] getName]
             }
             foreach name $cells {
-                if {[dict exists $tried $name] || [dict size $tried] >= $max_trials} {
+                set inst [$block findInst $name]
+                set master [$inst getMaster]
+                set trial $name
+                if {$::vt_retry} {
+                    set trial [list $endpoint $name [$master getName]]
+                }
+                if {[dict exists $tried $trial] || [dict size $tried] >= $max_trials} {
                     continue
                 }
                 set slack [get_property [get_pins $endpoint] $property]
                 if {$slack >= $margin} {
                     break
                 }
-                dict set tried $name 1
-                set inst [$block findInst $name]
-                set master [$inst getMaster]
+                dict set tried $trial 1
                 set other [other_vt $master $order]
                 if {$other eq "NULL"} {
                     continue
