@@ -219,7 +219,9 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 # buffer where no faster cell is left, slower cells on port hold paths and faster drivers
 # of pins over the slew limit, then the frozen block's own round for hold
 # (flow/eco_vt_hold.tcl) on the result, with no wire changed. ECO_VT_RETRY=1 tries each
-# cell again for each endpoint and at each faster voltage (eco/eco_vt_setup.tcl). Its
+# cell again for each endpoint and at each faster voltage, and ECO_VT_HOLD_LEAF=1 gives
+# the capturing leaf of a port hold miss with no slower data path cell a faster voltage
+# (eco/eco_vt_setup.tcl). Its
 # database is the ECO's signed one. In run e11's sign-off, setup read -89 ps at SS where
 # its placement estimates had read -5 ps.
 ECO_VT_SETUP_MARGIN = 3
@@ -232,7 +234,7 @@ $(ECO_VT_RESULTS)/6_0_vt_setup.odb: $(ECO_RESULTS)/6_final.odb eco/eco_vt_setup.
     constraints/portofino_pex_func.sdc constraints/portofino_pex_shift.sdc
 	mkdir -p $(ECO_VT_RESULTS) $(ECO_VT_REPORTS)
 	ECO_SOURCE_DB=$(ECO_RESULTS)/6_final.odb $(ECO_VT_SESSION) ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) \
-	ECO_VT_OUT=$(ECO_VT_RESULTS)/6_0_vt_setup.odb ECO_VT_LIST=$(ECO_VT_REPORTS)/eco_vt_setup_swapped.txt ECO_VT_RETRY=1 \
+	ECO_VT_OUT=$(ECO_VT_RESULTS)/6_0_vt_setup.odb ECO_VT_LIST=$(ECO_VT_REPORTS)/eco_vt_setup_swapped.txt ECO_VT_RETRY=1 ECO_VT_HOLD_LEAF=1 \
 	    $(ECO_ORFS) FLOW_VARIANT=vt $(MEND_CORNERS) run RUN_SCRIPT=$(PROJECT)/eco/eco_vt_setup.tcl RUN_LOG_NAME_STEM=6_0_vt_setup
 
 # The cells' wires are unchanged, so the routed ECO's extraction still serves

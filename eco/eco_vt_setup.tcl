@@ -182,46 +182,59 @@ puts "ECO vt setup: $setup_swaps cells at a faster threshold voltage, $setup_tri
 # 0.5 ps, and no scene's worst setup or hold slack falls, which also guards the paths
 # that the leaf's other registers launch.
 set slower_order {_75t_SL _75t_L _75t_L _75t_R}
-set leaf_swaps 0
-set tried [dict create]
-foreach scene $::scenes {
-    if {![string match func_* $scene]} {
-        continue
+
+# Give the leaf buffer that clocks the capturing register of each path short of the
+# margin in the scenes matched the next threshold voltage in the order given, each leaf
+# once; with from_port set, only paths that start at an input port count. Returns the
+# swaps kept.
+proc swap_leaves { delay scene_pattern margin order from_port label } {
+    set property [expr {$delay eq "max" ? "slack_max" : "slack_min"}]
+    set swaps 0
+    set tried [dict create]
+    foreach scene $::scenes {
+        if {![string match $scene_pattern $scene]} {
+            continue
+        }
+        foreach entry [short_paths $delay $scene $margin] {
+            lassign $entry endpoint cells port_start
+            if {$from_port && !$port_start} {
+                continue
+            }
+            set capture [[sta::sta_to_db_pin [get_pins $endpoint]] getInst]
+            set clock_pin [$capture findITerm CLK]
+            if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+                continue
+            }
+            set clock_net [$clock_pin getNet]
+            set driver [$clock_net getFirstOutput]
+            if {$driver eq "NULL" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+                continue
+            }
+            set name [[$driver getInst] getName]
+            if {[dict exists $tried $name]} {
+                continue
+            }
+            dict set tried $name 1
+            set master [[$driver getInst] getMaster]
+            set other [other_vt $master $order]
+            if {$other eq "NULL"} {
+                continue
+            }
+            set slack [get_property [get_pins $endpoint] $property]
+            set gained [try_swap $name $master $other $endpoint $property $slack]
+            if {$gained ne ""} {
+                incr swaps
+                puts [format "%s: %s %s -> %s, %s %.1f -> %.1f ps" \
+                    $label $name [$master getName] [$other getName] $endpoint $slack $gained]
+            } else {
+                puts [format "%s: %s to %s not kept (%s at %.1f ps)" \
+                    $label $name [$other getName] $endpoint $slack]
+            }
+        }
     }
-    foreach entry [short_paths max $scene $setup_margin] {
-        set endpoint [lindex $entry 0]
-        set capture [[sta::sta_to_db_pin [get_pins $endpoint]] getInst]
-        set clock_pin [$capture findITerm CLK]
-        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-            continue
-        }
-        set clock_net [$clock_pin getNet]
-        set driver [$clock_net getFirstOutput]
-        if {$driver eq "NULL" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
-            continue
-        }
-        set name [[$driver getInst] getName]
-        if {[dict exists $tried $name]} {
-            continue
-        }
-        dict set tried $name 1
-        set master [[$driver getInst] getMaster]
-        set slower [other_vt $master $slower_order]
-        if {$slower eq "NULL"} {
-            continue
-        }
-        set slack [get_property [get_pins $endpoint] slack_max]
-        set gained [try_swap $name $master $slower $endpoint slack_max $slack]
-        if {$gained ne ""} {
-            incr leaf_swaps
-            puts [format "ECO vt setup leaf: %s %s -> %s, %s %.1f -> %.1f ps" \
-                $name [$master getName] [$slower getName] $endpoint $slack $gained]
-        } else {
-            puts [format "ECO vt setup leaf: %s to %s not kept (%s at %.1f ps)" \
-                $name [$slower getName] $endpoint $slack]
-        }
-    }
+    return $swaps
 }
+set leaf_swaps [swap_leaves max func_* $setup_margin $slower_order 0 "ECO vt setup leaf"]
 puts "ECO vt setup leaf: $leaf_swaps clock leaf buffers at a slower threshold voltage"
 
 use_mode func
@@ -238,6 +251,25 @@ foreach mode {func shift} {
 }
 use_mode func
 puts "ECO vt port hold: $hold_swaps cells at a slower threshold voltage"
+
+# Hold from a port with no slower cell left on the data path: an earlier capturing clock
+# With ECO_VT_HOLD_LEAF at 1 (the byte-lane mask ECO's round), the leaf buffer that
+# clocks the capturing register of each such path still short of the margin takes the
+# next faster threshold voltage, under the same rule as every swap. In run e18v sign-off
+# eco8 read -1.7 ps of hold at SS from ctl_in_data[4] into u_control.in_beat[4], whose
+# only data path cell, the RVT wire13385, has no slower voltage; a faster leaf
+# (clkbuf_port_delay_134 at SLVT) clocked it 3.9 ps earlier, with the worst setup at SS
+# and the worst hold at FF unchanged (a probe on eco8's extraction). The frozen block's round two
+# leaves it at 0.
+set hold_leaf_swaps 0
+if {[info exists ::env(ECO_VT_HOLD_LEAF)] && $::env(ECO_VT_HOLD_LEAF)} {
+    foreach mode {func shift} {
+        use_mode $mode
+        incr hold_leaf_swaps [swap_leaves min ${mode}_* $hold_margin $::faster_order 1 "ECO vt port hold leaf"]
+    }
+    use_mode func
+}
+puts "ECO vt port hold leaf: $hold_leaf_swaps clock leaf buffers at a faster threshold voltage"
 
 # Slew: the driver of each pin over the limit takes the faster threshold voltage, which
 # drives its wire with a steeper edge (run e13: 36 pins over 320 ps at SS on the flow's
