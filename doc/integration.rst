@@ -8,7 +8,7 @@ The figures here come from run r37, the frozen block after two rounds of the tim
 Views
 -----
 
-``make handoff`` builds two sets of views. The frozen block's are placed under ``build/handoff/frozen/``, from the signed database, its GDS and netlist, the boundary DEF that ``make boundary-def`` writes and the parasitics that ``make signoff`` extracts. The byte-lane mask ECO's are placed under ``build/handoff/eco/``, from the ECO's signed database. The last ECO signed off is on r28, not r37 (run e15 after its threshold voltage round, in ``build/eco/flow/results/asap7/portofino_pex/vt``) and the parasitics of its sign-off run ``eco6``. They were built and checked (HANDOFF CHECK PASSED, 9 views, the same 1,420 pins, outline and 1,724 open reserved M7 tracks as the frozen block's). ``eco6`` gave ``SIGNOFF PASS portofino_pex_eco: 29 passed``. Setup (+3.4 ps at SS) and hold (+2.9 ps at FF, +5.4 ps at TT, +9.1 ps at SS) pass, so the control link's input hold budget is met against the ECO's views too. The project's own clock report on the ECO still fails the shadow macro clock band (DR-11) at 3 of the 16 pins at SS and FF and 2 at TT, worst +31.4 ps at SS, as the frozen block does (see below). The ECO on r37 is not yet signed off. The rest of these notes gives the frozen block's figures. ``make handoff-one`` builds one set under ``build/handoff/NAME/``, by default the frozen block's. You can point it at another layout with ``HANDOFF_RESULTS`` (the folder of the database, GDS, netlist and boundary DEF), ``HANDOFF_PARASITICS`` (the folder that holds ``SS.spef`` and ``FF.spef``) and ``HANDOFF_NAME``. Each of ``HANDOFF_DB``, ``HANDOFF_GDS``, ``HANDOFF_NETLIST`` and ``HANDOFF_BOUNDARY`` can also be set alone. Each build stops on the first missing input, checks the views against each other and lists them.
+``make handoff`` builds two sets of views. The frozen block's are placed under ``build/handoff/frozen/``, from the signed database, its GDS and netlist, the boundary DEF that ``make boundary-def`` writes and the parasitics that ``make signoff`` extracts. The byte-lane mask ECO's are placed under ``build/handoff/eco/``, from the ECO's signed database. The ECO is signed off on r37 (run e18v after its threshold voltage round, in ``build/eco/flow/results/asap7/portofino_pex/vt``), with the parasitics of its sign-off run ``eco9``, which gave ``SIGNOFF PASS portofino_pex_eco: 28 passed``. Its views were built and checked (HANDOFF CHECK PASSED, 9 views, the same 1,420 pins, outline and 1,724 open reserved M7 tracks as the frozen block's). Setup (+0.5 ps at SS) and hold (+2.4 ps at FF, +8.7 ps at TT, +2.2 ps at SS) pass, so the control link's input budgets are met against the ECO's views too, with less margin than the frozen block's. ``scan_en`` reads 368.5/333.9 ps of setup and hold at SS and 271.3/218.8 ps at FF in the ECO's models. The project's own clock report on the ECO still fails the shadow macro clock band (DR-11) at 8 of the 16 pins at SS, 6 at TT and 5 at FF, worst +30.1 ps at SS, as the frozen block does (see below). The rest of these notes gives the frozen block's figures. ``make handoff-one`` builds one set under ``build/handoff/NAME/``, by default the frozen block's. You can point it at another layout with ``HANDOFF_RESULTS`` (the folder of the database, GDS, netlist and boundary DEF), ``HANDOFF_PARASITICS`` (the folder that holds ``SS.spef`` and ``FF.spef``) and ``HANDOFF_NAME``. Each of ``HANDOFF_DB``, ``HANDOFF_GDS``, ``HANDOFF_NETLIST`` and ``HANDOFF_BOUNDARY`` can also be set alone. Each build stops on the first missing input, checks the views against each other and lists them.
 
 ==============================  ===========  =================================================================
 File                            Size, r37    Contents

@@ -284,7 +284,7 @@ The layout script (``eco/eco_layout.tcl``) then works on the routed database:
 #. ``repair_design``, ``repair_timing -setup`` and ``repair_timing -hold`` work on the new logic only, and their cells are placed in the same way. ``repair_design`` keeps a slew margin of ``ECO_REPAIR_SLEW_MARGIN`` percent, 30 by default. Run e15 took 15, and one new net then read 26% more slew once routed than on placement estimates, 0.6 ps inside the limit. Every start cell is set dont_touch, and so is every start net that still has a start load. Such a net that also feeds new cells first gets a BUFx4f of its own for them, because the resizer stops on ODB-0372 when it rebuffers a held net and on RSZ-3006 when it buffers a net with a held load. The BUFx4f goes beside the start pin nearest the new loads, so that the start net gains one pin and no long wire: placed at the new loads' mean (run e11), it took the reset synchronizer's output from 1.6 to 11.2 fF and 48 ps more clock-to-output at SS. A start net left with new loads only, such as an old next-state net, stays free. For the same reason each link from a new flip-flop back into a start chain goes through a BUFx2.
 #. The changed nets are routed again by ``global_route -end_incremental`` and ``detailed_route``. They keep their start wires until the global route, which takes them off and gives their tracks back. The router counts every wire that it finds at ``global_route -start_incremental`` as a blockage and frees the tracks only of the wires that it takes off itself, so a wire destroyed by the script would leave its tracks blocked. The script reports the changed nets that still carry start wires after the route, which must be none. The rows are filled again (cells named ``ECO_FILL_*``), and the result goes through the flow's final report and GDS steps.
 
-The routed ECO then gets a threshold voltage round (variant ``vt``, ``eco/eco_vt_setup.tcl``): on the routed database and its extraction, each setup path of the functional mode short of 3 ps gets faster cells of the same outline and pins on its data path (RVT to LVT, LVT to SLVT), each kept only if its endpoint gains and no scene's worst setup or hold slack falls below the lower of its value before and zero, and each cell tried again for every endpoint and at every faster voltage (``ECO_VT_RETRY=1``; run e18v on r37 stopped at -3.6 ps at SS when a cell was tried once in the whole round, and reached +3.8 ps with the retry, while the frozen block's round two keeps the search that r37 was signed with); a path still short with no faster cell left gives the leaf buffer that clocks its capturing register the next slower threshold voltage, under the same rule (run e14: a new register on a control input, clocked 84 ps ahead of the port budget's reference register, from -0.95 ps in sign-off ``eco4`` to a pass); the driver of each pin over the slew limit takes the next faster threshold voltage, judged at its worst pin over the functional scenes; then the frozen block's own round (``flow/eco_vt_hold.tcl``) mends hold. No wire changes, so the round needs no route, and the sign-off's ``frozen`` check counts such swaps as resized cells, not as placement changes (a probe on run e11). Its database (``build/eco/flow/results/asap7/portofino_pex/vt``) is the ECO's signed one, which ``make handoff``, ``make eco-checks`` and the boundary comparison read. The round is needed because the ECO's route from the guides moves every wire: run e11's read-back path into ``response_value`` read -5 ps of setup on placement estimates and -89 ps in sign-off.
+The routed ECO then gets a threshold voltage round (variant ``vt``, ``eco/eco_vt_setup.tcl``): on the routed database and its extraction, each setup path of the functional mode short of 3 ps gets faster cells of the same outline and pins on its data path (RVT to LVT, LVT to SLVT), each kept only if its endpoint gains and no scene's worst setup or hold slack falls below the lower of its value before and zero, and each cell tried again for every endpoint and at every faster voltage (``ECO_VT_RETRY=1``; run e18v on r37 stopped at -3.6 ps at SS when a cell was tried once in the whole round, and reached +3.8 ps with the retry, while the frozen block's round two keeps the search that r37 was signed with); a path still short with no faster cell left gives the leaf buffer that clocks its capturing register the next slower threshold voltage, under the same rule (run e14: a new register on a control input, clocked 84 ps ahead of the port budget's reference register, from -0.95 ps in sign-off ``eco4`` to a pass); a port hold miss with no slower cell left on its data path gives the leaf buffer that clocks its capturing register the next faster threshold voltage (``ECO_VT_HOLD_LEAF=1``; run e18v: ``ctl_in_data[4]`` into ``u_control.in_beat[4]``, -1.7 ps at SS in sign-off ``eco8`` and +2.2 ps in ``eco9``); the driver of each pin over the slew limit takes the next faster threshold voltage, judged at its worst pin over the functional scenes; then the frozen block's own round (``flow/eco_vt_hold.tcl``) mends hold. No wire changes, so the round needs no route, and the sign-off's ``frozen`` check counts such swaps as resized cells, not as placement changes (a probe on run e11). Its database (``build/eco/flow/results/asap7/portofino_pex/vt``) is the ECO's signed one, which ``make handoff``, ``make eco-checks`` and the boundary comparison read. The round is needed because the ECO's route from the guides moves every wire: run e11's read-back path into ``response_value`` read -5 ps of setup on placement estimates and -89 ps in sign-off.
 
 ``make eco-layout`` stops after the global route and writes the database and its guides, so that you can judge placement and timing first. ``make eco-route`` then routes in detail in a session of its own, and starts only when ``ECO_ROUTE_MEMORY_GB`` (40 GB) is available. It routes every signal net from its guide (75 minutes at 45.6 GB for run e11; run e08's knot of new cells did not converge in 161 minutes), and each ECO stage is redone only when its inputs change. Run e11's route came out with 909,678 um of wire, 3.7% more than the start's 876,805 um, which is part of why its slack moved.
 

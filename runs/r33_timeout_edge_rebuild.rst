@@ -203,18 +203,9 @@ Hand-off views of r37
 Byte-lane mask ECO on r37
 -------------------------
 
-``make signoff`` ran the ECO's synthesis and layout beside the frozen sign-off. The layout added 1,195 cells and removed 31, and its worst path into the changed registers on placement estimates reads -15.9 ps (``response_value``), which the route and the ECO's own threshold voltage round are there to mend. ``make eco-except`` wrote the 31 removed cells under ``[frozen] except`` in the ECO's sign-off configuration: four old cones, those of ``u_control.body``, ``ctl_in_ready``, ``response_header`` and ``u_tracker.rd_offer_valid`` (e17 on r32 removed 29 in the first three). ``make signoff`` was stopped before the ECO's detailed route, which takes about 2 hours here and so could not end with its sign-off before this landing.
-
-A probe then started the ECO's route on a copy of that layout with every start wire kept (``ECO_ROUTE_FRESH=0``), to see whether the router would touch only the ECO's nets. It did not stop on DRT-1231 this time, but its first iteration still passed over the whole die. Pin access took 5 min 44 s, and the first iteration reached 10% after 3 min 20 s at 19.4 GB with 0 violations, no faster than a route from the guides (the mend route's reached 20% in 3 min 54 s at 31.4 GB)::
-
-   [INFO DRT-0195] Start 0th optimization iteration.
-       Completing 10% with 0 violations.
-       elapsed time = 00:03:20, memory = 19403.80 (MB).
-
-It was stopped there, to leave the machine to the CI run, so whether its result is clean is not known.
+``make signoff`` ran the ECO's synthesis and layout beside the frozen sign-off, and was stopped before the ECO's detailed route. ``make eco-except`` wrote the 31 removed cells under ``[frozen] except`` in the ECO's sign-off configuration: four old cones, those of ``u_control.body``, ``ctl_in_ready``, ``response_header`` and ``u_tracker.rd_offer_valid`` (e17 on r32 removed 29 in the first three). A probe then started the ECO's route on a copy of that layout with every start wire kept (``ECO_ROUTE_FRESH=0``). It did not stop on DRT-1231, but its first iteration still passed over the whole die, reaching 10% after 3 min 20 s at 19.4 GB with 0 violations, no faster than a route from the guides. It was stopped there. The ECO's route from the guides, its threshold voltage round and its sign-off then ran in the same clone (runs e18 to e18v, record e18_eco_r37, SIGNOFF PASS in ``eco9``).
 
 Not done
 --------
 
-- The byte-lane mask ECO on r37: its detailed route, threshold voltage round, sign-off and checks, and its hand-off views. It is signed off only on r28.
-- On this machine each whole-block route takes about 2 h 15 min, so the frozen half of ``make signoff`` from a clean checkout takes about 7 hours, longer than a session's landing window, and release 1.0 waits on a shorter chain.
+- On this machine each whole-block route takes about 2 h 15 min to 2 h 30 min, so the frozen half of ``make signoff`` from a clean checkout takes about 7 hours and the whole chain about 10, longer than a session's landing window, and release 1.0 waits on a shorter chain.

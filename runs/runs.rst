@@ -68,6 +68,10 @@ r34v  vt round alone        4          +7.2        0.00       -3.6        n/a   
 r35   mend session          4          +11.4       0.00       -38.0       n/a        n/a    n/a                     r33_timeout_edge_rebuild
 r36   mend, guides          4          -17.0       -0.02      +0.6        n/a        0      n/a                     r33_timeout_edge_rebuild
 r37   vt round, full9       4          +6.3        0.00       +0.2        n/a        0      15,460, 54.8%           r33_timeout_edge_rebuild
+e18   ECO placement, r37    4          -29.3       -0.11      +0.7        0          n/a    n/a                     e18_eco_r37
+e18r  ECO route (flow)      4          -78.3       -0.76      -5.1        n/a        0      n/a                     e18_eco_r37
+e18u  ECO vt, retry, eco8   4          +0.4        0.00       +2.4        n/a        0      15,665, 55.1%           e18_eco_r37
+e18v  ECO vt, leaf, eco9    4          +0.5        0.00       +2.4        n/a        0      15,665, 55.1%           e18_eco_r37
 ====  ====================  =========  ==========  =========  ==========  =========  =====  ======================  ======================
 
 Run r05 comes from commit 0919756 of the RTL with the flow of commit b88adf0.
@@ -101,3 +105,5 @@ Run e08r is e08's detailed route from its guides, stopped in its tenth iteration
 Runs r29 to r32 are the frozen block built again from synthesis with the drain flood fix (RTL of commit 2432e28) in a fresh clone with an empty build folder, flow of commit e215fa5. Run r29 is the clock stage and global route, with the global route's slack after its repair; r30 is the flow's own detailed route with its final report; r31 is the mend round routed from its guides; r32 is round two (threshold voltage swaps for setup, then hold) with the figures of the whole sign-off run ``full7`` (SIGNOFF PASS), which ``runs/signoff.csv`` now holds for ``portofino_pex``. r32 is the signed database.
 
 Runs r33 to r35 are the frozen block built again from synthesis by one ``make signoff`` in a fresh clone with an empty build folder, from the RTL and constraints of commit 7213a3c (timeout records stamped with the edge that the decision looks at, ``scan_en`` free in shift). Run r33 is the clock stage and global route, with the global route's slack after its repair; r34 is the flow's own detailed route with its final report; probe r34v is round two alone on r34, with its session's figures at SS and FF (its worst hold is -8.9 ps at SS); r35 is the mend round's session on r34, with its figures after its hold buffers and before any route. The mend route was first stopped after a few minutes to measure the router's memory. Run r36 is the mend route from its guides, run again in the same clone, with the flow's final report on its extraction; r37 is round two on r36 with the figures of the whole sign-off run ``full9`` (SIGNOFF PASS), which ``runs/signoff.csv`` now holds for ``portofino_pex``. The run before it on the same database, ``full8``, failed only its crossings check in the shift mode, and ``full9`` has the crossing entry that this named. r37 is the signed database.
+
+Runs e18 to e18v are the byte-lane mask ECO on r37 (record e18_eco_r37), in the clone that built r37, with the ECO scripts of this landing. Run e18 is the layout, with its figures after repair on placement estimates; e18r is its route from the guides, with the flow's final report on its extraction (hold at FF); e18u is the threshold voltage round with each cell tried again for each endpoint, with the figures of sign-off ``eco8``, which failed hold at SS by 1.7 ps (its hold column is the fast corner's); e18v adds the faster capturing leaf for that port hold miss, with the figures of the whole sign-off run ``eco9`` (SIGNOFF PASS), which ``runs/signoff.csv`` now holds for ``portofino_pex_eco``. e18v is the ECO's signed database.

@@ -19,17 +19,17 @@ portofino_pex,wire_length_um,868806
 portofino_pex_eco,bench_check_interval_cycles,2
 portofino_pex_eco,bench_check_latency_cycles,6
 portofino_pex_eco,bench_write_interval_cycles,2
-portofino_pex_eco,cell_area_um2,15683.2
+portofino_pex_eco,cell_area_um2,15664.8
 portofino_pex_eco,core_area_um2,73180.2
 portofino_pex_eco,die_area_um2,73482
 portofino_pex_eco,die_aspect,1.49099
 portofino_pex_eco,excepted_endpoints,18172
-portofino_pex_eco,exceptions,16
-portofino_pex_eco,hold_slack_ns,0.002939
+portofino_pex_eco,exceptions,15
+portofino_pex_eco,hold_slack_ns,0.002233
 portofino_pex_eco,max_delays_ns,10.8888
 portofino_pex_eco,period_ns,0.8888
-portofino_pex_eco,power_mw,175.438
-portofino_pex_eco,setup_slack_ns,0.003417
-portofino_pex_eco,synth_cells,90070
-portofino_pex_eco,timed_endpoints,84677
-portofino_pex_eco,wire_length_um,908748
+portofino_pex_eco,power_mw,175.088
+portofino_pex_eco,setup_slack_ns,0.000508
+portofino_pex_eco,synth_cells,90381
+portofino_pex_eco,timed_endpoints,104357
+portofino_pex_eco,wire_length_um,903418
