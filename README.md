@@ -63,7 +63,7 @@ The RTL was frozen at commit 0919756, and the outline is fixed at 331 x 222 um (
 - `runs/signoff.csv` holds full9's figures (r37) for `portofino_pex` and eco9's (e18v on r37) for `portofino_pex_eco`.
 - r37 signs off with little margin: hold +0.2 ps at FF on `phy_cmd_ready` into the arbiter's skid register, setup +6.3 ps at SS on a control link input, and electrical slew 318.3 ps at FF against 320 ps at one pin (`_114343_/A2`). The mend route moved setup by 20 ps from its session's reading (record r33_timeout_edge_rebuild), so the next build may come out on either side of zero, and round two's swaps are what closed it here.
 - The shift mode's crossing entry for the functional inputs is taken on its reason: no check in the project or in sign-off shows that the tester holds those inputs through capture. The early sign-off run on the global placement has no crossings check, so a change of the shift constraints shows there only at the full sign-off.
-- A clean clone at commit dabca41 with an empty HOME ran `.ci/run` in 1,273 s here, rc 0, beside the ECO's threshold voltage round (850 s alone at commit e215fa5), so CI is over its 20-minute aim when the machine is shared. The later commits change the ECO scripts, which CI does not run, and documents.
+- A clean clone at commit 0a01e90 with an empty HOME ran `.ci/run` in 1,258 s here, rc 0, with no other job running (850 s alone at commit e215fa5), so CI is over its 20-minute aim.
 
 ## Using it
 
